@@ -1,0 +1,327 @@
+// Deadline min-heap of 1,023 keys, one level per pipeline stage.
+module sch_heap #(
+  parameter int HEAP_FLOP_LEVELS = 6            // 5 or 6, levels below it in flops
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        even,
+  input  logic [21:0] now_offset,
+  input  logic        insert_valid,
+  input  logic [31:0] insert_key,               // {deadline offset, store index}
+  output logic        insert_taken,
+  input  logic        pop_request,
+  output logic        pop_taken,
+  output logic [31:0] pop_key,
+  output logic [9:0]  entries,
+  output logic        late
+);
+
+  localparam int LEVELS = 10;
+
+  // PIPELINE STATE
+  // Node indices are numbered within their level, low LEVEL bits used.
+  logic        stage_valid    [1:LEVELS-1];
+  logic        stage_pop      [1:LEVELS-1];
+  logic [8:0]  stage_node     [1:LEVELS-1];
+  logic [31:0] stage_key      [1:LEVELS-1];
+
+  logic        advance_valid  [0:LEVELS-2];
+  logic        advance_pop    [0:LEVELS-2];
+  logic [8:0]  advance_node   [0:LEVELS-2];
+  logic [31:0] advance_key    [0:LEVELS-2];
+
+  logic        level_clock    [0:LEVELS-1];
+  logic        level_write    [1:LEVELS-1];
+  logic [31:0] level_key      [1:LEVELS-1];
+  logic [63:0] pair_keys      [1:LEVELS-1];
+  logic [1:0]  pair_empty     [1:LEVELS-1];
+  logic [1:0]  pair_room      [1:LEVELS-1];
+  logic        node_empty     [1:LEVELS-1];
+
+  // ROOT STATE
+  logic        running;                         // low in the first cycle after reset
+  logic [31:0] root_key;
+  logic        pop_last;
+  logic        heap_empty;
+  logic        heap_full;
+  logic        insert_ready;
+  logic        pop_ready;
+  logic        root_active;
+  logic        root_write;
+  logic [31:0] root_next;
+  logic        root_descend;
+  logic        root_right;
+  logic [21:0] late_difference;
+
+  // ARBITRATION
+  // When both kinds are ready, the kind not taken last time goes first.
+  assign heap_empty = (entries == 10'd0);
+  assign heap_full = &entries;
+  assign insert_ready = running && even && insert_valid && !heap_full;
+  assign pop_ready = running && even && pop_request && !heap_empty;
+  assign insert_taken = insert_ready && !(pop_ready && !pop_last);
+  assign pop_taken = pop_ready && !(insert_ready && pop_last);
+  assign root_active = insert_taken || pop_taken;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+    end else begin
+      running <= 1'b1;
+    end
+  end
+
+  // ROOT STAGE
+  sch_clock_gate u_root_clock_gate (
+    .clk         (clk),
+    .enable      (root_active),
+    .test_enable (scan_en),
+    .gated_clk   (level_clock[0])
+  );
+
+  sch_heap_select u_root_select (
+    .pop           (pop_taken),
+    .carried_key   (insert_key),
+    .node_key      (root_key),
+    .node_empty    (heap_empty),
+    .child_keys    (pair_keys[1]),
+    .child_empty   (pair_empty[1]),
+    .child_room    (pair_room[1]),
+    .write_enable  (root_write),
+    .write_key     (root_next),
+    .descend       (root_descend),
+    .descend_right (root_right),
+    .descend_key   (advance_key[0])
+  );
+
+  assign advance_valid[0] = root_active && root_descend;
+  assign advance_pop[0] = pop_taken;
+  assign advance_node[0] = {8'd0, root_right};
+
+  // The level 0 clock runs only in cycles with an operation at the root.
+  always_ff @(posedge level_clock[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      root_key <= 32'd0;
+      entries <= 10'd0;
+      pop_last <= 1'b0;
+    end else begin
+      if (root_active && root_write) begin
+        root_key <= root_next;
+      end
+      entries <= pop_taken ? entries - 10'd1 : entries + 10'd1;
+      pop_last <= pop_taken;
+    end
+  end
+
+  assign pop_key = root_key;
+
+  // LATE FLAG
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late <= 1'b0;
+    end else begin
+      late <= !heap_empty && (late_difference[21:20] == 2'b01);
+    end
+  end
+
+  assign late_difference = now_offset - root_key[31:10];
+
+  // LEVELS 1 TO 9
+  for (genvar L = 1; L < LEVELS; L++) begin : g_level
+    logic [L-1:0] node;
+    logic [31:0]  node_key;
+    logic         select_write;
+    logic         select_descend;
+    logic         select_right;
+    logic [31:0]  select_key;
+    logic [31:0]  advance_key_level;
+    logic [63:0]  child_keys;
+    logic [1:0]   child_empty;
+    logic [1:0]   child_room;
+
+    assign node = stage_node[L][L-1:0];
+
+    // Stage registers
+    logic         valid_register;
+    logic         pop_register;
+    logic [8:0]   node_register;
+    logic [31:0]  key_register;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        valid_register <= 1'b0;
+      end else begin
+        valid_register <= advance_valid[L-1];
+      end
+    end
+
+    // Loaded on the clock of the level above, which runs whenever an operation leaves it.
+    always_ff @(posedge level_clock[L-1]) begin
+      pop_register <= advance_pop[L-1];
+      node_register <= advance_node[L-1];
+      key_register <= advance_key[L-1];
+    end
+
+    assign stage_valid[L] = valid_register;
+    assign stage_pop[L] = pop_register;
+    assign stage_node[L] = node_register;
+    assign stage_key[L] = key_register;
+
+    sch_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (stage_valid[L]),
+      .test_enable (scan_en),
+      .gated_clk   (level_clock[L])
+    );
+
+    // Free-slot counts
+    if (L == 1) begin : g_root_pair
+      sch_heap_counts #(.LEVEL(L)) u_counts (
+        .clk        (level_clock[L]),
+        .rst_n      (rst_n),
+        .update     (stage_valid[L]),
+        .pop        (stage_pop[L]),
+        .node       (node),
+        .node_empty (node_empty[L]),
+        .pair       (1'b0),
+        .pair_empty (pair_empty[L]),
+        .pair_room  (pair_room[L])
+      );
+    end else begin : g_pair
+      sch_heap_counts #(.LEVEL(L)) u_counts (
+        .clk        (level_clock[L]),
+        .rst_n      (rst_n),
+        .update     (stage_valid[L]),
+        .pop        (stage_pop[L]),
+        .node       (node),
+        .node_empty (node_empty[L]),
+        .pair       (stage_node[L-1][L-2:0]),
+        .pair_empty (pair_empty[L]),
+        .pair_room  (pair_room[L])
+      );
+    end
+
+    // Keys
+    // A flop level is read in the cycle of use, by an insert at this level or by a delete one level up.
+    // A macro level is read one cycle earlier, by an insert one level up or by a delete two levels up.
+    if (L == 1) begin : g_flops_root_pair
+      sch_heap_flop_level #(.LEVEL(L)) u_keys (
+        .clk          (level_clock[L]),
+        .write_enable (level_write[L]),
+        .write_node   (node),
+        .write_key    (level_key[L]),
+        .read_pair    (1'b0),
+        .read_keys    (pair_keys[L])
+      );
+    end else if (L < HEAP_FLOP_LEVELS) begin : g_flops
+      logic [L-2:0] read_pair;
+
+      assign read_pair = (stage_valid[L] && !stage_pop[L]) ? node[L-1:1] : stage_node[L-1][L-2:0];
+
+      sch_heap_flop_level #(.LEVEL(L)) u_keys (
+        .clk          (level_clock[L]),
+        .write_enable (level_write[L]),
+        .write_node   (node),
+        .write_key    (level_key[L]),
+        .read_pair    (read_pair),
+        .read_keys    (pair_keys[L])
+      );
+    end else begin : g_macros
+      logic         delete_read;
+      logic         insert_read;
+      logic         read_enable;
+      logic [L-2:0] read_pair;
+
+      assign delete_read = stage_valid[L-2] && stage_pop[L-2];
+      assign insert_read = stage_valid[L-1] && !stage_pop[L-1] && !node_empty[L-1];
+      assign read_enable = (delete_read && advance_valid[L-2]) || insert_read;
+      assign read_pair = delete_read ? advance_node[L-2][L-2:0] : stage_node[L-1][L-2:0];
+
+      sch_heap_macro_level #(.LEVEL(L)) u_keys (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .read_enable  (read_enable),
+        .read_pair    (read_pair),
+        .read_keys    (pair_keys[L]),
+        .write_enable (level_write[L]),
+        .write_node   (node),
+        .write_key    (level_key[L])
+      );
+
+      // Port rule
+      // The only read allowed on the edge of a write to its word is a delete's, two levels behind the writer.
+      always_ff @(posedge clk) begin
+        if (rst_n && read_enable && level_write[L] && read_pair == node[L-1:1]) begin
+          assert (delete_read && stage_valid[L])
+            else $error("level %0d: macro word read and written by operations other than the forwarded pair", L);
+        end
+      end
+    end
+
+    // Compare and select
+    if (L < LEVELS - 1) begin : g_children
+      assign child_keys = pair_keys[L+1];
+      assign child_empty = pair_empty[L+1];
+      assign child_room = pair_room[L+1];
+    end else begin : g_leaves
+      assign child_keys = 64'd0;
+      assign child_empty = 2'b11;
+      assign child_room = 2'b00;
+    end
+
+    assign node_key = node[0] ? pair_keys[L][63:32] : pair_keys[L][31:0];
+
+    sch_heap_select u_select (
+      .pop           (stage_pop[L]),
+      .carried_key   (stage_key[L]),
+      .node_key      (node_key),
+      .node_empty    (node_empty[L]),
+      .child_keys    (child_keys),
+      .child_empty   (child_empty),
+      .child_room    (child_room),
+      .write_enable  (select_write),
+      .write_key     (select_key),
+      .descend       (select_descend),
+      .descend_right (select_right),
+      .descend_key   (advance_key_level)
+    );
+
+    assign level_write[L] = stage_valid[L] && select_write;
+    assign level_key[L] = select_key;
+
+    if (L < LEVELS - 1) begin : g_advance
+      assign advance_valid[L] = stage_valid[L] && select_descend;
+      assign advance_pop[L] = stage_pop[L];
+      assign advance_node[L] = 9'({node, select_right});
+      assign advance_key[L] = advance_key_level;
+    end
+
+    // Insert steering
+    always_ff @(posedge clk) begin
+      if (rst_n && stage_valid[L] && !stage_pop[L] && !node_empty[L]) begin
+        assert (child_room != 2'b00)
+          else $error("level %0d: insert at an occupied node with no room below", L);
+      end
+    end
+  end
+
+  // ASSERTIONS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(insert_taken && heap_full))
+        else $error("insert into a full heap");
+      assert (!(pop_taken && heap_empty))
+        else $error("pop of an empty heap");
+      assert (!root_active || even)
+        else $error("operation entered the root in an odd cycle");
+      assert (!(root_active && stage_valid[1]))
+        else $error("two operations at level 0 and 1");
+      for (int i = 1; i < LEVELS - 1; i++) begin
+        assert (!(stage_valid[i] && stage_valid[i+1]))
+          else $error("two operations at adjacent levels %0d and %0d", i, i + 1);
+      end
+    end
+  end
+
+endmodule
