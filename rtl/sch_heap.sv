@@ -25,11 +25,13 @@ module sch_heap #(
   logic        stage_pop      [1:LEVELS-1];
   logic [8:0]  stage_node     [1:LEVELS-1];
   logic [31:0] stage_key      [1:LEVELS-1];
+  logic        stage_empty    [1:LEVELS-1];    // an insert's node is empty
 
   logic        advance_valid  [0:LEVELS-2];
   logic        advance_pop    [0:LEVELS-2];
   logic [8:0]  advance_node   [0:LEVELS-2];
   logic [31:0] advance_key    [0:LEVELS-2];
+  logic        advance_empty  [0:LEVELS-2];
 
   logic        level_clock    [0:LEVELS-1];
   logic        level_write    [1:LEVELS-1];
@@ -37,7 +39,6 @@ module sch_heap #(
   logic [63:0] pair_keys      [1:LEVELS-1];
   logic [1:0]  pair_empty     [1:LEVELS-1];
   logic [1:0]  pair_room      [1:LEVELS-1];
-  logic        node_empty     [1:LEVELS-1];
 
   // ROOT STATE
   logic        running;                         // low in the first cycle after reset
@@ -98,6 +99,7 @@ module sch_heap #(
   assign advance_valid[0] = root_active && root_descend;
   assign advance_pop[0] = pop_taken;
   assign advance_node[0] = {8'd0, root_right};
+  assign advance_empty[0] = root_right ? pair_empty[1][1] : pair_empty[1][0];
 
   // The level 0 clock runs only in cycles with an operation at the root.
   always_ff @(posedge level_clock[0] or negedge rst_n) begin
@@ -147,6 +149,7 @@ module sch_heap #(
     logic         pop_register;
     logic [8:0]   node_register;
     logic [31:0]  key_register;
+    logic         empty_register;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -161,12 +164,14 @@ module sch_heap #(
       pop_register <= advance_pop[L-1];
       node_register <= advance_node[L-1];
       key_register <= advance_key[L-1];
+      empty_register <= advance_empty[L-1];
     end
 
     assign stage_valid[L] = valid_register;
     assign stage_pop[L] = pop_register;
     assign stage_node[L] = node_register;
     assign stage_key[L] = key_register;
+    assign stage_empty[L] = empty_register;
 
     sch_clock_gate u_clock_gate (
       .clk         (clk),
@@ -183,7 +188,6 @@ module sch_heap #(
         .update     (stage_valid[L]),
         .pop        (stage_pop[L]),
         .node       (node),
-        .node_empty (node_empty[L]),
         .pair       (1'b0),
         .pair_empty (pair_empty[L]),
         .pair_room  (pair_room[L])
@@ -195,7 +199,6 @@ module sch_heap #(
         .update     (stage_valid[L]),
         .pop        (stage_pop[L]),
         .node       (node),
-        .node_empty (node_empty[L]),
         .pair       (stage_node[L-1][L-2:0]),
         .pair_empty (pair_empty[L]),
         .pair_room  (pair_room[L])
@@ -217,7 +220,14 @@ module sch_heap #(
     end else if (L < HEAP_FLOP_LEVELS) begin : g_flops
       logic [L-2:0] read_pair;
 
-      assign read_pair = (stage_valid[L] && !stage_pop[L]) ? node[L-1:1] : stage_node[L-1][L-2:0];
+      // The pair address is registered one stage ahead to keep the select off the wide read mux.
+      always_ff @(posedge clk) begin
+        if (advance_valid[L-1] && !advance_pop[L-1]) begin
+          read_pair <= advance_node[L-1][L-1:1];
+        end else begin
+          read_pair <= advance_node[L-2][L-2:0];
+        end
+      end
 
       sch_heap_flop_level #(.LEVEL(L)) u_keys (
         .clk          (level_clock[L]),
@@ -234,7 +244,7 @@ module sch_heap #(
       logic [L-2:0] read_pair;
 
       assign delete_read = stage_valid[L-2] && stage_pop[L-2];
-      assign insert_read = stage_valid[L-1] && !stage_pop[L-1] && !node_empty[L-1];
+      assign insert_read = stage_valid[L-1] && !stage_pop[L-1] && !stage_empty[L-1];
       assign read_enable = (delete_read && advance_valid[L-2]) || insert_read;
       assign read_pair = delete_read ? advance_node[L-2][L-2:0] : stage_node[L-1][L-2:0];
 
@@ -276,7 +286,7 @@ module sch_heap #(
       .pop           (stage_pop[L]),
       .carried_key   (stage_key[L]),
       .node_key      (node_key),
-      .node_empty    (node_empty[L]),
+      .node_empty    (stage_empty[L]),
       .child_keys    (child_keys),
       .child_empty   (child_empty),
       .child_room    (child_room),
@@ -295,11 +305,12 @@ module sch_heap #(
       assign advance_pop[L] = stage_pop[L];
       assign advance_node[L] = 9'({node, select_right});
       assign advance_key[L] = advance_key_level;
+      assign advance_empty[L] = select_right ? child_empty[1] : child_empty[0];
     end
 
     // Insert steering
     always_ff @(posedge clk) begin
-      if (rst_n && stage_valid[L] && !stage_pop[L] && !node_empty[L]) begin
+      if (rst_n && stage_valid[L] && !stage_pop[L] && !stage_empty[L]) begin
         assert (child_room != 2'b00)
           else $error("level %0d: insert at an occupied node with no room below", L);
       end

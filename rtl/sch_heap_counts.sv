@@ -8,7 +8,6 @@ module sch_heap_counts #(
   input  logic                 update,
   input  logic                 pop,          // a delete frees a slot, an insert takes one
   input  logic [LEVEL-1:0]     node,
-  output logic                 node_empty,
   input  logic [PAIR_BITS-1:0] pair,
   output logic [1:0]           pair_empty,
   output logic [1:0]           pair_room
@@ -25,7 +24,6 @@ module sch_heap_counts #(
 
   // NODE UPDATE
   assign node_slots = free_slots[node];
-  assign node_empty = &node_slots;
   assign next_slots = pop ? node_slots + 1'b1 : node_slots - 1'b1;
 
   // An empty subtree has all ones, so the counts reset to all ones.

@@ -1,0 +1,369 @@
+Command path
+------------
+
+The command path takes a descriptor at ``cmd_valid``, keeps bits 95:0 of it in the command
+store, gives the heap a 32-bit key and the predictor an intake request, and later turns a key
+popped from the heap into a dispatched command. Three units make it up: ``sch_intake``,
+``sch_cmd_store`` and ``sch_dispatch``. The heap and the predictor are described in their own
+sections.
+
+Everything runs on the two-cycle rhythm of the time base. Heap operations enter the root only
+in even cycles, so we call each even cycle a slot. A slot holds at most one heap operation
+(an insert or a pop). A re-entry of a parked command also uses a slot, in place of a pop.
+Every store access of a command is tied to its slot by a fixed offset, and that is what keeps
+the store free of conflicts.
+
+We use four events to state latencies:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - event
+     - cycle
+   * - accept
+     - the cycle of the ``cmd_valid`` and ``cmd_ready`` handshake
+   * - eligible
+     - the cycle after ``insert_taken`` for the command's key
+   * - pop
+     - the slot in which ``pop_taken`` is high for the key, or the slot of a re-entry
+   * - dispatch
+     - the first cycle in which ``disp_valid`` is high with the command
+
+Intake
+~~~~~~
+
+The intake pipeline has a two-entry skid buffer and one key stage. Entry 0 of the skid
+buffer is always the head, so the clamp and the allocation work straight from flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - work
+   * - A0
+     - handshake. The descriptor (bits 95:0) is written into the skid buffer.
+   * - A1
+     - the head is decoded and clamped: ``distance = deadline - now``, overdue when bit 31 is
+       set, far when any of bits 30:20 is set. The offset is ``now[21:0]``,
+       ``now[21:0] + 2^20 - 1`` or ``deadline[21:0]``. The store index is the free map's
+       precomputed next index. The head moves to the key stage when the key stage is empty or
+       inserting, the predictor request register is empty or granted, and a free index is
+       ready.
+   * - A2
+     - ``insert_valid`` with ``insert_key = {offset, index}``, held until ``insert_taken``. The
+       predictor request (die, class, size) is loaded at the same edge and held until
+       ``intake_grant``.
+   * - insert
+     - the first even cycle from A2 on in which the heap takes the key (A2 or A3 without
+       contention)
+   * - insert + 4
+     - the store write of the entry, in the even cycle that the insert slot owns
+
+The class is ``{op[1] ^ op[0], op[1], page}``, which gives the class pairs 0, 2, 3 and 1 for
+the operation codes 0 to 3.
+
+Without contention the key is presented in A2 and taken in A2 or A3, so the command is
+eligible 3 or 4 cycles after the accept. Contention means a full skid buffer, a key stage
+that waits on the heap (a pop won the alternation, or the heap is full), a predictor request
+that is not yet granted, or the free map's one-cycle gap after an allocation.
+
+The entry is written four cycles after its insert, not earlier, because that even cycle is
+the one its slot owns in the store (see the port table below). The entry data shift through
+two registers on even edges to get there. A pop of the key in the next slot reads the store
+one cycle before the write, and the store forwards it.
+
+Admission
+~~~~~~~~~
+
+``cmd_ready`` is a flop with an asynchronous reset. Its next value is computed from the next
+values of three counts, so an accept in the cycle after it rises always has room:
+
+* the skid buffer holds at most one entry,
+* ``keys_claimed < 1023``, where ``keys_claimed`` counts accepts minus ``pop_taken``, that is
+  the heap's entries plus every key accepted and not yet in the heap,
+* ``entries_used < 1024``, where ``entries_used`` counts accepts minus store frees.
+
+It is also low while ``sweep_busy`` is high and in the first cycle after reset. Since a parked
+command has left the heap but keeps its store entry, either limit can stop the port. With pops
+stopped the heap limit stops it at 1,023 commands. With every command parked the store limit
+stops it at 1,024.
+
+The free map has one bit per entry in 32 rows of 32. A row summary bit per row is kept in
+flops. The next index is found in two stages: the lowest row with a free entry and that row's
+bits are registered, and the lowest free bit of the row is found in the next cycle. The second
+stage masks the entry allocated in the cycle before, which the first stage could not yet see.
+The result is not offered in the cycle after an allocation, so the map allocates at most once
+every two cycles. That matches the heap, which takes at most one insert per slot.
+
+Command store
+~~~~~~~~~~~~~
+
+The store has 1,024 entries in four banks of 256 (bank = index[9:8]). Each bank is a low and
+a high ``sch_sram_256x64`` (``g_bank[b].u_low`` and ``g_bank[b].u_high``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - word
+     - bits
+     - content
+   * - low
+     - 63:0
+     - descriptor bits 63:0
+   * - high
+     - 31:0
+     - descriptor bits 95:64
+   * - high
+     - 41:32
+     - link to the next command of the same parked list
+   * - high
+     - 63:42
+     - zero
+
+Each slot owns one odd cycle and one even cycle of the store. The read of slot ``s`` is in
+``s + 1`` and its write, if any, is in ``s + 4``. A slot has at most one write: an insert slot
+writes its entry, a pop slot whose command is parked writes one link, and a re-entry never
+parks. Because slots are two cycles apart, the store sees at most one access per cycle, on
+one bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 16 52
+
+   * - user
+     - macros
+     - phase
+     - timing
+   * - dispatch read
+     - low and high
+     - odd
+     - P1 of a pop or re-entry, in slot + 1
+   * - intake write
+     - low and high
+     - even
+     - insert slot + 4, from the second intake write register
+   * - link write
+     - high
+     - even
+     - pop slot + 4, two cycles after the park decision in P2
+
+Each write is loaded into its register on an even edge, so it is visible for one odd cycle
+before its phase. A read in that odd cycle compares its index with both waiting writes and,
+on a match, takes the waiting value in the next cycle instead of the macro's word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - case
+     - outcome
+   * - pop in slot ``s + 2`` of the key inserted in slot ``s``
+     - the read in ``s + 3`` precedes the write in ``s + 4``, so the descriptor is forwarded
+   * - re-entry of head ``T`` in the slot in which a pop is parked behind ``T``
+     - the read of ``T`` precedes the link write, so the link is forwarded
+   * - any other read of a written entry
+     - the write was at least one cycle earlier, and the macro returns it
+   * - intake write and link write in one cycle
+     - cannot happen (one slot, one write) and is asserted
+
+Assertions in the store check that no macro port has two users in a cycle, that reads are
+only in odd cycles and that the two writers never meet. Read data are taken only in the cycle
+after a read, so the macros' undefined output after an idle or write cycle is never used.
+
+Dispatch
+~~~~~~~~
+
+The dispatch pipeline starts one command per slot at most, either a pop or a re-entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - work
+   * - P0
+     - even. ``pop_request`` or a re-entry, decided in the odd cycle before and registered.
+       For a pop the index comes from ``pop_key[9:0]``, for a re-entry from the channel's head.
+   * - P1
+     - store read of the whole entry
+   * - P2
+     - store data out. Channel = die[6:3]. A pop goes ahead when its channel has a credit, no
+       parked command and no head in transit; otherwise it is parked. A re-entry always goes
+       ahead. A command that goes ahead takes its credit and raises ``dispatch_request``
+       (die, class, size).
+   * - P3
+     - the predictor works. The command is held in one register through P3 and P4.
+   * - P4
+     - ``dispatch_done`` with ``dispatch_prediction``. The command with its prediction is
+       pushed into the output queue, and ``lateness = prediction - deadline`` is registered.
+   * - P5
+     - ``disp_valid`` when the output queue was empty. The warning is judged from the
+       registered lateness and pushed into the miss queue.
+
+A warning is raised when the lateness, as a signed 32-bit number, is greater than
+``MISS_THRESHOLD``. Its data are ``{tag, lateness}`` with the lateness saturated at 65,535. It
+is judged one cycle after the command is pushed, so the command can leave a cycle before its
+warning or, when ``disp_ready`` is low, long after it.
+
+The store entry is freed in the cycle of the ``disp_valid`` and ``disp_ready`` handshake, so
+the block never holds more than 1,024 commands.
+
+The P0 decision is made in the odd cycle from registered state, with the next credit counts.
+Parked lists change only in even cycles, so nothing else can move between the decision and
+its slot. A channel is eligible for re-entry when its list is not empty, its head is not in
+transit and it has a credit. When any channel is eligible, one re-enters (round robin from the
+channel after the last one chosen) and ``pop_request`` stays low for that slot. Otherwise
+``pop_request`` is raised. The heap may still give the slot to an insert.
+
+Parked lists
+~~~~~~~~~~~~
+
+Each channel has a list of parked commands in pop order. Its state is kept in flops: head and
+tail index, an empty flag, an in-transit flag and the descriptor bits 95:64 of the tail. The
+links live in the store. Because a list is limited only by the store, pops never stop for
+parking.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - event (even cycle)
+     - effect on the channel
+   * - park (P2)
+     - empty list: head and tail become the command. Otherwise the link ``tail -> command``
+       is written in the slot's write cycle, and the tail moves. The command's bits 95:64
+       are kept as the new tail word.
+   * - leave (P0 of a re-entry)
+     - the head leaves and the list is marked in transit. When the head was also the tail and
+       nothing is parked in the same cycle, the list becomes empty.
+   * - arrive (P2 of the re-entry)
+     - the head becomes the link read with the old head, and the transit ends
+   * - leave and park in one cycle, head equal to tail
+     - the link to the parked command is written and forwarded to the head's read, so the
+       parked command becomes the head at arrival
+
+The SRAM has no write mask, so writing a link into the tail's high word needs the tail's
+descriptor bits 95:64. We keep them in flops for each channel (512 flops) rather than read the
+tail back. A read-back would need a second read in the slot, and the odd cycles are already
+fully used when pops come in every slot.
+
+The in-transit flag blocks a second re-entry of the channel until the head's link has been
+read, so a channel re-enters at most once every two slots. It also keeps the credit take of
+the leaving command ahead of the next decision, which reads the credit count. A new pop of a
+channel with parked or moving commands is parked, so it never takes a credit ahead of them.
+Parked commands of a channel leave in pop order. A re-entered command is predicted at its P2,
+against the die state of that moment, and nothing is predicted or written for a command while
+it is parked.
+
+A known limitation follows from the lists. A command that is accepted after another command
+of its channel was parked, and has an earlier deadline, is popped later and appended behind
+it, so it leaves after it. The order between channels is unchanged.
+
+Credits
+~~~~~~~
+
+Each channel has an 8-bit counter, 8 after reset. A ``credit_return`` bit adds one, saturating
+at 255, and a dispatch takes one in P2. A return and a take in one cycle cancel. A
+``credit_write`` sets the counter and drops a return or take in the same cycle. The counters
+drive ``credit_count`` for the registers. A take at zero cannot happen unless firmware writes a
+counter while its channel is busy, and it is asserted.
+
+Output and miss queues
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both queues are first-in first-out with the head entry in flops, which drive ``disp_valid``
+and ``disp_data`` or ``miss_valid`` and ``miss_data`` directly. The output queue has three
+entries of 138 bits (the 128-bit dispatched word and the store index to free). The miss queue
+has four entries of 32 bits.
+
+A command reserves one place in each queue from P0. It gives the output place back when it is
+parked or dispatched, and the miss place when it is parked, when it raises no warning, or when
+its warning leaves. A slot is started only if both queues still have a free place after all
+reservations (three and four places). Pops therefore stop while either queue could not take
+what is in flight, and never overflow it.
+
+The output depth of three is the smallest that keeps one start per slot with ``disp_ready``
+high. At a start in slot ``s``, the commands of slots ``s - 2`` and ``s - 4`` are still in the
+pipeline and the one of slot ``s - 6`` has left. The miss queue with four entries keeps the
+same rate when every command raises a warning.
+
+Events
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - output
+     - meaning
+   * - ``event_accepted``
+     - one-cycle pulse, a cycle after a ``cmd_valid`` and ``cmd_ready`` handshake
+   * - ``event_dispatched``
+     - one-cycle pulse, a cycle after a ``disp_valid`` and ``disp_ready`` handshake
+   * - ``event_miss``
+     - one-cycle pulse, a cycle after a warning is pushed into the miss queue
+   * - ``event_parked``
+     - one-cycle pulse, a cycle after a command is appended to a parked list
+   * - ``parked_count[10:0]``
+     - commands in parked lists now (a re-entering command counts until its P0)
+
+Latency and rate
+~~~~~~~~~~~~~~~~
+
+The bounds follow from the tables above.
+
+* Accept to eligible: A1 is the cycle after the accept, the key is presented in A2 and taken
+  in A2 or A3, so eligible comes 3 or 4 cycles after the accept. The stated bound is 5.
+* Pop to dispatch: the pipeline from P0 to the output queue is fixed at four cycles, and a
+  command pushed into an empty queue is offered in the next cycle, so ``disp_valid`` rises 5
+  cycles after the pop. The stated bound is 6.
+* Accept to dispatch: a key taken in cycle ``t`` can be popped from ``t + 2``, so without
+  contention ``disp_valid`` rises at most 4 + 1 + 5 = 10 cycles after the accept, against
+  the 12 of the interface.
+
+The sustained rate is one accept and one dispatch every four cycles. With keys and pops both
+waiting, the heap alternates insert and pop slots. Each insert slot uses one store write and
+one intake request, each pop slot one read, one ``dispatch_request`` and one output place. The
+store, the predictor and the queues all take one operation per slot, so no slot is lost.
+
+RTL assertions check the bounds directly. The intake carries the accept cycle with each
+command and asserts, for a command that found the pipeline empty and lost no even cycle to the
+heap, that it is eligible within 5 cycles. The dispatch carries the pop cycle and asserts that
+every push into the output queue comes exactly four cycles after it, and that a push into an
+empty queue is offered in the next cycle.
+
+Size
+~~~~
+
+Flop counts from a generic synthesis (Yosys, assertions removed):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - part
+     - flops
+   * - free map and next-index search
+     - 1,116
+   * - skid buffer, key stage, predictor request, store write registers, admission
+     - 563
+   * - parked lists (heads, tails, tail words, link register)
+     - 928
+   * - output queue (3 x 138)
+     - 417
+   * - miss queue (4 x 32)
+     - 132
+   * - credits
+     - 128
+   * - dispatch pipeline and reservations
+     - 216
+   * - store port registers
+     - 4
+   * - total
+     - 3,504
+
+The total is about 700 flops over the plan's 2,800 for these units. The difference comes
+from the parked lists (the tail words alone are 512 flops) and the three-entry output queue.

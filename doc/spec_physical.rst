@@ -1,0 +1,91 @@
+Sizes and margins
+-----------------
+
+Macro area. Ten ``fakeram_256x64`` of 16.72 x 42.0 um (702.2 um2), five
+``fakeregfile_128x64`` of 8.36 x 33.6 um (280.9 um2) and two ``fakeregfile_64x64`` of
+8.36 x 28.0 um (234.1 um2) make 8,895 um2.
+
+Core. The requirements fix the starting utilization at 52%, counting standard cells and
+macros over the core, and the outline at 4:1. With a synthesized cell area ``A`` the core area
+is ``(A + 8,895) / 0.52`` and its height is the square root of a quarter of that. The flow
+computes both from the real synthesis (flow/floorplan.tcl) and writes them to
+build/flow/outline.tcl. The outline is fixed at RTL freeze. Until then it follows the netlist.
+
+Cycle budget. The period is 1,250 ps. Setup uncertainty takes 30 ps and the 5% late derate
+about 55 ps of a full-length path, which leaves about 1,150 ps of logic and wire on a
+flop-to-flop path at SS. A macro read costs 240 ps of clock to output (218 ps with the 10%
+derate of a typical-only view) and a macro write 55 ps of setup, so a level of the heap has
+about 850 ps for its compare, select and write-back.
+
+Port budgets. The outside world takes 500 ps of the cycle on intake and miss warning, 560 ps
+on dispatch and credits, 625 ps on completion and 1,250 ps of the 2,500 ps ``hclk`` cycle on
+AHB-Lite. Every port meets a flop directly (a skid buffer or an output register), so each
+port path inside holds one buffer tree and the wire from the pin, within 600 ps on the
+tightest.
+
+Latency. Accept to eligible is A0 to A4 (4 cycles, limit 5), and pop to ``disp_valid`` is P0
+to P5 (5 cycles, limit 6). The datapath section derives both.
+
+Floorplan
+---------
+
+The block is a strip between the command processor (north) and the channel-sequencer row
+(south). The macros stand in one row along its centre line with their pins (all on the west
+edge, M4) facing a channel, and logic fills the bands to the north and south and the channels.
+Signals cross the macros on M5 to M7. From west to east:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - region
+     - share
+     - contents
+   * - control
+     - 9%
+     - AHB-Lite slave, crossing, registers, counters, reset synchronizers, every west-edge pin
+   * - predictor
+     - 24%
+     - latency copies A and B and die-state copies A and B in the row. The intake read path
+       is placed north, the dispatch read path, completion and credits south. Intake and
+       miss-warning pins sit on the north edge above it, dispatch, credit and completion pins
+       on the south edge below it.
+   * - command store
+     - 45%
+     - four mirrored bank pairs sharing one pin channel each, free map and write path north,
+       read path and parked lists south
+   * - heap
+     - 22%
+     - level 6 to 9 macros in level order eastwards, level 6 next to the store. The flop
+       levels and free-slot counts spread over the bands of the two eastern store pairs too,
+       so no region is placed above about 60%.
+
+The pop path runs west only (heap root, store, predictor, dispatch pins), one register hop per
+crossing. The dispatch predictor region keeps its local density under 60% as room for the
+late change, which adds 128 flags beside the copy B macros.
+
+Clocks
+------
+
+``clk`` enters at the west end and runs along the strip's centre on a trunk. The macros' clock
+pins hang on the register tree. Insertion stays under 300 ps, and the registers on port paths
+arrive within 30 ps of their mean. ``hclk`` has a small tree at the west end. Clock gates sit
+behind ``sch_clock_gate``, one for each heap level, table path and register group, with
+``scan_en`` as their test enable.
+
+Power
+-----
+
+M1 and M2 carry the rails, and M8 and M9 the straps, with stacked vias down to the rails and
+the macros' pins. Signals use M1 to M7. The static drop is at most 2% per rail, with each
+256x64 counted at 1.5 mW, each 128x64 at 1.2 mW and each 64x64 at 0.8 mW (22.6 mW for the 17
+macros). The heap end draws about 3.3 W/mm2 against 2 W/mm2 on average, so the mesh is sized
+for it: wide straps and an M9 pitch of 20 um or less per net. The supply is fed at the chip's
+bump positions over the strip, each bump as source points along the straps under its pad.
+
+Scan
+----
+
+Every flop is a scan flop on one of 16 chains of about equal length, stitched by placement.
+A chain stays within one clock domain. ``scan_mode`` holds the resets inactive and
+``scan_en`` opens the clock gates. No chain ends on the first stage of a synchronizer.
