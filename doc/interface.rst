@@ -253,7 +253,8 @@ in the ``clk`` domain.
      - ``STATUS``
      - RO, W1C
      - 0
-     - bit 0 sweep running (RO); bit 1 ``late``, sticky, cleared by writing 1
+     - bit 1 ``late``, sticky, cleared by writing 1; bit 0 reads 0 (an access waits for the
+       sweep to end, so it could never see the sweep running)
    * - 0x008
      - ``TICK_DIV``
      - RW
@@ -376,7 +377,7 @@ that every synchronizer of the other clock sees it. ``scan_mode`` high holds bot
        are lost. An AHB access waiting for the ``clk`` side, or started while the fabric side
        sees the main domain in reset, ends with ERROR and has no effect.
    * - ``rst_n`` rises
-     - The sweep runs for 256 cycles (``STATUS`` bit 0). ``cmd_ready`` and ``cpl_ready``
+     - The sweep runs for 256 cycles. ``cmd_ready`` and ``cpl_ready``
        rise when it ends. An AHB access started within 4 ``hclk`` cycles after the rise may
        get ERROR, with no effect. A later one waits until the sweep ends and then completes.
    * - ``hresetn`` low
@@ -384,7 +385,10 @@ that every synchronizer of the other clock sees it. ``scan_mode`` high holds bot
        ``hresp`` OKAY. The main domain keeps running and keeps its registers. A write that
        was in flight takes effect once or not at all.
    * - ``hresetn`` rises
-     - An access in the first cycle after the rise completes normally (with wait states).
+     - The slave leaves reset through a two-flop synchronizer on ``hclk``, on the second
+       rising edge of ``hclk`` after the rise. The master keeps ``htrans`` idle until then, as a
+       master that leaves the same reset through its own synchronizer does. An access whose
+       address phase falls on the first edge after that completes normally (with wait states).
    * - both low
      - As ``rst_n`` low. They may be released in either order.
 

@@ -23,8 +23,8 @@ AHB-Lite. Every port meets a flop directly (a skid buffer or an output register)
 port path inside holds one buffer tree and the wire from the pin, within 600 ps on the
 tightest.
 
-Latency. Accept to eligible is A0 to A4 (4 cycles, limit 5), and pop to ``disp_valid`` is P0
-to P5 (5 cycles, limit 6). The datapath section derives both.
+Latency. Without contention a command is eligible 3 or 4 cycles after its accept (limit 5),
+and ``disp_valid`` rises 5 cycles after its pop (limit 6). The datapath section derives both.
 
 Floorplan
 ---------

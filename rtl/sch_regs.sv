@@ -338,7 +338,7 @@ module sch_regs (
   always_comb begin
     execute_read = '0;
     execute_read |= {32{select_id}} & IDENTIFICATION;
-    execute_read |= {32{select_status}} & {30'd0, status_late, sweep_busy};
+    execute_read |= {32{select_status}} & {30'd0, status_late, 1'b0};
     execute_read |= {32{select_tick_div}} & {16'd0, tick_div};
     execute_read |= {32{select_now}} & now;
     execute_read |= {32{select_miss_threshold}} & {16'd0, miss_threshold};

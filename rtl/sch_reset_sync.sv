@@ -15,7 +15,7 @@ module sch_reset_sync (
     .q     (release_n)
   );
 
-  // Scan mode must control every reset from the pin, so the synchronizer is bypassed.
+  // Held inactive in scan mode, so that the flops behind it are controlled by the chains alone.
   assign rst_sync_n = scan_mode ? 1'b1 : release_n;
 
 endmodule
