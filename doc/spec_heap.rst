@@ -34,7 +34,7 @@ Structure
    * - ``sch_heap_macro_level``
      - macros of one macro level, write mask, forwarding register
    * - ``sch_heap_counts``
-     - free-slot counts of one level, update and sibling flags
+     - free-slot counts of one level, pair read, update and sibling flags
 
 The macro levels are placed as follows.
 
@@ -71,8 +71,8 @@ Ports
      - Description
    * - ``clk``, ``rst_n``
      - in
-     - main clock and its synchronized reset (asserted asynchronously,
-       released on ``clk``)
+     - main clock and its synchronized reset, sampled on ``clk`` by every
+       heap register
    * - ``scan_en``
      - in
      - test enable of the level clock gates
@@ -128,8 +128,10 @@ and ends.
 The child is chosen from the free-slot counts. The insert goes left when the
 left subtree has a free slot and right otherwise. The node it came through
 always has a free slot below it, since its count was non-zero, so one of the
-two children always has room. The chosen child's empty flag is registered with
-the stage, so the next stage knows at once whether it ends there.
+two children always has room. The chosen child's empty flag and count are
+registered with the stage, so the next stage knows at once whether it ends
+there. In a flop level the chosen child's key is registered as well, and the
+next stage compares two registers.
 
 Every node on the path has its count decremented by the insert as it passes.
 
@@ -158,8 +160,11 @@ node on its path, and a delete empties a node only when both children are
 already empty.
 
 Each operation updates only the count of the node it is at, by one, in the
-cycle it is at that level. Counts of the level below are only read, so no
-carry runs from one level to the next within a cycle.
+cycle it is at that level. The stage above reads the count with its sibling's,
+through one pair multiplexer per level addressed by its own node register, and
+the chosen child's count travels in the stage register. The update is then an
+increment or decrement of a register. No other operation writes that level in
+between, because the operation ahead is two or more levels further down.
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +220,8 @@ Stages
 Stage L is the cycle in which an operation is at level L. An operation that
 enters at the root in cycle t is at level L in cycle t + L. The stage register
 of level L holds ``valid``, the operation kind, the node index (L bits), the
-carried key and the node's empty flag.
+carried key, the node's empty flag and its free-slot count (10 - L bits). In a
+flop level it also holds the node's key.
 
 .. list-table::
    :header-rows: 1
@@ -224,8 +230,9 @@ carried key and the node's empty flag.
      - Insert at node n
      - Delete with the hole at node h
    * - reads
-     - key of n at level L, free-slot flags of the children of n at level L + 1
-     - keys and empty flags of the children of h at level L + 1
+     - key of n (stage register in flop levels), counts of the children of n
+       at level L + 1
+     - keys and counts of the children of h at level L + 1
    * - compares
      - carried key with the key of n
      - the two children
@@ -239,10 +246,9 @@ carried key and the node's empty flag.
      - the child with room, carrying the later key
      - the child that moved up
 
-A flop level is read in the cycle of use through a pair multiplexer. Its pair
-address is registered one cycle ahead. It selects the pair that holds the
-insert's node at level L, or the children of the delete's hole at level L - 1,
-whichever of the two stages holds an operation.
+A flop level L is read only by stage L - 1, through a pair multiplexer whose
+address is the node register of that stage. An insert there keeps the half it
+descends to, and a delete compares both halves.
 
 Macro ports
 -----------
@@ -293,8 +299,9 @@ Clock gating
 Each level has one ``sch_clock_gate`` whose enable is the stage's ``valid``
 (``insert_taken`` or ``pop_taken`` for the root), with ``scan_en`` as test
 enable. The gated clock of level L drives the keys and counts of that level
-and the data of the stage register of level L + 1. Stage ``valid`` bits, the
-pair-address registers, the forwarding registers and ``late`` run on ``clk``.
+and the data of the stage register of level L + 1. Every gate is also enabled
+while ``rst_n`` is low, so that the counts and ``entries`` see their reset.
+Stage ``valid`` bits, the forwarding registers and ``late`` run on ``clk``.
 The macros run on ``clk`` with their own enables.
 
 Late flag
@@ -307,12 +314,23 @@ which puts the difference in [2^20, 2^21). The sticky error flag is kept in the 
 Reset
 -----
 
-``rst_n`` clears every stage ``valid``, ``entries``, the root key, the
-arbitration state, ``late`` and the forwarding flags, and sets every free-slot
-count to all ones. Node keys and macro contents keep their values, since a
-node is empty when its count says so. The heap takes no operation in the
-first cycle after reset. One cycle of reset is enough, because every state
-that it clears is in flops with asynchronous reset or set.
+Every heap register has a synchronous reset or none. While ``rst_n`` is low,
+each clock edge clears every stage ``valid``, ``entries``, the arbitration
+state and ``late``, and sets every free-slot count to all ones. One edge with
+``rst_n`` low is enough, from any state. The heap takes no operation in the
+first cycle after reset.
+
+The following have no reset, because they are written before they are read:
+
+* node keys, the root key included, since a node is empty when its count says
+  so and the root key is read only while ``entries`` is not zero
+* stage payloads (kind, node, key, empty flag, count)
+* forwarding flags and keys, which are loaded with every macro read
+* macro contents
+
+An operation in flight at the first edge of reset still writes its level on
+that edge. This is harmless, since the counts are set to all ones on the same
+edge.
 
 Timing
 ------
@@ -320,19 +338,20 @@ Timing
 Each stage completes its read, compare, select and write in one 1.25 ns cycle
 at SS 0.63 V, 100 C. The paths are as follows:
 
-* Flop level L, insert. Pair address register, then a 2^(L-1) to 1 pair
-  multiplexer (four levels at level 5), half select, 22-bit serial compare,
-  2 to 1 select, and a fanout to the 32 bits of every node of the level.
-* Flop level L, delete. Pair address register, the same pair multiplexer,
-  child compare, select, and a fanout to the 2^(L-1) nodes of the level above.
-  The low bit of the next pair address is the compare result.
+* Flop level L, insert. Carried key and node key registers, 22-bit serial
+  compare, 2 to 1 select, and a fanout to the 32 bits of every node of the
+  level.
+* Flop level L, delete. Node register of stage L - 1, a 2^(L-1) to 1 pair
+  multiplexer of level L (four levels at level 5), child compare, select, and
+  a fanout to the 2^(L-1) nodes of level L - 1. The compare result also
+  selects the child's count and key for the stage register.
 * Macro level M. Macro clock to output (0.22 ns, 0.242 ns with the 10% derate),
   the forwarding multiplexer, compare, select, and the write data pins (setup
   0.05 ns). The delete also sends the compare result to the read address of
   level M + 2.
-* Counts. Node index register, a 2^L to 1 multiplexer of the count, an
-  increment or decrement of at most 9 bits, and a decoded write. The sibling
-  flags are AND and OR reductions of each count, selected by the pair index.
+* Counts. The carried count register, an increment or decrement of at most
+  9 bits, and a decoded write. The sibling flags are AND and OR reductions of
+  the two counts after the pair multiplexer (eight levels at level 9).
 * Root. ``insert_key`` is compared with the root key, or the two level-1 keys
   with each other, and the result is written to the root. The arbitration
   adds one AND-OR level in front of the select and the clock gate enable.
@@ -340,7 +359,7 @@ at SS 0.63 V, 100 C. The paths are as follows:
   bits are used, and the ``late`` register.
 
 The 22-bit compare maps to about ten gate levels. The longest chains are the
-level 5 insert (pair multiplexer, compare, select, 32-node fanout) and the
+flop-level delete (pair multiplexer, compare, select, node fanout) and the
 macro levels (macro output, compare, select, write data). We estimate both
 at about 0.7 to 0.9 ns of cell delay at SS after buffering, before wires, so
 the placed timing of these paths must be checked first.
@@ -361,11 +380,11 @@ Flop count
      - 2,026
      - 2,026
    * - stage registers (stages 1 to 9)
-     - 360
-     - 360
-   * - pair-address registers of the flop levels
-     - 10
-     - 6
+     - 405
+     - 405
+   * - node-key registers of the flop levels
+     - 160
+     - 128
    * - forwarding registers and level-9 bank select
      - 137
      - 171
@@ -373,8 +392,8 @@ Flop count
      - 13
      - 13
    * - Total
-     - 4,562
-     - 3,568
+     - 4,757
+     - 3,735
 
 Assertions
 ----------
@@ -387,3 +406,8 @@ The RTL checks the following in simulation:
 * a macro word is read and written on one edge only by a delete two levels
   behind the writer (the forwarded case)
 * an insert at an occupied node always finds a child with room
+* no free-slot count wraps (an insert never meets zero, a delete never meets
+  all ones)
+
+The checks start once a reset has been seen, since simulation can start every
+flop at a random value.

@@ -1,6 +1,6 @@
 // Eudora-SCH, the deadline-ordered command scheduler.
 module eudora_sch #(
-  parameter int HEAP_FLOP_LEVELS = 6
+  parameter int HEAP_FLOP_LEVELS = 5
 ) (
   input  logic         clk,
   input  logic         rst_n,

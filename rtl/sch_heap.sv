@@ -32,16 +32,23 @@ module sch_heap #(
   logic [8:0]  advance_node   [0:LEVELS-2];
   logic [31:0] advance_key    [0:LEVELS-2];
   logic        advance_empty  [0:LEVELS-2];
+  logic [8:0]  advance_slots  [0:LEVELS-2];
+  logic [31:0] advance_node_key [0:LEVELS-2];
 
   logic        level_clock    [0:LEVELS-1];
+  logic        level_enable   [0:LEVELS-1];
   logic        level_write    [1:LEVELS-1];
   logic [31:0] level_key      [1:LEVELS-1];
   logic [63:0] pair_keys      [1:LEVELS-1];
   logic [1:0]  pair_empty     [1:LEVELS-1];
   logic [1:0]  pair_room      [1:LEVELS-1];
+  logic [8:0]  left_slots     [1:LEVELS-1];
+  logic [8:0]  right_slots    [1:LEVELS-1];
 
   // ROOT STATE
   logic        running;                         // low in the first cycle after reset
+  logic        reset_seen;                      // assertions only
+  logic        checking;
   logic [31:0] root_key;
   logic        pop_last;
   logic        heap_empty;
@@ -65,18 +72,28 @@ module sch_heap #(
   assign pop_taken = pop_ready && !(insert_ready && pop_last);
   assign root_active = insert_taken || pop_taken;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
+    running <= rst_n;
+  end
+
+  // Simulation can start every flop at a random value, so checks wait for a reset.
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      running <= 1'b0;
-    end else begin
-      running <= 1'b1;
+      reset_seen <= 1'b1;
     end
   end
 
+  assign checking = running && reset_seen;
+
   // ROOT STAGE
+  // Every level clock also runs in reset, because the counts and entries have synchronous resets.
+  assign level_enable[0] = root_active || !rst_n;
+
   sch_clock_gate u_root_clock_gate (
     .clk         (clk),
-    .enable      (root_active),
+    .enable      (level_enable[0]),
     .test_enable (scan_en),
     .gated_clk   (level_clock[0])
   );
@@ -100,17 +117,21 @@ module sch_heap #(
   assign advance_pop[0] = pop_taken;
   assign advance_node[0] = {8'd0, root_right};
   assign advance_empty[0] = root_right ? pair_empty[1][1] : pair_empty[1][0];
+  assign advance_slots[0] = root_right ? right_slots[1] : left_slots[1];
+  assign advance_node_key[0] = root_right ? pair_keys[1][63:32] : pair_keys[1][31:0];
 
-  // The level 0 clock runs only in cycles with an operation at the root.
-  always_ff @(posedge level_clock[0] or negedge rst_n) begin
+  // The root key has no reset, since it is read only while entries is not zero.
+  always_ff @(posedge level_clock[0]) begin
+    if (root_write) begin
+      root_key <= root_next;
+    end
+  end
+
+  always_ff @(posedge level_clock[0]) begin
     if (!rst_n) begin
-      root_key <= 32'd0;
       entries <= 10'd0;
       pop_last <= 1'b0;
     end else begin
-      if (root_active && root_write) begin
-        root_key <= root_next;
-      end
       entries <= pop_taken ? entries - 10'd1 : entries + 10'd1;
       pop_last <= pop_taken;
     end
@@ -119,7 +140,7 @@ module sch_heap #(
   assign pop_key = root_key;
 
   // LATE FLAG
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       late <= 1'b0;
     end else begin
@@ -131,6 +152,9 @@ module sch_heap #(
 
   // LEVELS 1 TO 9
   for (genvar L = 1; L < LEVELS; L++) begin : g_level
+    localparam int WIDTH = 10 - L;              // bits of a free-slot count
+    localparam int PAIR_BITS = (L > 1) ? L - 1 : 1;
+
     logic [L-1:0] node;
     logic [31:0]  node_key;
     logic         select_write;
@@ -145,13 +169,14 @@ module sch_heap #(
     assign node = stage_node[L][L-1:0];
 
     // Stage registers
-    logic         valid_register;
-    logic         pop_register;
-    logic [8:0]   node_register;
-    logic [31:0]  key_register;
-    logic         empty_register;
+    logic             valid_register;
+    logic             pop_register;
+    logic [L-1:0]     node_register;
+    logic [31:0]      key_register;
+    logic             empty_register;
+    logic [WIDTH-1:0] slots_register;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
       if (!rst_n) begin
         valid_register <= 1'b0;
       end else begin
@@ -162,71 +187,65 @@ module sch_heap #(
     // Loaded on the clock of the level above, which runs whenever an operation leaves it.
     always_ff @(posedge level_clock[L-1]) begin
       pop_register <= advance_pop[L-1];
-      node_register <= advance_node[L-1];
+      node_register <= advance_node[L-1][L-1:0];
       key_register <= advance_key[L-1];
       empty_register <= advance_empty[L-1];
+      slots_register <= advance_slots[L-1][WIDTH-1:0];
     end
 
     assign stage_valid[L] = valid_register;
     assign stage_pop[L] = pop_register;
-    assign stage_node[L] = node_register;
+    assign stage_node[L] = 9'(node_register);
     assign stage_key[L] = key_register;
     assign stage_empty[L] = empty_register;
 
+    assign level_enable[L] = stage_valid[L] || !rst_n;
+
     sch_clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (stage_valid[L]),
+      .enable      (level_enable[L]),
       .test_enable (scan_en),
       .gated_clk   (level_clock[L])
     );
 
     // Free-slot counts
-    if (L == 1) begin : g_root_pair
-      sch_heap_counts #(.LEVEL(L)) u_counts (
-        .clk        (level_clock[L]),
-        .rst_n      (rst_n),
-        .update     (stage_valid[L]),
-        .pop        (stage_pop[L]),
-        .node       (node),
-        .pair       (1'b0),
-        .pair_empty (pair_empty[L]),
-        .pair_room  (pair_room[L])
-      );
-    end else begin : g_pair
-      sch_heap_counts #(.LEVEL(L)) u_counts (
-        .clk        (level_clock[L]),
-        .rst_n      (rst_n),
-        .update     (stage_valid[L]),
-        .pop        (stage_pop[L]),
-        .node       (node),
-        .pair       (stage_node[L-1][L-2:0]),
-        .pair_empty (pair_empty[L]),
-        .pair_room  (pair_room[L])
-      );
+    // A count is read with its sibling's one stage early and carried to the stage that updates it.
+    logic [PAIR_BITS-1:0] count_pair;
+    logic [2*WIDTH-1:0]      count_pairs;
+
+    if (L == 1) begin : g_root_count_pair
+      assign count_pair = 1'b0;
+    end else begin : g_count_pair
+      assign count_pair = stage_node[L-1][L-2:0];
     end
 
-    // Keys
-    // A flop level is read in the cycle of use, by an insert at this level or by a delete one level up.
-    // A macro level is read one cycle earlier, by an insert one level up or by a delete two levels up.
-    if (L == 1) begin : g_flops_root_pair
-      sch_heap_flop_level #(.LEVEL(L)) u_keys (
-        .clk          (level_clock[L]),
-        .write_enable (level_write[L]),
-        .write_node   (node),
-        .write_key    (level_key[L]),
-        .read_pair    (1'b0),
-        .read_keys    (pair_keys[L])
-      );
-    end else if (L < HEAP_FLOP_LEVELS) begin : g_flops
-      logic [L-2:0] read_pair;
+    sch_heap_counts #(.LEVEL(L)) u_counts (
+      .clk        (level_clock[L]),
+      .rst_n      (rst_n),
+      .update     (stage_valid[L]),
+      .pop        (stage_pop[L]),
+      .node       (node),
+      .node_slots (slots_register),
+      .pair       (count_pair),
+      .pair_slots (count_pairs),
+      .pair_empty (pair_empty[L]),
+      .pair_room  (pair_room[L])
+    );
 
-      // The pair address is registered one stage ahead to keep the select off the wide read mux.
-      always_ff @(posedge clk) begin
-        if (advance_valid[L-1] && !advance_pop[L-1]) begin
-          read_pair <= advance_node[L-1][L-1:1];
-        end else begin
-          read_pair <= advance_node[L-2][L-2:0];
-        end
+    assign left_slots[L] = 9'(count_pairs[WIDTH-1:0]);
+    assign right_slots[L] = 9'(count_pairs[2*WIDTH-1:WIDTH]);
+
+    // Keys
+    // A flop level is read by the stage above, and an insert carries its node's key down.
+    // A macro level is read one cycle earlier, by an insert one level up or by a delete two levels up.
+    if (L < HEAP_FLOP_LEVELS) begin : g_flops
+      logic [PAIR_BITS-1:0] read_pair;
+      logic [31:0]             node_key_register;
+
+      if (L == 1) begin : g_root_pair
+        assign read_pair = 1'b0;
+      end else begin : g_pair
+        assign read_pair = stage_node[L-1][L-2:0];
       end
 
       sch_heap_flop_level #(.LEVEL(L)) u_keys (
@@ -237,6 +256,12 @@ module sch_heap #(
         .read_pair    (read_pair),
         .read_keys    (pair_keys[L])
       );
+
+      always_ff @(posedge level_clock[L-1]) begin
+        node_key_register <= advance_node_key[L-1];
+      end
+
+      assign node_key = node_key_register;
     end else begin : g_macros
       logic         delete_read;
       logic         insert_read;
@@ -250,7 +275,6 @@ module sch_heap #(
 
       sch_heap_macro_level #(.LEVEL(L)) u_keys (
         .clk          (clk),
-        .rst_n        (rst_n),
         .read_enable  (read_enable),
         .read_pair    (read_pair),
         .read_keys    (pair_keys[L]),
@@ -259,10 +283,12 @@ module sch_heap #(
         .write_key    (level_key[L])
       );
 
+      assign node_key = node[0] ? pair_keys[L][63:32] : pair_keys[L][31:0];
+
       // Port rule
       // The only read allowed on the edge of a write to its word is a delete's, two levels behind the writer.
       always_ff @(posedge clk) begin
-        if (rst_n && read_enable && level_write[L] && read_pair == node[L-1:1]) begin
+        if (checking && read_enable && level_write[L] && read_pair == node[L-1:1]) begin
           assert (delete_read && stage_valid[L])
             else $error("level %0d: macro word read and written by operations other than the forwarded pair", L);
         end
@@ -279,8 +305,6 @@ module sch_heap #(
       assign child_empty = 2'b11;
       assign child_room = 2'b00;
     end
-
-    assign node_key = node[0] ? pair_keys[L][63:32] : pair_keys[L][31:0];
 
     sch_heap_select u_select (
       .pop           (stage_pop[L]),
@@ -306,20 +330,30 @@ module sch_heap #(
       assign advance_node[L] = 9'({node, select_right});
       assign advance_key[L] = advance_key_level;
       assign advance_empty[L] = select_right ? child_empty[1] : child_empty[0];
+      assign advance_slots[L] = select_right ? right_slots[L+1] : left_slots[L+1];
+      assign advance_node_key[L] = select_right ? child_keys[63:32] : child_keys[31:0];
     end
 
     // Insert steering
     always_ff @(posedge clk) begin
-      if (rst_n && stage_valid[L] && !stage_pop[L] && !stage_empty[L]) begin
+      if (checking && stage_valid[L] && !stage_pop[L] && !stage_empty[L]) begin
         assert (child_room != 2'b00)
           else $error("level %0d: insert at an occupied node with no room below", L);
+      end
+    end
+
+    // Count range
+    always_ff @(posedge clk) begin
+      if (checking && stage_valid[L]) begin
+        assert (stage_pop[L] ? !(&slots_register) : (|slots_register))
+          else $error("level %0d: free-slot count of node %0d would wrap", L, node);
       end
     end
   end
 
   // ASSERTIONS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checking) begin
       assert (!(insert_taken && heap_full))
         else $error("insert into a full heap");
       assert (!(pop_taken && heap_empty))

@@ -3,7 +3,6 @@ module sch_heap_macro_level #(
   parameter int LEVEL = 6
 ) (
   input  logic               clk,
-  input  logic               rst_n,
   input  logic               read_enable,
   input  logic [LEVEL-2:0]   read_pair,
   output logic [63:0]        read_keys,     // in the cycle after read_enable, right child in [63:32]
@@ -28,14 +27,12 @@ module sch_heap_macro_level #(
 
   // FORWARDING
   // A read on the edge of a write to the same word gets the old word from the macro,
-  // so the half being written is held here and replaces the macro's half.
+  // so the half being written is held here and replaces the macro's half. The flags
+  // have no reset because read_keys is used only in the cycle after a read.
   assign same_word = write_enable && (read_pair == write_pair);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      forward_left <= 1'b0;
-      forward_right <= 1'b0;
-    end else if (read_enable) begin
+  always_ff @(posedge clk) begin
+    if (read_enable) begin
       forward_left <= same_word && !write_node[0];
       forward_right <= same_word && write_node[0];
     end
