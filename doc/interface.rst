@@ -173,8 +173,11 @@ command is ``size * RATE[channel]``, a 16-bit product.
      - ``vt = bu = now`` and every entry ``= DEFAULT_LATENCY``
 
 Each operation uses the value of ``now`` in one cycle of its pipeline. For a dispatch that is
-one of the six cycles before ``disp_valid`` first rises for the command, and for an intake one
-of the five cycles after the accept. A bench that needs an exact figure keeps its traffic away
+a cycle between its pop and the first rise of ``disp_valid`` for the command, one of the six
+cycles before that rise when the output was not held. A command waiting in the output queue
+behind a low ``disp_ready`` keeps the prediction made when it entered the queue. For an intake
+it is a cycle after the accept, one of the first five when the predictor is not busy with
+other operations. A bench that needs an exact figure keeps its traffic away
 from tick boundaries or accepts either neighbouring value.
 
 Operations on one die take effect one at a time, each on the result of the ones before it,

@@ -9,7 +9,10 @@ At dispatch the completion is predicted again, and a miss warning goes back to t
 processor when that prediction passes the deadline. Completions from the channel sequencers
 correct the die state.
 
-The block is one flat ASAP7 design, ``eudora_sch``, clocked at 800 MHz, with 17 SRAM macros.
+The block is one flat ASAP7 design, ``eudora_sch``, clocked at 800 MHz, with 18 SRAM macros.
+The number of heap levels in flops, ``HEAP_FLOP_LEVELS``, may be 5 or 6. Each level moved
+into a register file adds one macro and leaves capacity and rate unchanged. We chose 5 from
+the cell counts of the first synthesis and placement, as the size section derives.
 What is seen at the ports and registers is in doc/interface.rst, which this document does not
 repeat. This document is the plan of the implementation: units, pipelines, memories, clocks,
 floorplan, power grid and test.
@@ -29,7 +32,7 @@ Units
    * - ``sch_cmd_store``
      - 1,024 entries of 128 bits in 8 ``fakeram_256x64``: four banks of a low and a high macro
    * - ``sch_heap``
-     - the 1,023-node min-heap: levels 0 to 5 in flops, levels 6 to 9 in register files
+     - the 1,023-node min-heap: levels 0 to 4 in flops, levels 5 to 9 in register files
    * - ``sch_predictor``
      - latency tables and die state, each in two mirrored copies, and the die-state update
        pipeline shared by intake, dispatch, completion, sweep, scrub and the register windows
@@ -69,6 +72,10 @@ Memories
      - ``fakeregfile_128x64``
      - 2
      - 128 each
+   * - heap level 5
+     - ``fakeregfile_64x64``
+     - 1
+     - 16
    * - heap level 6
      - ``fakeregfile_64x64``
      - 1

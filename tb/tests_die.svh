@@ -1,0 +1,166 @@
+  // DIE STATE
+
+  task automatic expect_die(input int die, input bit [31:0] vt_expected,
+                            input bit [31:0] bu_expected, input string what);
+    bit [31:0] vt;
+    bit [31:0] bu;
+    read_die(die, vt, bu);
+    if (vt != vt_expected || bu != bu_expected)
+      fail($sformatf("%s: die %0d has vt %0d and busy-until %0d, %0d and %0d expected", what,
+                     die, vt, bu, vt_expected, bu_expected));
+  endtask
+
+  task automatic expect_prediction(input int tag, input bit [31:0] expected, input string what);
+    wait_dispatched(tag, 400, what);
+    if (dispatch_prediction[tag] != expected)
+      fail($sformatf("%s: tag %0d predicted %0d, %0d expected", what, tag,
+                     dispatch_prediction[tag], expected));
+  endtask
+
+  // A completion of actual 0 on a die whose times are at most one table entry ahead of a
+  // frozen now leaves both times at now.
+  task automatic settle_die(input int die);
+    cpl_queue.push_back(make_completion(die, 0, 0));
+    wait_cycles(40);
+  endtask
+
+  // The six orders of an intake, a dispatch and a completion of one die
+  function automatic bit order_allowed(input bit [31:0] vt_start, input bit [31:0] bu_start,
+                                       input bit [31:0] now_value, input bit [31:0] intake,
+                                       input bit [31:0] service, input bit [31:0] correction,
+                                       input bit [31:0] prediction, input bit [31:0] vt_seen,
+                                       input bit [31:0] bu_seen);
+    int orders [6][3] = '{'{0, 1, 2}, '{0, 2, 1}, '{1, 0, 2}, '{1, 2, 0}, '{2, 0, 1}, '{2, 1, 0}};
+    foreach (orders[i]) begin
+      bit [31:0] vt = vt_start;
+      bit [31:0] bu = bu_start;
+      bit [31:0] p = 0;
+      for (int step = 0; step < 3; step++) begin
+        case (orders[i][step])
+          0: vt = smax(now_value, vt) + intake;
+          1: begin
+            p = smax(now_value, bu) + service;
+            bu = p;
+            vt = smax(vt, p);
+          end
+          default: begin
+            bu = smax(now_value, bu + correction);
+            vt = smax(now_value, vt + correction);
+          end
+        endcase
+      end
+      if (p == prediction && vt == vt_seen && bu == bu_seen)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic test_die_state();
+    bit [31:0] vt;
+    bit [31:0] bu;
+    bit [127:0] d;
+    int tag;
+    watchdog_cycles = 160_000;
+    power_on();
+
+    // Intake and completion of die 5 in the same cycle
+    set_time(65535, 900);
+    settle_die(5);
+    expect_die(5, 900, 900, "die 5 settled");
+    d = make_command(5, 0, 0, 0, 100_000);
+    send_command(d);
+    expect_prediction(field_tag(d), 1000, "die 5 first read");
+    wait_cycles(20);
+    expect_die(5, 1000, 1000, "die 5 before the same-cycle pair");
+    reg_write(ADDR_CREDIT, 0);
+    @(negedge clk);
+    d = make_command(5, 0, 0, 0, 100_000);
+    send_command(d);
+    cpl_queue.push_back(make_completion(5, 0, 60));
+    wait_cycles(60);
+    if (last_accept_cycle != last_completion_cycle)
+      fail($sformatf("intake at cycle %0d and completion at %0d, not in one cycle",
+                     last_accept_cycle, last_completion_cycle));
+    expect_die(5, 1060, 960, "die 5 after intake +100 and completion -40");
+    return_credits(0, 1);
+    expect_prediction(field_tag(d), 1060, "die 5 parked read");
+    reg_write(ADDR_CREDIT, 8);
+
+    // A late erase completion is counted once, with the scrub running
+    set_time(65535, 0);
+    settle_die(17);
+    reg_write(ADDR_SCRUB_INTERVAL, 8);
+    set_latency(17, 6, 30_000);
+    d = make_command(17, 2, 0, 0, 100_000);
+    send_command(d);
+    expect_prediction(field_tag(d), 30_000, "erase on an idle die");
+    set_time(1, 0);
+    while (now_low(cycle) < 49_700)
+      @(posedge clk);
+    cpl_queue.push_back(make_completion(17, 6, 50_000));
+    wait_cycles(30);
+    set_time(65535, 49_900);
+    expect_die(17, 50_000, 50_000, "die 17 after the erase completion");
+    d = make_command(17, 0, 0, 0, 100_000);
+    send_command(d);
+    expect_prediction(field_tag(d), 50_100, "read after the erase");
+
+    // Intake, dispatch and completion of die 12 at relative offsets 0 to 8 cycles
+    set_time(65535, 1000);
+    reg_write(ADDR_SCRUB_INTERVAL, 4096);
+    settle_die(12);
+    reg_write(ADDR_CREDIT + 4, 0);
+    d = make_command(12, 0, 0, 0, 1_000_000);
+    send_command(d);
+    tag = field_tag(d);
+    wait_cycles(40);
+    read_die(12, vt, bu);
+    if (vt != 1100 || bu != 1000)
+      fail($sformatf("die 12 starts at vt %0d and busy-until %0d, 1100 and 1000 expected", vt, bu));
+    for (int k = 0; k < 81; k++) begin
+      int intake_offset = k % 9;
+      int completion_offset = k / 9;
+      int actual = (k % 2) ? 130 : 60;
+      bit [31:0] vt_seen;
+      bit [31:0] bu_seen;
+      bit [127:0] next = make_command(12, 0, 0, 0, 1_000_000);
+      for (int step = 0; step < 9; step++) begin
+        @(negedge clk);
+        if (step == 0)
+          return_credits(1, 1);
+        if (step == intake_offset)
+          send_command(next);
+        if (step == completion_offset)
+          cpl_queue.push_back(make_completion(12, 0, actual));
+      end
+      wait_dispatched(tag, 200, "die 12 parked read");
+      wait_cycles(40);
+      read_die(12, vt_seen, bu_seen);
+      if (!order_allowed(vt, bu, 1000, 100, 100, 32'(actual - 100), dispatch_prediction[tag],
+                         vt_seen, bu_seen))
+        fail($sformatf("die 12, intake at +%0d, completion at +%0d: prediction %0d, vt %0d, busy-until %0d from vt %0d, busy-until %0d match no order",
+                       intake_offset, completion_offset, dispatch_prediction[tag], vt_seen,
+                       bu_seen, vt, bu));
+      vt = vt_seen;
+      bu = bu_seen;
+      tag = field_tag(next);
+    end
+    return_credits(1, 1);
+    wait_dispatched(tag, 200, "last die 12 read");
+    reg_write(ADDR_CREDIT + 4, 8);
+
+    // Stale times are scrubbed before they leave the serial window
+    set_time(65535, 1000);
+    settle_die(40);
+    reg_write(ADDR_SCRUB_INTERVAL, 8);
+    set_time(65535, 1000 + (1 << 30) + 5000);
+    wait_cycles(2500);
+    expect_die(40, 1000 + (1 << 30) + 5000, 1000 + (1 << 30) + 5000, "die 40 after one scrub round");
+    expect_die(41, 1000 + (1 << 30) + 5000, 1000 + (1 << 30) + 5000, "die 41 after one scrub round");
+    set_time(65535, 1000 + (1 << 31) + 10000);
+    d = make_command(40, 0, 0, 0, 1000 + (1 << 31) + 10500);
+    send_command(d);
+    expect_prediction(field_tag(d), 1000 + (1 << 31) + 10100, "read on a scrubbed die");
+    wait_drained(400, "die state");
+    check_counters();
+  endtask

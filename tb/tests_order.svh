@@ -1,0 +1,248 @@
+  // ORDER, CREDITS AND CAPACITY
+
+  task automatic wait_dispatched(input int tag, input longint timeout, input string what);
+    longint start = cycle;
+    while (outstanding.exists(tag) || tag_in_queue(tag)) begin
+      @(posedge clk);
+      if (cycle - start > timeout) begin
+        fail($sformatf("%s: tag %0d not dispatched after %0d cycles", what, tag, timeout));
+        if (outstanding.exists(tag)) begin
+          note($sformatf("tag %0d die %0d deadline %0d accepted at cycle %0d", tag,
+                         field_die(outstanding[tag].data), field_deadline(outstanding[tag].data),
+                         outstanding[tag].accepted));
+          dump_state(outstanding[tag].channel);
+        end
+        return;
+      end
+    end
+  endtask
+
+  function automatic bit tag_in_queue(input int tag);
+    foreach (cmd_queue[i])
+      if (field_tag(cmd_queue[i]) == tag)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int position_of(input int tag);
+    foreach (dispatch_order[i])
+      if (dispatch_order[i] == tag)
+        return i;
+    return -1;
+  endfunction
+
+  // CAPACITY
+  // Four late commands fill the warning queue with miss_ready low, so pops stop on an empty
+  // heap. Of 1,024 more commands, 1,023 are taken and the last waits at the port.
+  task automatic test_capacity();
+    int tags [1024];
+    longint accepted_before;
+    longint held_since;
+    bit [31:0] data;
+    watchdog_cycles = 40_000;
+    power_on();
+    set_time(80, 1000);
+    miss_hold = 1'b1;
+    for (int i = 0; i < 4; i++)
+      send_command(make_command(i * 8, 0, 0, 0, 32'h0));
+    while (sb_count_dispatched < 4 && cycle < 10_000)
+      @(posedge clk);
+    wait_cycles(30);
+    if (miss_expected.size() != 4)
+      fail($sformatf("%0d warnings owed, 4 expected", miss_expected.size()));
+
+    accepted_before = accepted_total;
+    for (int i = 0; i < 1024; i++) begin
+      bit [127:0] d = make_command(i % 128, i % 3, i % 2, i % 5, 32'h0100_0000 + i);
+      tags[i] = field_tag(d);
+      send_command(d);
+    end
+    while (accepted_total - accepted_before < 1023 && cycle < 20_000)
+      @(posedge clk);
+    held_since = cycle;
+    wait_cycles(2000);
+    if (accepted_total - accepted_before != 1023)
+      fail($sformatf("%0d commands taken with the heap stopped, 1023 expected",
+                     accepted_total - accepted_before));
+    if (cmd_ready)
+      fail("cmd_ready high with 1,023 keys held");
+    if (!cmd_valid || field_tag(cmd_data) != tags[1023])
+      fail("the 1,024th command is not waiting at the port");
+    if (sb_count_dispatched != 4)
+      fail($sformatf("%0d dispatches while the warning queue was full", sb_count_dispatched - 4));
+    reg_expect(ADDR_HEAP_ENTRIES, 1023, 32'h3FF);
+    reg_expect(ADDR_CNT_ACCEPTED, 1027);
+
+    miss_hold = 1'b0;
+    for (int channel = 0; channel < 16; channel++)
+      credits_automatic(channel, 2, 20);
+    wait_drained(12000, "capacity");
+    foreach (tags[i])
+      if (position_of(tags[i]) < 0)
+        fail($sformatf("tag %0d never dispatched", tags[i]));
+    check_counters();
+  endtask
+
+  // STARVED CHANNEL
+  // Channel 0 holds the 40 earliest deadlines without credits while channels 1 to 15 keep
+  // flowing; its commands leave in pop order when credits come back, each predicted at
+  // its own dispatch.
+  task automatic test_starved();
+    int starved_tags [40];
+    int others = 300;
+    int first_other;
+    bit [31:0] data;
+    watchdog_cycles = 60_000;
+    power_on();
+    set_time(4, 0);
+    reg_write(ADDR_CREDIT, 0);
+    for (int channel = 1; channel < 16; channel++)
+      credits_automatic(channel, 10, 40);
+    for (int i = 0; i < 40; i++) begin
+      bit [127:0] d = make_command(i % 8, 0, 0, 0, bench_now() + 100 + i);
+      starved_tags[i] = field_tag(d);
+      send_command(d);
+    end
+    first_other = dispatch_order.size();
+    for (int i = 0; i < others; i++)
+      send_command(make_command(8 + $urandom_range(119), $urandom_range(2), 0, 0,
+                                bench_now() + 4000 + i));
+    drain_with_starved_channel(0, 20000);
+    if (dispatch_order.size() - first_other != others)
+      fail($sformatf("%0d of %0d commands of channels 1 to 15 dispatched",
+                     dispatch_order.size() - first_other, others));
+    reg_expect(ADDR_CNT_PARKED, 40);
+
+    // Time passes, so each prediction at release is later than at the pop
+    wait_cycles(3000);
+    first_other = dispatch_order.size();
+    for (int i = 0; i < 40; i++) begin
+      return_credits(0, 1);
+      wait_cycles(3);
+    end
+    wait_drained(2000, "starved");
+    for (int i = 0; i < 40; i++)
+      if (dispatch_order[first_other + i] != starved_tags[i])
+        fail($sformatf("channel 0 released tag %0d as number %0d, tag %0d expected",
+                       dispatch_order[first_other + i], i, starved_tags[i]));
+    reg_expect(ADDR_PARKED, 0, 32'h7FF);
+
+    // Parked X and a new Y of the same channel popped as the credit returns
+    credit_auto[3] = 1'b0;
+    wait_cycles(60);
+    set_time(65535, 1000);
+    reg_write(ADDR_CREDIT + 4 * 3, 0);
+    for (int offset = 0; offset <= 10; offset++) begin
+      bit [127:0] x = make_command(24 + offset % 8, 0, 0, 0, 32'd5000);
+      bit [127:0] y = make_command(24 + (offset + 3) % 8, 0, 0, 0, 32'd6000);
+      send_command(x);
+      wait_cycles(60);
+      reg_expect(ADDR_PARKED, 1, 32'h7FF);
+      @(negedge clk);
+      send_command(y);
+      wait_cycles(offset);
+      return_credits(3, 1);
+      wait_dispatched(field_tag(x), 200, "parked X");
+      wait_cycles(40);
+      if (!outstanding.exists(field_tag(y)))
+        fail($sformatf("credit return at offset %0d: Y left with the single credit", offset));
+      return_credits(3, 1);
+      wait_dispatched(field_tag(y), 200, "Y");
+      if (position_of(field_tag(y)) < position_of(field_tag(x)))
+        fail($sformatf("credit return at offset %0d: Y (deadline 6000) left before parked X (deadline 5000)",
+                       offset));
+    end
+    wait_drained(1000, "parked order");
+    check_counters();
+  endtask
+
+  // EARLIER DEADLINE ACCEPTED AFTER A COMMAND WAS PARKED
+  // Deadline order asks U to leave first; the parked list keeps pop order.
+  task automatic test_parked_deadline();
+    watchdog_cycles = 20_000;
+    power_on();
+    set_time(65535, 1000);
+    reg_write(ADDR_CREDIT + 4 * 3, 0);
+    for (int round = 0; round < 4; round++) begin
+      bit [127:0] x = make_command(24 + round, 0, 0, 0, 32'd5000);
+      bit [127:0] u = make_command(28 + round, 0, 0, 0, 32'd4000);
+      send_command(x);
+      wait_cycles(60);
+      send_command(u);
+      wait_cycles(60);
+      reg_expect(ADDR_PARKED, 2, 32'h7FF);
+      return_credits(3, 2);
+      wait_dispatched(field_tag(x), 200, "X");
+      wait_dispatched(field_tag(u), 200, "U");
+      if (position_of(field_tag(u)) > position_of(field_tag(x)))
+        fail($sformatf("round %0d: U (deadline 4000) left after X (deadline 5000), which was parked first",
+                       round));
+    end
+    wait_drained(1000, "parked deadline");
+  endtask
+
+  // OVERDUE AND FAR DEADLINES
+  // The output is held while the mix is accepted, then the order must follow the clamped keys.
+  task automatic test_deadlines();
+    bit [31:0] now_value;
+    int mix [$];
+    int first;
+    int rounds = 6;
+    watchdog_cycles = 40_000;
+    power_on();
+    set_time(80, 2_000_000);
+    for (int channel = 0; channel < 16; channel++)
+      credits_automatic(channel, 2, 10);
+    for (int round = 0; round < rounds; round++) begin
+      int order [$];
+      disp_hold = 1'b1;
+      for (int i = 0; i < 8; i++)
+        send_command(make_command(i, 0, 0, 0, bench_now() + 10));
+      while (!disp_valid)
+        @(posedge clk);
+      wait_cycles(60);
+      first = dispatch_order.size();
+      now_value = bench_now();
+      mix.delete();
+      for (int i = 0; i < 24; i++) begin
+        bit [31:0] deadline;
+        bit [127:0] d;
+        case (i % 8)
+          0: deadline = now_value - 1_570_000 - $urandom_range(1000);
+          1: deadline = now_value + 790_000 + $urandom_range(1000);
+          2: deadline = now_value + 5_000_000 + $urandom_range(1000);
+          3: deadline = now_value + (1 << 20) + $urandom_range(100);
+          4: deadline = now_value - 32'h7FFF_FF00;
+          5: deadline = now_value + 32'h7FFF_FF00;
+          default: deadline = now_value + $urandom_range(3000) - 200;
+        endcase
+        d = make_command(16 + $urandom_range(111), $urandom_range(2), 0, 0, deadline);
+        mix.push_back(field_tag(d));
+        send_command(d);
+      end
+      while (cmd_queue.size() > 0 || cmd_valid)
+        @(posedge clk);
+      wait_cycles(100);
+      disp_hold = 1'b0;
+      wait_drained(2000, "deadlines");
+
+      // The mix leaves in clamped key order; 8 ticks cover the time it took to accept it
+      for (int i = first; i < dispatch_order.size(); i++)
+        foreach (mix[j])
+          if (mix[j] == dispatch_order[i])
+            order.push_back(dispatch_order[i]);
+      if (order.size() != mix.size())
+        fail($sformatf("round %0d: %0d of %0d commands dispatched", round, order.size(),
+                       mix.size()));
+      for (int i = 0; i + 1 < order.size(); i++) begin
+        bit [31:0] key_a = key_offset(dispatch_deadline[order[i]], now_value);
+        bit [31:0] key_b = key_offset(dispatch_deadline[order[i + 1]], now_value);
+        if ($signed(key_a - key_b) > 8)
+          fail($sformatf("round %0d: tag %0d (key now + %0d) left before tag %0d (key now + %0d)",
+                         round, order[i], $signed(key_a - now_value), order[i + 1],
+                         $signed(key_b - now_value)));
+      end
+    end
+    reg_expect(ADDR_STATUS, 0, 32'h2);
+    check_counters();
+  endtask
