@@ -2,23 +2,28 @@
 
 SIGNOFF_CONFIG := signoff/eudora_sch.toml
 PYTHON ?= python3
-THREADS ?= 8
+THREADS ?= 6
 
-.PHONY: ci test-model bench mutants coverage early check-floorplan signoff clean
+.PHONY: ci test-model function early-ci check-floorplan-ci signoff clean
 
-# CI: function checks, the model's tests, the flow through global placement and the early sign-off
-ci: test-model bench flow-place check-floorplan early
+# CI: the model's tests, the function checks, and the flow through global placement with its
+# own checks and the early sign-off. The function checks and the flow run side by side (make -j2).
+ci: test-model function early-ci
 
 test-model:
 	$(PYTHON) -m pytest -q tests
 
-bench:
+function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/function
 
-early: flow-place
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_ODB) --out build/signoff/early
+check-floorplan-ci: flow-ci
+	CHECK_INPUT=$(FLOW_BUILD)/3_1_place_global.odb $(RUN_TCL) scripts/check_floorplan.tcl
+	$(MAKE) -f flow/flow.mk flow-check-cases
 
--include flow/flow.mk
+early-ci: check-floorplan-ci
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_BUILD)/3_1_place_global.odb --out build/signoff/early
+
+include flow/flow.mk
 
 clean:
 	rm -rf build/*

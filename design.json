@@ -65,8 +65,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/eudora_sch_func.sdc",
-      "constraints/eudora_sch_shift.sdc"
+      "constraints/eudora_sch_func.sdc"
     ]
   },
   "goal": {

@@ -15,48 +15,63 @@ foreach master {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
 }
 
 # Budgets count from the mean clock arrival at the registers once the tree is built.
+# An interface without a budget in the mode has no port delays.
 source /opt/signoff/sdc.tcl
 set clk_reference [at_mean_arrival clk]
 set hclk_reference [at_mean_arrival hclk]
 
 # INTAKE (clk, north)
-set_input_delay {*}$clk_reference -max $budget(intake) [get_ports {cmd_valid cmd_data[*]}]
-set_input_delay {*}$clk_reference -min 0 [get_ports {cmd_valid cmd_data[*]}]
-set_output_delay {*}$clk_reference -max $budget(intake) [get_ports cmd_ready]
-set_output_delay {*}$clk_reference -min 0 [get_ports cmd_ready]
+if {[info exists budget(intake)]} {
+  set_input_delay {*}$clk_reference -max $budget(intake) [get_ports {cmd_valid cmd_data[*]}]
+  set_input_delay {*}$clk_reference -min 0 [get_ports {cmd_valid cmd_data[*]}]
+  set_output_delay {*}$clk_reference -max $budget(intake) [get_ports cmd_ready]
+  set_output_delay {*}$clk_reference -min 0 [get_ports cmd_ready]
+}
 
 # MISS WARNING (clk, north)
-set_input_delay {*}$clk_reference -max $budget(miss) [get_ports miss_ready]
-set_input_delay {*}$clk_reference -min 0 [get_ports miss_ready]
-set_output_delay {*}$clk_reference -max $budget(miss) [get_ports {miss_valid miss_data[*]}]
-set_output_delay {*}$clk_reference -min 0 [get_ports {miss_valid miss_data[*]}]
+if {[info exists budget(miss)]} {
+  set_input_delay {*}$clk_reference -max $budget(miss) [get_ports miss_ready]
+  set_input_delay {*}$clk_reference -min 0 [get_ports miss_ready]
+  set_output_delay {*}$clk_reference -max $budget(miss) [get_ports {miss_valid miss_data[*]}]
+  set_output_delay {*}$clk_reference -min 0 [get_ports {miss_valid miss_data[*]}]
+}
 
 # DISPATCH (clk, south)
-set_input_delay {*}$clk_reference -max $budget(dispatch) [get_ports disp_ready]
-set_input_delay {*}$clk_reference -min 0 [get_ports disp_ready]
-set_output_delay {*}$clk_reference -max $budget(dispatch) [get_ports {disp_valid disp_data[*]}]
-set_output_delay {*}$clk_reference -min 0 [get_ports {disp_valid disp_data[*]}]
+if {[info exists budget(dispatch)]} {
+  set_input_delay {*}$clk_reference -max $budget(dispatch) [get_ports disp_ready]
+  set_input_delay {*}$clk_reference -min 0 [get_ports disp_ready]
+  set_output_delay {*}$clk_reference -max $budget(dispatch) [get_ports {disp_valid disp_data[*]}]
+  set_output_delay {*}$clk_reference -min 0 [get_ports {disp_valid disp_data[*]}]
+}
 
 # CREDITS (clk, south)
-set_input_delay {*}$clk_reference -max $budget(credits) [get_ports {credit_return[*]}]
-set_input_delay {*}$clk_reference -min 0 [get_ports {credit_return[*]}]
+if {[info exists budget(credits)]} {
+  set_input_delay {*}$clk_reference -max $budget(credits) [get_ports {credit_return[*]}]
+  set_input_delay {*}$clk_reference -min 0 [get_ports {credit_return[*]}]
+}
 
 # COMPLETION (clk, south)
-set_input_delay {*}$clk_reference -max $budget(completion) [get_ports {cpl_valid cpl_data[*]}]
-set_input_delay {*}$clk_reference -min 0 [get_ports {cpl_valid cpl_data[*]}]
-set_output_delay {*}$clk_reference -max $budget(completion) [get_ports cpl_ready]
-set_output_delay {*}$clk_reference -min 0 [get_ports cpl_ready]
+if {[info exists budget(completion)]} {
+  set_input_delay {*}$clk_reference -max $budget(completion) [get_ports {cpl_valid cpl_data[*]}]
+  set_input_delay {*}$clk_reference -min 0 [get_ports {cpl_valid cpl_data[*]}]
+  set_output_delay {*}$clk_reference -max $budget(completion) [get_ports cpl_ready]
+  set_output_delay {*}$clk_reference -min 0 [get_ports cpl_ready]
+}
 
 # AHB-LITE (hclk, west)
-set ahb_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hready hwdata[*]}]
-set ahb_outputs [get_ports {hrdata[*] hreadyout hresp}]
-set_input_delay {*}$hclk_reference -max $budget(ahb) $ahb_inputs
-set_input_delay {*}$hclk_reference -min 0 $ahb_inputs
-set_output_delay {*}$hclk_reference -max $budget(ahb) $ahb_outputs
-set_output_delay {*}$hclk_reference -min 0 $ahb_outputs
+if {[info exists budget(ahb)]} {
+  set ahb_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hready hwdata[*]}]
+  set ahb_outputs [get_ports {hrdata[*] hreadyout hresp}]
+  set_input_delay {*}$hclk_reference -max $budget(ahb) $ahb_inputs
+  set_input_delay {*}$hclk_reference -min 0 $ahb_inputs
+  set_output_delay {*}$hclk_reference -max $budget(ahb) $ahb_outputs
+  set_output_delay {*}$hclk_reference -min 0 $ahb_outputs
+}
 
 # SCAN (clk, west)
-set_input_delay {*}$clk_reference -max $budget(scan) [get_ports {scan_in[*]}]
-set_input_delay {*}$clk_reference -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$clk_reference -max $budget(scan) [get_ports {scan_out[*]}]
-set_output_delay {*}$clk_reference -min 0 [get_ports {scan_out[*]}]
+if {[info exists budget(scan)]} {
+  set_input_delay {*}$clk_reference -max $budget(scan) [get_ports {scan_in[*]}]
+  set_input_delay {*}$clk_reference -min 0 [get_ports {scan_in[*]}]
+  set_output_delay {*}$clk_reference -max $budget(scan) [get_ports {scan_out[*]}]
+  set_output_delay {*}$clk_reference -min 0 [get_ports {scan_out[*]}]
+}

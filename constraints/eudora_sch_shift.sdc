@@ -11,6 +11,8 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
 # PORT BUDGETS
+# Only the scan ports have a shift budget in the specification. The functional ports get one
+# of a quarter period too, so that no endpoint goes untimed in this mode.
 array set budget {
   intake     2500
   miss       2500

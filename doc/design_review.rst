@@ -26,49 +26,49 @@ README.
      - high
      - A background scrub visits one die every ``SCRUB_INTERVAL`` cycles and rewrites stale
        times to ``now`` (rule changed by SR-6).
-     - bench ``test=scrub``
+     - bench ``test=die_state``
    * - DR-02
      - A parked command kept a prediction made before its credit wait and left late with no
        warning.
      - high
      - Only the store index is parked. The command is predicted when it is dispatched.
-     - bench ``test=credits``
+     - bench ``test=starved``
    * - DR-03
      - One credit-starved channel stopped dispatch on all 16.
      - high
      - Shared parking, replaced by per-channel parked lists (SR-2).
-     - bench ``test=credits``
+     - bench ``test=workload`` (channel 0 starved while 1 to 15 run at the rate)
    * - DR-04
      - An intake and a completion on one die in the same cycles erased each other's change.
      - high
      - One die-state update pipeline with forwarding from every write in flight, made
        complete by SR-3.
-     - bench ``test=same_die``
+     - bench ``test=die_state`` (every order of offsets 0 to 8)
    * - DR-05
      - Fixed write stages of two users met on one single-port memory.
      - high
      - Heap operations start on even cycles only, and every shared port gives each user
        fixed phases. Assertions on every port.
-     - RTL assertions under every bench run
+     - RTL assertions on every port, exercised by ``test=random``
    * - DR-06
      - A reset of one domain alone repeated a held AHB write or completed the next access
        with stale data.
      - high
      - Every crossing flop is reset by both resets, an access during either reset gets ERROR,
        and the minimum reset length covers the other clock's synchronizer (refined by SR-4).
-     - bench ``test=resets``
+     - bench ``test=reset``
    * - DR-07
      - AHB writes during the post-reset sweep were lost or overwritten with OKAY.
      - high
      - The sweep samples the default once, and accesses wait until the sweep ends.
-     - bench ``test=registers``
+     - bench ``test=reset``
    * - DR-08
      - A deadline far overdue compared later than one far ahead, and three keys could order
        cyclically.
      - medium
      - The key's deadline is clamped into ``[now, now + 2^20 - 1]`` and a root that waits
        longer sets a sticky flag.
-     - bench ``test=order``
+     - bench ``test=deadlines``
    * - DR-09
      - Holding registers for parked commands were missing from the size budget.
      - high
@@ -106,14 +106,14 @@ README.
      - Per-channel parked lists linked through the store entries, so every command can wait
        there. The dispatched word carries the dispatch prediction, which frees store bits for
        the links.
-     - bench ``test=credits``
+     - bench ``test=starved``, ``test=random`` seed 2
    * - SR-3
      - Two die-state operations that read one die in the same cycle both saw the old value,
        and one update was lost.
      - high
      - One die-state operation is admitted per cycle, before its read, dispatch first. The
        losing operation waits whole and reads through forwarding.
-     - bench ``test=same_die``
+     - bench ``test=die_state``
    * - SR-4
      - ``rst_n`` alone lost a waiting AHB access, and its release, synchronized to ``clk``,
        also released ``hclk`` flops.
@@ -121,7 +121,7 @@ README.
      - Each side of the crossing is reset from both resets, released by a synchronizer on its
        own clock. The response state stays on ``hresetn``, and a waiting access ends with
        ERROR.
-     - bench ``test=resets``
+     - bench ``test=reset``
    * - SR-5
      - A parked command could be overtaken by a newer pop of its channel that met the
        returning credit first. Separately, a command accepted later with an earlier deadline
@@ -129,10 +129,10 @@ README.
      - medium
      - A pop of a channel with parked or re-entering commands is parked behind them. The
        second half stays open: a channel's parked commands leave in pop order.
-     - bench ``test=credits``; the open half in ``test=park_order``, listed in tb/pending
+     - bench ``test=starved``; the open half fails in ``test=parked_deadline``, listed in tb/pending
    * - SR-6
      - The scrub's ``max(now, time)`` raised busy-until during a long erase, so a late
        completion counted most of its overrun twice.
      - medium
      - The scrub rewrites a time only when it lies more than 2^30 ticks from ``now``.
-     - bench ``test=scrub``
+     - bench ``test=die_state``

@@ -1,5 +1,3 @@
-# OpenROAD flow of eudora_sch through placement. Included from the top
-# Makefile, or run alone: make -f flow/flow.mk place
 FLOW_BUILD ?= build/flow
 DESIGN_FILES ?= $(shell python3 -c 'import glob, json; print(" ".join(sorted(f for p in json.load(open("design.json"))["files"] for f in glob.glob(p))))')
 OPENROAD ?= openroad
@@ -8,6 +6,7 @@ PLACE_EFFORT ?= full
 export FLOW_BUILD DESIGN_FILES
 
 B := $(FLOW_BUILD)
+PLACED_ODB := $(B)/3_2_place_detail.odb
 SIGN = python3 flow/signature.py
 RUN_TCL = $(OPENROAD) -no_init -exit -threads 8
 RUN_PYTHON = PYTHONPATH=flow $(OPENROAD) -python -no_init
@@ -16,7 +15,7 @@ COMMON = flow/config/common.tcl flow/flow.mk flow/signature.py
 FLOORPLAN_SETTINGS = flow/config/floorplan.tcl flow/settings.py flow/report.tcl flow/regions.tcl flow/report_stage.tcl
 SDC = constraints/eudora_sch_func.sdc constraints/eudora_sch_shift.sdc constraints/eudora_sch_ports.sdc
 
-.PHONY: flow-synth flow-floorplan flow-place flow-place-global flow-ci flow-early flow-check flow-check-cases flow-clean FORCE
+.PHONY: flow-synth flow-floorplan flow-place flow-place-global flow-ci flow-early flow-check flow-check-cases check-floorplan flow-clean FORCE
 
 flow-synth: $(B)/1_synth.v
 flow-floorplan: $(B)/2_6_scan.odb
@@ -97,6 +96,8 @@ flow-early: $(B)/3_2_place_detail.odb
 # FLOORPLAN AND SCAN TARGETS
 flow-check: $(B)/3_2_place_detail.odb
 	CHECK_INPUT=$(B)/3_2_place_detail.odb $(RUN_TCL) scripts/check_floorplan.tcl
+
+check-floorplan: flow-check flow-check-cases
 
 # The check must fail on a pin on the wrong edge, with that reason.
 flow-check-cases:

@@ -1,0 +1,39 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at SS (setup, 5% OCV, 30 ps
+uncertainty, ideal clocks before the tree) and FF (hold). Cells are placed cells without taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area (um2)
+   * - :doc:`01_heap6`
+     - working tree after 6efdf2c
+     - detailed placement
+     - -324
+     - -5,232
+     - -15
+     - not routed
+     - not run
+     - 60,215
+     - 31,181 core
+   * - :doc:`02_heap5`
+     - 0e8960b
+     - detailed placement
+     - -255
+     - -3,828
+     - -22
+     - not routed
+     - not run
+     - 51,915
+     - 29,860 core
