@@ -2,19 +2,25 @@ Sizes and margins
 -----------------
 
 Macro area. Ten ``fakeram_256x64`` of 16.72 x 42.0 um (702.2 um2), five
-``fakeregfile_128x64`` of 8.36 x 33.6 um (280.9 um2) and two ``fakeregfile_64x64`` of
-8.36 x 28.0 um (234.1 um2) make 8,895 um2.
+``fakeregfile_128x64`` of 8.36 x 33.6 um (280.9 um2) and three ``fakeregfile_64x64`` of
+8.36 x 28.0 um (234.1 um2) make 9,129 um2.
+
+Heap levels in flops. The first full synthesis and placement with six flop levels gave
+60,215 placed cells (runs/01_heap6.rst). Moving level 5 into a register file removes 992 key
+flops and about 4,000 cells, and adds one macro, so ``HEAP_FLOP_LEVELS`` = 5 comes nearest
+the planned 50,000 placed cells (51,915 in runs/02_heap5.rst).
 
 Core. The requirements fix the starting utilization at 52%, counting standard cells and
 macros over the core, and the outline at 4:1. With a synthesized cell area ``A`` the core area
-is ``(A + 8,895) / 0.52`` and its height is the square root of a quarter of that. The flow
+is ``(A + 9,129) / 0.52`` and its height is the square root of a quarter of that. The flow
 computes both from the real synthesis (flow/floorplan.tcl) and writes them to
-build/flow/outline.tcl. The outline is fixed at RTL freeze. Until then it follows the netlist.
+build/flow/outline.tcl. With ``A`` = 6,391 um2 (run 02) the core is 345.6 x 86.4 um. The
+outline is fixed at RTL freeze. Until then it follows the netlist.
 
 Cycle budget. The period is 1,250 ps. Setup uncertainty takes 30 ps and the 5% late derate
 about 55 ps of a full-length path, which leaves about 1,150 ps of logic and wire on a
-flop-to-flop path at SS. A macro read costs 240 ps of clock to output (218 ps with the 10%
-derate of a typical-only view) and a macro write 55 ps of setup, so a level of the heap has
+flop-to-flop path at SS. A macro read costs 240 ps of clock to output (218 ps in the view, with its 10%
+derate) and a macro write 55 ps of setup, so a level of the heap has
 about 850 ps for its compare, select and write-back.
 
 Port budgets. The outside world takes 500 ps of the cycle on intake and miss warning, 560 ps
