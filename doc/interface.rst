@@ -213,9 +213,10 @@ past its offset. A root key that has waited longer sets the sticky ``STATUS.late
   warning queue could not take what is already in the pipeline.
 
 Credits. Each channel has an 8-bit credit count, ``CREDIT[c]``, 8 after reset. A high bit of
-``credit_return`` adds one credit in that cycle (the count saturates at 255). A dispatch takes
-one. A write to ``CREDIT[c]`` sets the count, and a return or take in the same cycle is then
-dropped. Firmware writes it only while the channel is idle.
+``credit_return`` is registered at the port and adds one credit in the next cycle (the count
+saturates at 255). A dispatch takes one. A write to ``CREDIT[c]`` sets the count, and a return
+or take that would count in the same cycle is then dropped. Firmware writes it only while the
+channel is idle.
 
 Capacity. The store holds 1,024 commands and the heap 1,023 keys. ``cmd_ready`` is low while
 either would overflow, counting the commands that are accepted and not yet in the heap, so an

@@ -90,6 +90,12 @@ command has left the heap but keeps its store entry, either limit can stop the p
 stopped the heap limit stops it at 1,023 commands. With every command parked the store limit
 stops it at 1,024.
 
+Because ``cmd_valid`` arrives late in the cycle, the counts and ``cmd_ready`` are computed
+twice from flops, once for an accept and once without, and the handshake only selects one of
+the two in the last mux before each register. The store frees come from a flop in the
+dispatch, a cycle after the output handshake, so ``disp_ready`` has no path into the
+admission.
+
 The free map has one bit per entry in 32 rows of 32. A row summary bit per row is kept in
 flops. The next index is found in two stages: the lowest row with a free entry and that row's
 bits are registered, and the lowest free bit of the row is found in the next cycle. The second
@@ -208,10 +214,12 @@ A warning is raised when the lateness, as a signed 32-bit number, is greater tha
 is judged one cycle after the command is pushed, so the command can leave a cycle before its
 warning or, when ``disp_ready`` is low, long after it.
 
-The store entry is freed in the cycle of the ``disp_valid`` and ``disp_ready`` handshake, so
-the block never holds more than 1,024 commands.
+The store entry is freed in the cycle after the ``disp_valid`` and ``disp_ready`` handshake,
+from a flop, so the block never holds more than 1,024 commands.
 
 The P0 decision is made in the odd cycle from registered state, with the next credit counts.
+Takes come only in even cycles (P2), so the decision counts only the registered returns and a
+register write, and the store data of a P2 never reach it.
 Parked lists change only in even cycles, so nothing else can move between the decision and
 its slot. A channel is eligible for re-entry when its list is not empty, its head is not in
 transit and it has a credit. When any channel is eligible, one re-enters (round robin from the
@@ -265,10 +273,12 @@ it, so it leaves after it. The order between channels is unchanged.
 Credits
 ~~~~~~~
 
-Each channel has an 8-bit counter, 8 after reset. A ``credit_return`` bit adds one, saturating
-at 255, and a dispatch takes one in P2. A return and a take in one cycle cancel. A
-``credit_write`` sets the counter and drops a return or take in the same cycle. The counters
-drive ``credit_count`` for the registers. A take at zero cannot happen unless firmware writes a
+Each channel has an 8-bit counter, 8 after reset. ``credit_return`` is registered at the port
+(one flop per channel), and a registered bit adds one in the next cycle, saturating at 255.
+A dispatch takes one in P2. A return and a take in one cycle cancel. A ``credit_write`` sets
+the counter and drops a return or take in the same cycle. The port arrives late in the cycle,
+and without the register it would pass through the counters into the re-entry choice. The
+counters drive ``credit_count`` for the registers. A take at zero cannot happen unless firmware writes a
 counter while its channel is busy, and it is asserted.
 
 Output and miss queues
@@ -281,14 +291,17 @@ has four entries of 32 bits.
 
 A command reserves one place in each queue from P0. It gives the output place back when it is
 parked or dispatched, and the miss place when it is parked, when it raises no warning, or when
-its warning leaves. A slot is started only if both queues still have a free place after all
-reservations (three and four places). Pops therefore stop while either queue could not take
-what is in flight, and never overflow it.
+its warning leaves. A place given back at a port handshake is released in the next cycle,
+from a flop, so ``disp_ready`` and ``miss_ready`` drive only the queue heads. A slot is started
+only if both queues still have a free place after all reservations (three and four places).
+Pops therefore stop while either queue could not take what is in flight, and never overflow
+it.
 
-The output depth of three is the smallest that keeps one start per slot with ``disp_ready``
-high. At a start in slot ``s``, the commands of slots ``s - 2`` and ``s - 4`` are still in the
-pipeline and the one of slot ``s - 6`` has left. The miss queue with four entries keeps the
-same rate when every command raises a warning.
+At the sustained rate of one start every two slots, at most two commands hold output places at
+a time, so the late release costs nothing. With a start in every slot the command of slot
+``s - 6`` leaves in the odd cycle before slot ``s`` and is released only after the decision, so
+back-to-back starts then come in two slots out of three. The miss queue with four entries keeps
+the sustained rate when every command raises a warning.
 
 Events
 ~~~~~~
@@ -356,14 +369,14 @@ Flop counts from a generic synthesis (Yosys, assertions removed):
      - 417
    * - miss queue (4 x 32)
      - 132
-   * - credits
-     - 128
-   * - dispatch pipeline and reservations
-     - 216
+   * - credits and registered returns
+     - 144
+   * - dispatch pipeline, reservations and free register
+     - 228
    * - store port registers
      - 4
    * - total
-     - 3,504
+     - 3,532
 
 The total is about 700 flops over the plan's 2,800 for these units. The difference comes
 from the parked lists (the tail words alone are 512 flops) and the three-entry output queue.

@@ -21,6 +21,8 @@ module sch_completion (
   logic        push;
   logic        pop;
   logic        push_to_head;
+  logic        ready_kept;
+  logic        ready_added;
 
   // HANDSHAKE
   assign push = cpl_valid && cpl_ready;
@@ -38,11 +40,15 @@ module sch_completion (
     end
   end
 
+  // cpl_valid only selects between the two prepared outcomes
+  assign ready_kept = !sweep_busy && !(count == 2'd2 && !pop);
+  assign ready_added = !sweep_busy && !(count == 2'd1 && !pop) && !(count == 2'd2 && pop);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cpl_ready <= 1'b0;
     end else begin
-      cpl_ready <= !sweep_busy && (count_next != 2'd2);
+      cpl_ready <= push ? ready_added : ready_kept;
     end
   end
 

@@ -61,18 +61,31 @@ module sch_dispatch (
 
   // RESERVATIONS
   // Every command from P0 on holds one place in the output queue and one in the miss queue,
-  // so pops stop before either could overflow.
+  // so pops stop before either could overflow. A place is given back a cycle after its
+  // handshake, from flops, so that disp_ready and miss_ready reach only the queue heads.
   logic [1:0] output_reserved;
   logic [1:0] output_reserved_next;
   logic [2:0] miss_reserved;
   logic [2:0] miss_reserved_next;
   logic       room;
+  logic       dispatched_before;
+  logic       missed_before;
 
   assign dispatched = disp_valid && disp_ready;
   assign missed = miss_valid && miss_ready;
 
-  assign output_reserved_next = output_reserved + 2'(start) - 2'(park) - 2'(dispatched);
-  assign miss_reserved_next = miss_reserved + 3'(start) - 3'(park) - 3'(judge_valid && !warning) - 3'(missed);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dispatched_before <= 1'b0;
+      missed_before <= 1'b0;
+    end else begin
+      dispatched_before <= dispatched;
+      missed_before <= missed;
+    end
+  end
+
+  assign output_reserved_next = output_reserved + 2'(start) - 2'(park) - 2'(dispatched_before);
+  assign miss_reserved_next = miss_reserved + 3'(start) - 3'(park) - 3'(judge_valid && !warning) - 3'(missed_before);
   assign room = output_reserved_next < 2'(OUTPUT_DEPTH) && miss_reserved_next < 3'(MISS_DEPTH);
 
   always_ff @(posedge clk) begin
@@ -269,8 +282,12 @@ module sch_dispatch (
     .count     (output_count)
   );
 
-  assign free_valid = dispatched;
-  assign free_index = output_index;
+  // The store entry is freed a cycle after the handshake.
+  assign free_valid = dispatched_before;
+
+  always_ff @(posedge clk) begin
+    free_index <= output_index;
+  end
 
   // MISS WARNING
   // The lateness is registered at P4 and judged at P5, a cycle after the command is offered.
@@ -369,6 +386,8 @@ module sch_dispatch (
         else $error("prediction without a command in P4");
       assert (!(start && !even))
         else $error("pop or re-entry in an odd cycle");
+      assert (!(dispatch_request && !even))
+        else $error("credit taken in an odd cycle");
       assert (!(p2_valid && p2_reentry && channel != p2_channel))
         else $error("re-entered command on another channel");
       assert (!(pop_taken && reentry_start))

@@ -10,11 +10,22 @@ module sch_dispatch_credits (
   input  logic [3:0]   take_channel,
   output logic [127:0] credit_count,
   output logic [15:0]  nonzero,
-  output logic [15:0]  nonzero_next
+  output logic [15:0]  nonzero_next           // no take counted
 );
 
-  logic [7:0] count      [16];
-  logic [7:0] count_next [16];
+  logic [7:0]  count      [16];
+  logic [7:0]  count_next [16];
+  logic [15:0] returned;
+
+  // Returns are registered at the port and counted a cycle later, to keep the input off the
+  // re-entry choice.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      returned <= '0;
+    end else begin
+      returned <= credit_return;
+    end
+  end
 
   for (genvar c = 0; c < 16; c++) begin : g_channel
     logic written;
@@ -28,11 +39,11 @@ module sch_dispatch_credits (
       count_next[c] = count[c];
       if (written) begin
         count_next[c] = credit_write_data;
-      end else if (credit_return[c] && !taken) begin
+      end else if (returned[c] && !taken) begin
         if (count[c] != 8'hFF) begin
           count_next[c] = count[c] + 8'd1;
         end
-      end else if (taken && !credit_return[c]) begin
+      end else if (taken && !returned[c]) begin
         if (count[c] != 8'h00) begin
           count_next[c] = count[c] - 8'd1;
         end
@@ -49,11 +60,14 @@ module sch_dispatch_credits (
 
     assign credit_count[8*c +: 8] = count[c];
     assign nonzero[c] = |count[c];
-    assign nonzero_next[c] = |count_next[c];
+
+    // Takes come only in even cycles, and the next count is used only by the odd-cycle re-entry
+    // choice, so the take is left out. That keeps the store read data of P2 out of the choice.
+    assign nonzero_next[c] = written ? |credit_write_data : (|count[c] || returned[c]);
 
     always_ff @(posedge clk) begin
       if (rst_n && taken && !written) begin
-        assert (count[c] != 8'h00 || credit_return[c])
+        assert (count[c] != 8'h00 || returned[c])
           else $error("channel %0d: credit taken at zero", c);
       end
     end

@@ -73,15 +73,31 @@ module sch_intake (
 
   // ADMISSION
   // Keys claimed counts every accepted command until its pop, so it is the heap's entries plus
-  // the keys still on their way to it.
+  // the keys still on their way to it. Both outcomes of the handshake are prepared from flops,
+  // and cmd_valid only selects one in the last mux before each register.
   logic        started;
   logic [9:0]  keys_claimed;
-  logic [9:0]  keys_claimed_next;
+  logic [9:0]  keys_kept;
+  logic [9:0]  keys_added;
   logic [10:0] entries_used;
-  logic [10:0] entries_used_next;
+  logic [10:0] entries_kept;
+  logic [10:0] entries_added;
+  logic        skid_full_kept;
+  logic        skid_full_added;
+  logic        ready_kept;
+  logic        ready_added;
 
-  assign keys_claimed_next = keys_claimed + 10'(accept) - 10'(pop_taken);
-  assign entries_used_next = entries_used + 11'(accept) - 11'(free_valid);
+  assign keys_kept = keys_claimed - 10'(pop_taken);
+  assign keys_added = keys_kept + 10'd1;
+  assign entries_kept = entries_used - 11'(free_valid);
+  assign entries_added = entries_kept + 11'd1;
+  assign skid_full_kept = skid_valid[1] && !advance;
+  assign skid_full_added = advance ? skid_valid[1] : skid_valid[0];
+
+  assign ready_kept = started && !sweep_busy && !skid_full_kept
+                      && keys_kept < 10'(HEAP_KEYS) && entries_kept < 11'(STORE_ENTRIES);
+  assign ready_added = started && !sweep_busy && !skid_full_added
+                       && keys_added < 10'(HEAP_KEYS) && entries_added < 11'(STORE_ENTRIES);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -90,8 +106,8 @@ module sch_intake (
       entries_used <= '0;
     end else begin
       started <= 1'b1;
-      keys_claimed <= keys_claimed_next;
-      entries_used <= entries_used_next;
+      keys_claimed <= accept ? keys_added : keys_kept;
+      entries_used <= accept ? entries_added : entries_kept;
     end
   end
 
@@ -99,8 +115,7 @@ module sch_intake (
     if (!rst_n) begin
       cmd_ready <= 1'b0;
     end else begin
-      cmd_ready <= started && !sweep_busy && !skid_valid_next[1]
-                   && keys_claimed_next < 10'(HEAP_KEYS) && entries_used_next < 11'(STORE_ENTRIES);
+      cmd_ready <= accept ? ready_added : ready_kept;
     end
   end
 

@@ -259,9 +259,12 @@ module sch_predictor (
   assign table_write_b = table_pending_b && !dispatch_request;
   assign table_entry = latency_b_word[16*table_index[1:0] +: 16];
 
+  // One mux per entry rather than a part-select with a variable base as the target, which the
+  // synthesis reader turns into a shift with a negative offset that simulates as zero.
   always_comb begin
-    table_merged = latency_b_word;
-    table_merged[16*table_index[1:0] +: 16] = table_write_data;
+    for (int entry = 0; entry < 4; entry++) begin
+      table_merged[16*entry +: 16] = (table_index[1:0] == 2'(entry)) ? table_write_data : latency_b_word[16*entry +: 16];
+    end
   end
 
   always_ff @(posedge clk) begin
