@@ -37,3 +37,13 @@ uncertainty, ideal clocks before the tree) and FF (hold). Cells are placed cells
      - not run
      - 51,915
      - 29,860 core
+   * - :doc:`03_ports`
+     - de63ec0
+     - detailed placement
+     - +25
+     - 0
+     - -20
+     - not routed
+     - not run
+     - 50,833
+     - 29,860 core
