@@ -129,7 +129,7 @@ README.
      - medium
      - A pop of a channel with parked or re-entering commands is parked behind them. The
        second half stays open: a channel's parked commands leave in pop order.
-     - bench ``test=starved``; the open half fails in ``test=parked_deadline``, listed in tb/pending
+     - bench ``test=starved``; the open half fails in ``test=parked_deadline``, listed in signoff/pending
    * - SR-6
      - The scrub's ``max(now, time)`` raised busy-until during a long erase, so a late
        completion counted most of its overrun twice.

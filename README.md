@@ -35,7 +35,7 @@ commit ca0f187 (runs/02_heap5.rst) unless the row says otherwise.
 
 The bench figures come from `signoff run signoff/eudora_sch.toml --only design,bench` on the
 RTL of commit 0e8960b: 11 of its 12 runs pass. The failing run, `test=parked_deadline`, shows
-a known limitation and is listed in tb/pending.
+a known limitation and is listed in signoff/pending.
 
 ## Open
 
