@@ -47,3 +47,13 @@ uncertainty, ideal clocks before the tree) and FF (hold). Cells are placed cells
      - not run
      - 50,833
      - 29,860 core
+   * - :doc:`04_mutants`
+     - de63ec0
+     - bench, mutants (11 runs)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 28 of 30, 18 of 20 caught
+     - n/a
