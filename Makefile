@@ -16,12 +16,14 @@ test-model:
 function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/function
 
+# The floorplan check needs legal placement (halos, rows), so CI goes on to detailed placement.
 check-floorplan-ci: flow-ci
-	CHECK_INPUT=$(FLOW_BUILD)/3_1_place_global.odb $(RUN_TCL) scripts/check_floorplan.tcl
+	$(MAKE) -f flow/flow.mk PLACE_EFFORT=ci $(FLOW_BUILD)/3_2_place_detail.odb
+	CHECK_INPUT=$(FLOW_BUILD)/3_2_place_detail.odb $(RUN_TCL) scripts/check_floorplan.tcl
 	$(MAKE) -f flow/flow.mk flow-check-cases
 
 early-ci: check-floorplan-ci
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_BUILD)/3_1_place_global.odb --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_BUILD)/3_2_place_detail.odb --out build/signoff/early
 
 include flow/flow.mk
 
