@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/eudora_sch.toml
 PYTHON ?= python3
 THREADS ?= 6
 
-.PHONY: ci test-model function early-ci check-floorplan-ci signoff clean
+.PHONY: ci test-model function early-ci check-floorplan-ci unit-map clean
 
 # CI: the model's tests, the function checks, and the flow through global placement with its
 # own checks and the early sign-off. The function checks and the flow run side by side (make -j2).
@@ -29,3 +29,7 @@ include flow/flow.mk
 
 clean:
 	rm -rf build/*
+
+# Unit map of the placed design, for the run records and the README
+unit-map: $(FLOW_BUILD)/3_2_place_detail.odb
+	MAP_INPUT=$< MAP_OUTPUT=$(FLOW_BUILD)/3_2_place_detail_units.png $(RUN_PYTHON) flow/unit_map.py

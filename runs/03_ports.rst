@@ -3,6 +3,13 @@ Run 03: registered credit returns, flop-driven ready paths
 
 RTL of commit de63ec0, flow as committed in ca0f187, built in a separate folder.
 
+.. image:: 03_ports.png
+
+The unit map shows the heap (orange) at the east end and over the bands of the two eastern
+store pairs, the intake (purple) north and the dispatch (green) south of the store, the
+predictor and completion (pink) and the control side (yellow) at the west end. Macros are dark
+grey.
+
 Run 02 failed only on paths from input ports. ``credit_return`` arrives 560 ps into the cycle
 and went through 28 cells of re-entry selection. ``disp_ready`` reached ``cmd_ready`` through
 the output queue, the pop request and the heap's insert arbitration.

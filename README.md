@@ -7,7 +7,7 @@ first under per-channel credits, with a miss warning when the prediction at disp
 deadline. It is one flat ASAP7 block, `eudora_sch`, at 800 MHz, with 18 SRAM macros and about
 52,000 placed cells.
 
-![placed layout, run 02](runs/02_heap5.png)
+![placed layout, run 03: heap orange, intake purple, dispatch green, predictor pink, control yellow, macros grey](runs/03_ports.png)
 
 **Status: not signed off.** The RTL, the bench and the flow through detailed placement exist
 and run, and placed timing meets 800 MHz at SS with ideal clocks. Clock tree, scan stitching,
