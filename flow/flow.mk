@@ -3,13 +3,14 @@ DESIGN_FILES ?= $(shell python3 -c 'import glob, json; print(" ".join(sorted(f f
 OPENROAD ?= openroad
 YOSYS ?= yosys
 PLACE_EFFORT ?= full
-export FLOW_BUILD DESIGN_FILES
+FLOW_THREADS ?= 6
+export FLOW_BUILD DESIGN_FILES FLOW_THREADS
 
 B := $(FLOW_BUILD)
 PLACED_ODB := $(B)/3_2_place_detail.odb
 SIGN = python3 flow/signature.py
-RUN_TCL = $(OPENROAD) -no_init -exit -threads 8
-RUN_PYTHON = PYTHONPATH=flow $(OPENROAD) -python -no_init
+RUN_TCL = $(OPENROAD) -no_init -exit -threads $(FLOW_THREADS)
+RUN_PYTHON = PYTHONPATH=flow $(OPENROAD) -python -no_init -threads $(FLOW_THREADS)
 REPORT = STAGE=$(notdir $(basename $@)) $(RUN_TCL) flow/report_stage.tcl
 COMMON = flow/config/common.tcl flow/flow.mk flow/signature.py
 FLOORPLAN_SETTINGS = flow/config/floorplan.tcl flow/settings.py flow/report.tcl flow/regions.tcl flow/report_stage.tcl
@@ -75,8 +76,10 @@ $(B)/3_2_place_detail.odb: $(B)/3_2_place_detail.sig | $(B)/3_1_place_global.odb
 	STAGE=3_2_place_detail QT_QPA_PLATFORM=offscreen $(RUN_TCL) flow/image.tcl > $(B)/3_2_place_detail_image.log 2>&1
 	@test -s $(B)/3_2_place_detail.png || (tail -3 $(B)/3_2_place_detail_image.log; exit 1)
 
+include flow/finish.mk
+
 flow-clean:
-	rm -f $(B)/*.sig $(B)/*.odb $(B)/*.rpt $(B)/*.log $(B)/1_synth.v
+	rm -f $(B)/*.sig $(B)/*.odb $(B)/*.rpt $(B)/*.log $(B)/*.png $(B)/1_synth.v $(B)/6_final.*
 
 # CI
 # The flow from a clean checkout through global placement, with a leaner

@@ -64,12 +64,20 @@ if {[info exists timing_loaded] || [llength [all_clocks]]} {
   set setup_flow [sta::worst_slack_cmd max]
   set tns_flow [sta::total_negative_slack_cmd max]
   read_sdc constraints/eudora_sch_func.sdc
-  estimate_parasitics -placement
-  puts $file "\nTIMING (SS setup, FF hold; the functional SDC alone, ideal clocks)"
+  set clocks [expr {[info exists ::clock_tree_built] && $::clock_tree_built ? "propagated clocks" : "ideal clocks"}]
+  if {![info exists parasitics]} { set parasitics placement }
+  # The SDC's loads are timed wrongly until the SPEF is read again
+  if {$parasitics eq "extracted"} {
+    foreach corner $corners { read_spef -corner $corner $spef_file }
+  } else {
+    estimate_parasitics -$parasitics
+  }
+  puts $file "\nTIMING (SS setup, FF hold; the functional SDC alone, $clocks, $parasitics parasitics)"
   puts $file [format "setup_wns_ps         %10.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
   puts $file [format "setup_tns_ps         %10.1f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
   puts $file [format "hold_wns_ps          %10.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-  puts $file [format "setup_wns_flow_ps    %10.1f   (with the skew allowance)" [sta::time_sta_ui $setup_flow]]
+  if {![info exists flow_constraints]} { set flow_constraints "with the skew allowance" }
+  puts $file [format "setup_wns_flow_ps    %10.1f   (%s)" [sta::time_sta_ui $setup_flow] $flow_constraints]
   puts $file [format "setup_tns_flow_ps    %10.1f" [sta::time_sta_ui $tns_flow]]
   close $file
   report_checks -path_delay max -corner $setup_corner -group_path_count 10 -endpoint_path_count 1 \

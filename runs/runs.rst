@@ -57,3 +57,13 @@ uncertainty, ideal clocks before the tree) and FF (hold). Cells are placed cells
      - n/a
      - 28 of 30, 18 of 20 caught
      - n/a
+   * - :doc:`05_tree_route`
+     - de63ec0
+     - global route
+     - -141
+     - -5,972
+     - -142
+     - 0
+     - not run
+     - 52,312
+     - 29,860 core

@@ -30,7 +30,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDFL* ICG*}
 # DESIGN
 set top eudora_sch
 set clock_ports {clk hclk}
-set threads 8
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 6}]
 
 proc cell_libs {corner} {
   global lib_dir vt_flavours vt_names corner_letter

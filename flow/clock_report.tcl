@@ -1,0 +1,94 @@
+source flow/config/common.tcl
+source flow/config/cts.tcl
+set out $::env(FLOW_BUILD)
+set stage $::env(STAGE)
+set stage_input $out/$stage.odb
+source flow/load.tcl
+set ::clock_tree_built 1
+read_sdc constraints/eudora_sch_func.sdc
+set_propagated_clock [all_clocks]
+if {[file exists $out/$stage.spef]} {
+  foreach corner $corners {
+    read_spef -corner $corner $out/$stage.spef
+  }
+  set parasitics extracted
+} else {
+  estimate_parasitics -placement
+  set parasitics placement
+}
+
+set report $out/${stage}_clock.rpt
+set file [open $report w]
+puts $file "STAGE $stage ($parasitics parasitics)"
+
+# PORT REGISTERS
+# The registers that capture from an input port or launch to an output port,
+# with their clock latency at one corner: {clock {register seconds}}.
+proc port_registers {corner} {
+  set inputs [all_inputs -no_clocks]
+  set found {}
+  foreach end [find_timing_paths -from $inputs -corner $corner -path_delay max \
+                 -group_path_count 100000 -endpoint_path_count 1] {
+    if {![$end is_check] || [$end is_path_delay]} continue
+    set register [get_full_name [get_cells -of_objects [[$end vertex] pin]]]
+    dict set found [get_name [$end target_clk]] $register [$end target_clk_delay]
+  }
+  foreach end [find_timing_paths -to [all_outputs] -corner $corner -path_delay max \
+                 -group_path_count 100000 -endpoint_path_count 1] {
+    if {![$end is_output_delay]} continue
+    set start [[$end path] start_path]
+    if {$start eq "NULL" || $start eq ""} continue
+    set register [get_full_name [get_cells -of_objects [$start pin]]]
+    dict set found [get_name [$end target_clk]] $register [$start arrival]
+  }
+  return $found
+}
+
+proc ps {seconds} { expr {$seconds * 1e12} }
+
+puts $file "\nPORT REGISTERS (latency against the mean of their clock)"
+puts $file [format "%-6s %-6s %10s %10s %10s %10s %9s" clock corner registers mean_ps min_ps max_ps spread_ps]
+set worst_spread 0.0
+foreach corner $corners {
+  dict for {clock registers} [port_registers $corner] {
+    set values [lmap {name value} $registers { ps $value }]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set spread [expr {max($high - $mean, $mean - $low)}]
+    set worst_spread [expr {max($worst_spread, $spread)}]
+    puts $file [format "%-6s %-6s %10d %10.1f %10.1f %10.1f %9.1f" $clock $corner [llength $values] $mean $low $high $spread]
+  }
+}
+
+# INSERTION DELAY
+# The latest register clock pin of each clock, macros included.
+puts $file "\nINSERTION DELAY"
+set worst_insertion 0.0
+foreach corner $corners {
+  foreach clock [all_clocks] {
+    set latest 0.0
+    set earliest ""
+    foreach end [find_timing_paths -to [all_registers -clock [get_name $clock] -data_pins] -corner $corner \
+                   -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+      if {![$end is_check] || [$end is_path_delay]} continue
+      set latency [ps [$end target_clk_delay]]
+      set latest [expr {max($latest, $latency)}]
+      set earliest [expr {$earliest eq "" ? $latency : min($earliest, $latency)}]
+    }
+    if {$earliest eq ""} { set earliest 0.0 }
+    set worst_insertion [expr {max($worst_insertion, $latest)}]
+    puts $file [format "%-6s %-6s earliest %8.1f ps  latest %8.1f ps" [get_name $clock] $corner $earliest $latest]
+  }
+}
+
+puts $file "\nSUMMARY"
+puts $file [format "insertion_ps         %10.1f   (limit %d)" $worst_insertion $insertion_limit]
+puts $file [format "port_spread_ps       %10.1f   (limit %d)" $worst_spread $port_spread_limit]
+close $file
+
+foreach corner $corners {
+  report_clock_latency -scenes $corner -digits 1 >> $report
+}
+report_clock_skew -digits 1 >> $report
+puts "Report: $report"

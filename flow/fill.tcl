@@ -1,0 +1,12 @@
+source flow/config/common.tcl
+source flow/config/route.tcl
+set out $::env(FLOW_BUILD)
+read_db $out/5_2_route.odb
+
+# FILL
+# Every gap in the rows, taps left in place.
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+write_db $out/5_3_fill.odb

@@ -1,0 +1,70 @@
+# STAGES AFTER PLACEMENT
+.PHONY: flow-scan-chains flow-cts flow-global-route flow-route flow-final flow-power
+
+flow-scan-chains: $(B)/3_3_scan_chains.odb
+flow-cts: $(B)/4_1_cts.odb $(B)/4_1_cts_clock.rpt
+flow-global-route: $(B)/5_1_global_route.odb
+flow-route: $(B)/5_2_route.odb
+flow-final: $(B)/6_final.gds
+flow-power: $(B)/6_final_power.rpt
+
+ROUTE_SETTINGS = flow/config/route.tcl flow/load.tcl flow/report.tcl
+
+# SIGNATURES
+$(B)/3_3_scan_chains.sig: $(B)/3_2_place_detail.sig FORCE
+	@$(SIGN) $@ $< flow/scan_chains.py flow/config/scan_chains.tcl flow/config/scan.tcl
+$(B)/4_1_cts.sig: $(B)/3_3_scan_chains.sig FORCE
+	@$(SIGN) $@ $< flow/cts.tcl flow/config/cts.tcl flow/load.tcl flow/report.tcl $(SDC) /opt/signoff/sdc.tcl
+$(B)/5_1_global_route.sig: $(B)/4_1_cts.sig FORCE
+	@$(SIGN) $@ $< flow/global_route.tcl $(ROUTE_SETTINGS)
+$(B)/5_2_route.sig: $(B)/5_1_global_route.sig FORCE
+	@$(SIGN) $@ $< flow/detail_route.tcl $(ROUTE_SETTINGS)
+$(B)/5_3_fill.sig: $(B)/5_2_route.sig FORCE
+	@$(SIGN) $@ $< flow/fill.tcl $(ROUTE_SETTINGS)
+$(B)/6_final.sig: $(B)/5_3_fill.sig FORCE
+	@$(SIGN) $@ $< flow/final.tcl flow/image.tcl flow/image.py $(ROUTE_SETTINGS)
+$(B)/6_final_power.sig: $(B)/6_final.sig FORCE
+	@$(SIGN) $@ $< flow/power_grid.tcl flow/config/power.tcl
+
+# STAGES
+$(B)/3_3_scan_chains.odb: $(B)/3_3_scan_chains.sig | $(B)/3_2_place_detail.odb
+	$(RUN_PYTHON) flow/scan_chains.py > $(B)/3_3_scan_chains.log 2>&1 || (tail -20 $(B)/3_3_scan_chains.log; exit 1)
+
+$(B)/4_1_cts.odb: $(B)/4_1_cts.sig | $(B)/3_3_scan_chains.odb
+	$(RUN_TCL) flow/cts.tcl > $(B)/4_1_cts.log 2>&1 || (tail -20 $(B)/4_1_cts.log; exit 1)
+
+# Insertion delay and the spread at the port registers
+$(B)/%_clock.rpt: $(B)/%.odb flow/clock_report.tcl flow/config/cts.tcl
+	STAGE=$* $(RUN_TCL) flow/clock_report.tcl > $(B)/$*_clock.log 2>&1 || (tail -20 $(B)/$*_clock.log; exit 1)
+
+$(B)/5_1_global_route.odb: $(B)/5_1_global_route.sig | $(B)/4_1_cts.odb
+	$(RUN_TCL) flow/global_route.tcl > $(B)/5_1_global_route.log 2>&1 || (grep -E "GRT-|overflow" $(B)/5_1_global_route.log | tail -20; exit 1)
+
+# Starts only from a global route without overflow, which global_route.tcl enforces
+$(B)/5_2_route.odb: $(B)/5_2_route.sig | $(B)/5_1_global_route.odb
+	$(RUN_TCL) flow/detail_route.tcl > $(B)/5_2_route.log 2>&1 || (tail -20 $(B)/5_2_route.log; exit 1)
+
+$(B)/5_3_fill.odb: $(B)/5_3_fill.sig | $(B)/5_2_route.odb
+	$(RUN_TCL) flow/fill.tcl > $(B)/5_3_fill.log 2>&1 || (tail -20 $(B)/5_3_fill.log; exit 1)
+
+# FINAL DATABASE, DEF, NETLIST, GDS
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+STREAM_GDS = $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(B)/6_final.odb: $(B)/6_final.sig | $(B)/5_3_fill.odb
+	$(RUN_TCL) flow/final.tcl > $(B)/6_final.log 2>&1 || (tail -20 $(B)/6_final.log; exit 1)
+	STAGE=6_final QT_QPA_PLATFORM=offscreen $(RUN_TCL) flow/image.tcl > $(B)/6_final_image.log 2>&1
+	@test -s $(B)/6_final.png || (tail -3 $(B)/6_final_image.log; exit 1)
+
+$(B)/6_final.gds: $(B)/6_final.odb $(B)/6_final_clock.rpt flow/stream.py
+	klayout -zz -rd def_file=$(B)/6_final.def -rd gds_file=$@ -rd top=eudora_sch \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(STREAM_LEFS)" \
+	  -rd cell_gds="$(STREAM_GDS)" -rd black_boxes="fake.*" \
+	  -r flow/stream.py > $(B)/6_final_gds.log 2>&1 || (tail -20 $(B)/6_final_gds.log; exit 1)
+
+# POWER SOURCES AND DROP
+$(B)/6_final_power.rpt: $(B)/6_final_power.sig | $(B)/6_final.odb
+	STAGE=6_final $(RUN_TCL) flow/power_grid.tcl > $(B)/6_final_power.log 2>&1 || (tail -20 $(B)/6_final_power.log; exit 1)

@@ -10,8 +10,10 @@ deadline. It is one flat ASAP7 block, `eudora_sch`, at 800 MHz, with 18 SRAM mac
 ![placed layout, run 03: heap orange, intake purple, dispatch green, predictor pink, control yellow, macros grey](runs/03_ports.png)
 
 **Status: not signed off.** The RTL, the bench and the flow through detailed placement exist
-and run, and placed timing meets 800 MHz at SS with ideal clocks. Clock tree, scan stitching,
-routing, GDS and the whole sign-off run have not been done yet. RTL freeze has not been
+and run, and placed timing meets 800 MHz at SS with ideal clocks. Scan chains, a first clock
+tree and global route have run (run 05), but timing after the tree, the clock targets and the
+static drop are far from met, so detailed routing, GDS and the whole sign-off run have not been
+done yet. RTL freeze has not been
 declared, so the outline still follows the netlist. The figures below come from the RTL of
 commit de63ec0 and the flow of commit ca0f187 (runs/03_ports.rst) unless the row says
 otherwise.
@@ -31,8 +33,9 @@ otherwise.
 | size | about 50,000 cells | 50,833 placed cells and 3,987 taps | run 03 |
 | pin edges, layers, macro rows, scan flops | requirements' floorplan | `scripts/check_floorplan.tcl` passes | run 03 |
 | bench mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 with the 11 passing runs; open in CI | run 04 |
-| static IR drop | <= 2% per rail | not run | |
-| clock insertion and port-register spread | under 300 ps, within 30 ps | not run (no clock tree yet) | |
+| static IR drop | <= 2% per rail | about 11% (estimate: default activity, assumed bumps, global-route database) | run 05 |
+| clock insertion and port-register spread | under 300 ps, within 30 ps | 560 ps and 217 ps with the stock tree | run 05 |
+| timing after the tree, global route | WNS >= 0, hold >= 0 | -141 ps setup, -142 ps hold (no repair after the tree) | run 05 |
 | DRC, LVS, antennas | clean | not run | |
 
 The bench figures come from `signoff run signoff/eudora_sch.toml --only design,bench` on the
@@ -41,10 +44,12 @@ a known limitation and is listed in signoff/pending.
 
 ## Open
 
-- Hold before the tree (-20 ps at FF), to be repaired after the clock tree.
+- The clock tree: the plan's trunk along the strip is not built, and the stock tree clocks
+  the macros about 100 ps after the flops (run 05). Repair after the tree is off.
+- The power grid: about 11% static drop at the heap end against 2% (estimate, run 05).
+- Detailed routing, fill, GDS, DRC, LVS and the whole sign-off run.
 - The mutants check cannot draw in CI while `test=parked_deadline` fails (signoff/pending). Run
   04 drew them without that run and left four survivors that need better tests.
-- Clock tree, scan stitching into 16 chains, routing, fill, GDS and the whole sign-off run.
 - A channel's parked commands leave in pop order, so a command accepted later with an earlier
   deadline leaves after them (doc/design_review.rst, SR-5).
 - The heap maps to about 20,000 cells against the plan's 17,000.
