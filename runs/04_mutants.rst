@@ -34,6 +34,20 @@ open.
      - 2
      - 14 of 20
 
-Each survivor needs a better test: the completion skid buffer under back-pressure, the free-slot
-count of a deepest-level subtree, an idle read of a heap register file, and the parked lists'
-head pointers across a reset.
+After the run, ``test=capacity`` got a second round that fills the heap with 1,023 distinct
+deadlines in shuffled order and checks the exact dispatch order. The same draw then caught 29
+of 30 and 18 of 20, with survivor 12 (a free-slot count bit at the deepest level) caught by
+``test=capacity``. It had survived because equal keys hide a misordered subtree.
+
+The other three stay listed:
+
+* Survivor 3, the completion skid buffer's ``ready_added`` with ``!pop`` stuck at 1, has no
+  test yet. A draft reached the mutant but its model of grant timing gave false errors on the
+  unmutated design, so it was not kept.
+* Survivor 101, a level-6 register file read enabled in idle cycles, changes no output by
+  reasoning: the read data are used only in the cycle after a real read, the mutant's extra
+  reads go to the address the real read would use, and stage registers loaded while a stage is
+  not valid are never used. This was not proved by a tool.
+* Survivor 104, the parked lists' head pointers not cleared by reset, changes no output by
+  reasoning: a head is read only while its list is not empty, reset clears the empty flags, and
+  the park that makes a list non-empty writes its head. This was not proved by a tool either.

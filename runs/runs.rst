@@ -55,7 +55,7 @@ uncertainty, ideal clocks before the tree) and FF (hold). Cells are placed cells
      - n/a
      - n/a
      - n/a
-     - 28 of 30, 18 of 20 caught
+     - 28 of 30, 18 of 20 caught (29 of 30 after a better test)
      - n/a
    * - :doc:`05_tree_route`
      - de63ec0

@@ -33,54 +33,97 @@
 
   // CAPACITY
   // Four late commands fill the warning queue with miss_ready low, so pops stop on an empty
-  // heap. Of 1,024 more commands, 1,023 are taken and the last waits at the port.
+  // heap. Of 1,024 more commands, 1,023 are taken and the last waits at the port. The first
+  // round clamps every key to the same offset. The second gives each key its own offset in a
+  // shuffled order, so every node down to the leaves holds a key that must come out in its
+  // turn, and every channel has credits for the whole round so the dispatch order is the pop
+  // order.
   task automatic test_capacity();
     int tags [1024];
+    int rank [1024];
+    int expected_order [1024];
     longint accepted_before;
-    longint held_since;
-    bit [31:0] data;
+    longint dispatched_before;
+    longint round_start;
+    int first;
+    bit [31:0] base;
     watchdog_cycles = 40_000;
     power_on();
     set_time(80, 1000);
-    miss_hold = 1'b1;
-    for (int i = 0; i < 4; i++)
-      send_command(make_command(i * 8, 0, 0, 0, 32'h0));
-    while (sb_count_dispatched < 4 && cycle < 10_000)
-      @(posedge clk);
-    wait_cycles(30);
-    if (miss_expected.size() != 4)
-      fail($sformatf("%0d warnings owed, 4 expected", miss_expected.size()));
+    for (int round = 0; round < 2; round++) begin
+      round_start = cycle;
+      if (round == 1) begin
+        for (int channel = 0; channel < 16; channel++)
+          reg_write(ADDR_CREDIT + 4 * channel, 255);
+        reg_write(ADDR_CNT_PARKED, 0);
+      end
+      dispatched_before = sb_count_dispatched;
+      miss_hold = 1'b1;
+      for (int i = 0; i < 4; i++)
+        send_command(make_command(i * 8, 0, 0, 0, 32'h0));
+      while (sb_count_dispatched < dispatched_before + 4 && cycle < round_start + 10_000)
+        @(posedge clk);
+      wait_cycles(30);
+      if (miss_expected.size() != 4)
+        fail($sformatf("%0d warnings owed, 4 expected", miss_expected.size()));
 
-    accepted_before = accepted_total;
-    for (int i = 0; i < 1024; i++) begin
-      bit [127:0] d = make_command(i % 128, i % 3, i % 2, i % 5, 32'h0100_0000 + i);
-      tags[i] = field_tag(d);
-      send_command(d);
+      // Ranks 0 to 1,022 shuffled, and the last rank for the command that waits
+      for (int i = 0; i < 1023; i++)
+        rank[i] = i;
+      for (int i = 1022; i > 0; i--) begin
+        int j = $urandom_range(i);
+        int swap = rank[i];
+        rank[i] = rank[j];
+        rank[j] = swap;
+      end
+      rank[1023] = 1023;
+
+      first = dispatch_order.size();
+      accepted_before = accepted_total;
+      base = bench_now() + 3000;
+      for (int i = 0; i < 1024; i++) begin
+        bit [31:0] deadline = (round == 0) ? 32'h0100_0000 + i : base + 32'(400 * rank[i]);
+        bit [127:0] d = make_command(i % 128, i % 3, i % 2, i % 5, deadline);
+        tags[i] = field_tag(d);
+        expected_order[rank[i]] = tags[i];
+        send_command(d);
+      end
+      while (accepted_total - accepted_before < 1023 && cycle < round_start + 20_000)
+        @(posedge clk);
+      wait_cycles(2000);
+      if (accepted_total - accepted_before != 1023)
+        fail($sformatf("%0d commands taken with the heap stopped, 1023 expected",
+                       accepted_total - accepted_before));
+      if (cmd_ready)
+        fail("cmd_ready high with 1,023 keys held");
+      if (!cmd_valid || field_tag(cmd_data) != tags[1023])
+        fail("the 1,024th command is not waiting at the port");
+      if (sb_count_dispatched != dispatched_before + 4)
+        fail($sformatf("%0d dispatches while the warning queue was full",
+                       sb_count_dispatched - dispatched_before - 4));
+      reg_expect(ADDR_HEAP_ENTRIES, 1023, 32'h3FF);
+      // The waiting command of the first round is taken once pops resume
+      reg_expect(ADDR_CNT_ACCEPTED, 1027 + 1028 * round);
+
+      miss_hold = 1'b0;
+      for (int channel = 0; channel < 16; channel++)
+        credits_automatic(channel, 2, 20);
+      wait_drained(12000, "capacity");
+      foreach (tags[i])
+        if (position_of(tags[i]) < 0)
+          fail($sformatf("tag %0d never dispatched", tags[i]));
+      if (round == 1) begin
+        reg_expect(ADDR_CNT_PARKED, 0);
+        for (int i = 0; i < 1024 && first + i < dispatch_order.size(); i++) begin
+          if (dispatch_order[first + i] != expected_order[i]) begin
+            fail($sformatf("full heap: dispatch %0d is tag %0d, tag %0d (rank %0d) expected",
+                           i, dispatch_order[first + i], expected_order[i], i));
+            break;
+          end
+        end
+      end
+      check_counters();
     end
-    while (accepted_total - accepted_before < 1023 && cycle < 20_000)
-      @(posedge clk);
-    held_since = cycle;
-    wait_cycles(2000);
-    if (accepted_total - accepted_before != 1023)
-      fail($sformatf("%0d commands taken with the heap stopped, 1023 expected",
-                     accepted_total - accepted_before));
-    if (cmd_ready)
-      fail("cmd_ready high with 1,023 keys held");
-    if (!cmd_valid || field_tag(cmd_data) != tags[1023])
-      fail("the 1,024th command is not waiting at the port");
-    if (sb_count_dispatched != 4)
-      fail($sformatf("%0d dispatches while the warning queue was full", sb_count_dispatched - 4));
-    reg_expect(ADDR_HEAP_ENTRIES, 1023, 32'h3FF);
-    reg_expect(ADDR_CNT_ACCEPTED, 1027);
-
-    miss_hold = 1'b0;
-    for (int channel = 0; channel < 16; channel++)
-      credits_automatic(channel, 2, 20);
-    wait_drained(12000, "capacity");
-    foreach (tags[i])
-      if (position_of(tags[i]) < 0)
-        fail($sformatf("tag %0d never dispatched", tags[i]));
-    check_counters();
   endtask
 
   // STARVED CHANNEL

@@ -32,7 +32,7 @@ otherwise.
 | outline | 4:1 strip | 345.6 x 86.4 um core | run 03 |
 | size | about 50,000 cells | 50,833 placed cells and 3,987 taps | run 03 |
 | pin edges, layers, macro rows, scan flops | requirements' floorplan | `scripts/check_floorplan.tcl` passes | run 03 |
-| bench mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 with the 11 passing runs; open in CI | run 04 |
+| bench mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 with the 11 passing runs; open in CI | run 04 |
 | static IR drop | <= 2% per rail | about 11% (estimate: default activity, assumed bumps, global-route database) | run 05 |
 | clock insertion and port-register spread | under 300 ps, within 30 ps | 560 ps and 217 ps with the stock tree | run 05 |
 | timing after the tree, global route | WNS >= 0, hold >= 0 | -141 ps setup, -142 ps hold (no repair after the tree) | run 05 |
@@ -49,7 +49,8 @@ a known limitation and is listed in signoff/pending.
 - The power grid: about 11% static drop at the heap end against 2% (estimate, run 05).
 - Detailed routing, fill, GDS, DRC, LVS and the whole sign-off run.
 - The mutants check cannot draw in CI while `test=parked_deadline` fails (signoff/pending). Run
-  04 drew them without that run and left four survivors that need better tests.
+  04 drew them without that run. One survivor (the completion skid buffer) still needs a
+  better test, and two are argued equivalent by reasoning only.
 - A channel's parked commands leave in pop order, so a command accepted later with an earlier
   deadline leaves after them (doc/design_review.rst, SR-5).
 - The heap maps to about 20,000 cells against the plan's 17,000.
