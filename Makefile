@@ -4,11 +4,11 @@ SIGNOFF_CONFIG := signoff/eudora_sch.toml
 PYTHON ?= python3
 THREADS ?= 6
 
-.PHONY: ci test-model function early-ci check-floorplan-ci unit-map clean
+.PHONY: ci test-model function early-ci check-floorplan-ci own-checks-ci unit-map clean signoff own-cases
 
 # CI: the model's tests, the function checks, and the flow through global placement with its
 # own checks and the early sign-off. The function checks and the flow run side by side (make -j2).
-ci: test-model function early-ci
+ci: test-model function early-ci own-checks-ci
 
 test-model:
 	$(PYTHON) -m pytest -q tests
@@ -26,6 +26,40 @@ early-ci: check-floorplan-ci
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(FLOW_BUILD)/3_2_place_detail.odb --out build/signoff/early
 
 include flow/flow.mk
+include scripts/checks.mk
+include scripts/scan.mk
+
+# The four-state reset simulation on the RTL, and each own check on its bad input
+own-checks-ci:
+	@mkdir -p $(CHECKS_BUILD)
+	$(CHECK_PYTHON) scripts/check_reset_x.py --work $(CHECKS_BUILD)/reset_x
+	$(MAKE) --no-print-directory own-checks-cases scan-flush-case
+
+# SIGN-OFF
+# The design from a clean checkout to GDS, the whole sign-off run, and the
+# project's own checks. Runs outside CI. Every step runs, and the target fails
+# if any of them did.
+SIGNOFF_OUT := build/signoff/eudora_sch
+
+signoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final_power.rpt
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) > build/signoff.log 2>&1 || status=1; \
+	tail -1 build/signoff.log; \
+	$(MAKE) --no-print-directory own-checks CHECK_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory scan-flush || status=1; \
+	$(MAKE) --no-print-directory own-cases || status=1; \
+	echo "sign-off:      $(SIGNOFF_OUT)/report.json, log build/signoff.log"; \
+	echo "own checks:    $(CHECKS_BUILD)"; \
+	echo "scan flush:    $(SCAN_BUILD)/final.log"; \
+	echo "layout:        $(FLOW_BUILD)/6_final.gds, $(FLOW_BUILD)/6_final.png, stage reports $(FLOW_BUILD)/*.rpt"; \
+	exit $$status
+
+# Each own check on its bad input
+own-cases: own-checks-cases scan-flush-case check-floorplan-cases
+
+check-floorplan-cases:
+	@mkdir -p $(FLOW_BUILD)
+	$(MAKE) -f flow/flow.mk flow-check-cases
 
 clean:
 	rm -rf build/*

@@ -25,21 +25,32 @@ puts $file "STAGE $stage ($parasitics parasitics)"
 # The registers that capture from an input port or launch to an output port,
 # with their clock latency at one corner: {clock {register seconds}}.
 proc port_registers {corner} {
-  set inputs [all_inputs -no_clocks]
+  set inputs [lsearch -all -inline -not -glob [lmap port [all_inputs -no_clocks] { get_full_name $port }] scan_*]
+  set outputs [lsearch -all -inline -not -glob [lmap port [all_outputs] { get_full_name $port }] scan_*]
   set found {}
-  foreach end [find_timing_paths -from $inputs -corner $corner -path_delay max \
+  foreach end [find_timing_paths -from [get_ports $inputs] -corner $corner -path_delay max \
                  -group_path_count 100000 -endpoint_path_count 1] {
     if {![$end is_check] || [$end is_path_delay]} continue
     set register [get_full_name [get_cells -of_objects [[$end vertex] pin]]]
     dict set found [get_name [$end target_clk]] $register [$end target_clk_delay]
   }
-  foreach end [find_timing_paths -to [all_outputs] -corner $corner -path_delay max \
+  set launching {}
+  foreach end [find_timing_paths -to [get_ports $outputs] -corner $corner -path_delay max \
                  -group_path_count 100000 -endpoint_path_count 1] {
     if {![$end is_output_delay]} continue
     set start [[$end path] start_path]
     if {$start eq "NULL" || $start eq ""} continue
-    set register [get_full_name [get_cells -of_objects [$start pin]]]
-    dict set found [get_name [$end target_clk]] $register [$start arrival]
+    if {[string first / [get_full_name [$start pin]]] < 0} continue
+    dict set launching [get_full_name [get_cells -of_objects [$start pin]]] 1
+  }
+
+  # A launching register's latency is read where it captures, at its D pin.
+  set data_pins [lmap register [dict keys $launching] { get_pins -quiet $register/D }]
+  foreach end [find_timing_paths -to [get_pins $data_pins] -corner $corner -path_delay max \
+                 -group_path_count 100000 -endpoint_path_count 1] {
+    if {![$end is_check]} continue
+    set register [get_full_name [get_cells -of_objects [[$end vertex] pin]]]
+    dict set found [get_name [$end target_clk]] $register [$end target_clk_delay]
   }
   return $found
 }
@@ -62,16 +73,20 @@ foreach corner $corners {
 }
 
 # INSERTION DELAY
-# The latest register clock pin of each clock, macros included.
+# The latest clock pin of each clock, read at the checks it clocks. The
+# macros are no registers to the timer, so their inputs are added.
 puts $file "\nINSERTION DELAY"
+set macro_inputs [get_pins -of_objects [get_cells -filter "is_macro"] -filter "direction == input"]
 set worst_insertion 0.0
 foreach corner $corners {
   foreach clock [all_clocks] {
     set latest 0.0
     set earliest ""
-    foreach end [find_timing_paths -to [all_registers -clock [get_name $clock] -data_pins] -corner $corner \
-                   -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set ends [concat [all_registers -clock [get_name $clock] -data_pins] $macro_inputs]
+    foreach end [find_timing_paths -to $ends -corner $corner -path_delay max \
+                   -group_path_count 1000000 -endpoint_path_count 1] {
       if {![$end is_check] || [$end is_path_delay]} continue
+      if {[get_name [$end target_clk]] ne [get_name $clock]} continue
       set latency [ps [$end target_clk_delay]]
       set latest [expr {max($latest, $latency)}]
       set earliest [expr {$earliest eq "" ? $latency : min($earliest, $latency)}]

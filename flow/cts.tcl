@@ -1,6 +1,7 @@
 source flow/config/common.tcl
 source flow/config/place.tcl
 source flow/config/cts.tcl
+if {[info exists ::env(CTS_SETTINGS)]} { source $::env(CTS_SETTINGS) }
 set out $::env(FLOW_BUILD)
 set stage_input $out/3_3_scan_chains.odb
 source flow/load.tcl
@@ -26,7 +27,7 @@ set_wire_rc -clock -layer $clock_layer
 # below that net, as the flops of the leaf do. Joined to a leaf directly, a
 # macro 50 um away saw 408 ps of slew and 280 ps more latency than the flops.
 set macro_clocks {}
-foreach inst [$block getInsts] {
+foreach inst [expr {$macro_clock_mode eq "register_tree" ? [$block getInsts] : {}}] {
   if {![[$inst getMaster] isBlock]} continue
   foreach pin [$inst getITerms] {
     set name [[$pin getMTerm] getName]
@@ -40,7 +41,7 @@ foreach inst [$block getInsts] {
 set_routing_layers -clock $clock_route_layers
 clock_tree_synthesis -root_buf $root_buffer -buf_list $tree_buffers \
   -sink_clustering_enable -sink_clustering_size $cluster_size \
-  -sink_clustering_max_diameter $cluster_diameter -repair_clock_nets
+  -sink_clustering_max_diameter $cluster_diameter -repair_clock_nets {*}$tree_options
 
 # Leaves: nets below a clock root that drive flops, not clock gates
 proc clock_leaves {net} {
@@ -133,14 +134,8 @@ free_scan_enable
 estimate_parasitics -placement
 
 # REPAIR
+# Slew and capacitance only. Timing repair is the next stage.
 repair_design -max_utilization $max_utilization
-if {"setup" in $repair_after_tree} {
-  repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
-}
-if {"hold" in $repair_after_tree} {
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
-    -max_utilization $max_utilization
-}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

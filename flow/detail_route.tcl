@@ -5,8 +5,8 @@ read_db $out/5_1_global_route.odb
 set_thread_count $threads
 
 # DETAILED ROUTE
-detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-  -droute_end_iter $route_end_iteration -output_drc $out/5_2_route_drc.rpt -verbose 1
+set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_route_layers
+detailed_route -droute_end_iter $route_end_iteration -output_drc $out/5_2_route_drc.rpt -verbose 1
 check_antennas
 
 write_db $out/5_2_route.odb

@@ -1,8 +1,9 @@
 # STAGES AFTER PLACEMENT
-.PHONY: flow-scan-chains flow-cts flow-global-route flow-route flow-final flow-power
+.PHONY: flow-scan-chains flow-cts flow-repair flow-global-route flow-route flow-final flow-power
 
 flow-scan-chains: $(B)/3_3_scan_chains.odb
 flow-cts: $(B)/4_1_cts.odb $(B)/4_1_cts_clock.rpt
+flow-repair: $(B)/4_2_repair.odb $(B)/4_2_repair_clock.rpt
 flow-global-route: $(B)/5_1_global_route.odb
 flow-route: $(B)/5_2_route.odb
 flow-final: $(B)/6_final.gds
@@ -15,8 +16,10 @@ $(B)/3_3_scan_chains.sig: $(B)/3_2_place_detail.sig FORCE
 	@$(SIGN) $@ $< flow/scan_chains.py flow/config/scan_chains.tcl flow/config/scan.tcl
 $(B)/4_1_cts.sig: $(B)/3_3_scan_chains.sig FORCE
 	@$(SIGN) $@ $< flow/cts.tcl flow/config/cts.tcl flow/load.tcl flow/report.tcl $(SDC) /opt/signoff/sdc.tcl
-$(B)/5_1_global_route.sig: $(B)/4_1_cts.sig FORCE
-	@$(SIGN) $@ $< flow/global_route.tcl $(ROUTE_SETTINGS)
+$(B)/4_2_repair.sig: $(B)/4_1_cts.sig FORCE
+	@$(SIGN) $@ $< flow/repair.tcl flow/config/cts.tcl flow/config/place.tcl flow/load.tcl flow/report.tcl
+$(B)/5_1_global_route.sig: $(B)/4_2_repair.sig FORCE
+	@$(SIGN) $@ $< flow/global_route.tcl $(ROUTE_SETTINGS) flow/config/cts.tcl flow/config/place.tcl
 $(B)/5_2_route.sig: $(B)/5_1_global_route.sig FORCE
 	@$(SIGN) $@ $< flow/detail_route.tcl $(ROUTE_SETTINGS)
 $(B)/5_3_fill.sig: $(B)/5_2_route.sig FORCE
@@ -37,7 +40,10 @@ $(B)/4_1_cts.odb: $(B)/4_1_cts.sig | $(B)/3_3_scan_chains.odb
 $(B)/%_clock.rpt: $(B)/%.odb flow/clock_report.tcl flow/config/cts.tcl
 	STAGE=$* $(RUN_TCL) flow/clock_report.tcl > $(B)/$*_clock.log 2>&1 || (tail -20 $(B)/$*_clock.log; exit 1)
 
-$(B)/5_1_global_route.odb: $(B)/5_1_global_route.sig | $(B)/4_1_cts.odb
+$(B)/4_2_repair.odb: $(B)/4_2_repair.sig | $(B)/4_1_cts.odb
+	$(RUN_TCL) flow/repair.tcl > $(B)/4_2_repair.log 2>&1 || (tail -20 $(B)/4_2_repair.log; exit 1)
+
+$(B)/5_1_global_route.odb: $(B)/5_1_global_route.sig | $(B)/4_2_repair.odb
 	$(RUN_TCL) flow/global_route.tcl > $(B)/5_1_global_route.log 2>&1 || (grep -E "GRT-|overflow" $(B)/5_1_global_route.log | tail -20; exit 1)
 
 # Starts only from a global route without overflow, which global_route.tcl enforces
@@ -58,6 +64,9 @@ $(B)/6_final.odb: $(B)/6_final.sig | $(B)/5_3_fill.odb
 	$(RUN_TCL) flow/final.tcl > $(B)/6_final.log 2>&1 || (tail -20 $(B)/6_final.log; exit 1)
 	STAGE=6_final QT_QPA_PLATFORM=offscreen $(RUN_TCL) flow/image.tcl > $(B)/6_final_image.log 2>&1
 	@test -s $(B)/6_final.png || (tail -3 $(B)/6_final_image.log; exit 1)
+
+# Written with the database
+$(B)/6_final.v $(B)/6_final.def: $(B)/6_final.odb
 
 $(B)/6_final.gds: $(B)/6_final.odb $(B)/6_final_clock.rpt flow/stream.py
 	klayout -zz -rd def_file=$(B)/6_final.def -rd gds_file=$@ -rd top=eudora_sch \

@@ -11,17 +11,26 @@ set macro_clock_buffer BUFx4_ASAP7_75t_SL
 set root_buffer BUFx12_ASAP7_75t_SL
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set cluster_size 20
-set cluster_diameter 50                ;# um
+set cluster_diameter 25                ;# um
+set tree_options {}
+
+# Macros on the builder's own macro tree (stock), or hung on the register
+# tree after it is built (register_tree). Hung on the register tree, they
+# were clocked 100 ps after the flops (run 05); on the macro tree, setup went
+# from -90 to -41 ps and hold from -164 to -95 ps.
+set macro_clock_mode stock
 
 # REPAIR AFTER THE TREE
-# Setup at SS, hold at FF. The hold margin covers the gap between the flow's
-# estimate and extracted parasitics. Both are off for now: setup repair gained
-# 12 ps on paths that the RTL sets, and hold repair had not finished its first
-# pass over 2,665 endpoints after 20 minutes.
-set repair_after_tree {}
-set setup_margin 0                     ;# ps
+# Setup at SS, hold at FF. The setup margin covers the loss from placement
+# estimates to global route (about 50 ps in run 05). The hold margin covers
+# the gap between the estimate and extracted parasitics. The kit's HB delay
+# cells are barred by the platform (*xp*), and hold repair takes them here:
+# with buffers alone it had not finished a pass over 2,665 endpoints in 20
+# minutes.
+set setup_margin 40                    ;# ps
 set hold_margin 10                     ;# ps
-set hold_buffer_percent 30
+set hold_buffer_percent 40
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # MEASURES
 set insertion_limit 300                ;# ps
