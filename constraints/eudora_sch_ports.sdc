@@ -68,10 +68,20 @@ if {[info exists budget(ahb)]} {
   set_output_delay {*}$hclk_reference -min 0 $ahb_outputs
 }
 
-# SCAN (clk, west)
+# SCAN (west)
+# Chain 6 holds the hclk flops and shifts on hclk. The others shift on clk.
 if {[info exists budget(scan)]} {
-  set_input_delay {*}$clk_reference -max $budget(scan) [get_ports {scan_in[*]}]
-  set_input_delay {*}$clk_reference -min 0 [get_ports {scan_in[*]}]
-  set_output_delay {*}$clk_reference -max $budget(scan) [get_ports {scan_out[*]}]
-  set_output_delay {*}$clk_reference -min 0 [get_ports {scan_out[*]}]
+  set clk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[7]
+    scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+  set clk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+    scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]
+    scan_out[15]}]
+  set_input_delay {*}$clk_reference -max $budget(scan) $clk_scan_in
+  set_input_delay {*}$clk_reference -min 0 $clk_scan_in
+  set_output_delay {*}$clk_reference -max $budget(scan) $clk_scan_out
+  set_output_delay {*}$clk_reference -min 0 $clk_scan_out
+  set_input_delay {*}$hclk_reference -max $budget(scan) [get_ports {scan_in[6]}]
+  set_input_delay {*}$hclk_reference -min 0 [get_ports {scan_in[6]}]
+  set_output_delay {*}$hclk_reference -max $budget(scan) [get_ports {scan_out[6]}]
+  set_output_delay {*}$hclk_reference -min 0 [get_ports {scan_out[6]}]
 }

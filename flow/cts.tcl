@@ -133,6 +133,32 @@ set_propagated_clock [all_clocks]
 free_scan_enable
 estimate_parasitics -placement
 
+# CLOCK PIN SLEW
+# Sign-off allows 60 ps at the clock pins at TT, about 64 ps at SS on these
+# nets (run 06: 69 ps at TT where SS read 73). The builder leaves some leaves
+# and the macro branches slower, so their drivers are sized up, a step a round.
+for {set round 0} {$round < 3} {incr round} {
+  set slow {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $clock_slew_limit} continue
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    dict set slow [get_full_name [get_cells -of_objects $driver]] 1
+  }
+  set resized 0
+  foreach name [dict keys $slow] {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} continue
+    set index [lsearch $clock_sizes [[$inst getMaster] getName]]
+    if {$index < 0 || $index == [llength $clock_sizes] - 1} continue
+    replace_cell [get_cells $name] [lindex $clock_sizes [expr {$index + 1}]]
+    incr resized
+  }
+  puts "Clock slew round $round: [dict size $slow] drivers over $clock_slew_limit ps, $resized sized up"
+  if {$resized == 0} break
+  estimate_parasitics -placement
+}
+detailed_placement
+
 # REPAIR
 # Slew and capacitance only. Timing repair is the next stage.
 repair_design -max_utilization $max_utilization

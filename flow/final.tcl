@@ -1,7 +1,7 @@
 source flow/config/common.tcl
 source flow/config/route.tcl
 set out $::env(FLOW_BUILD)
-set stage_input $out/5_3_fill.odb
+set stage_input $out/5_4_fill.odb
 source flow/load.tcl
 set ::clock_tree_built 1
 read_sdc constraints/eudora_sch_func.sdc

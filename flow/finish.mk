@@ -22,9 +22,11 @@ $(B)/5_1_global_route.sig: $(B)/4_2_repair.sig FORCE
 	@$(SIGN) $@ $< flow/global_route.tcl $(ROUTE_SETTINGS) flow/config/cts.tcl flow/config/place.tcl
 $(B)/5_2_route.sig: $(B)/5_1_global_route.sig FORCE
 	@$(SIGN) $@ $< flow/detail_route.tcl $(ROUTE_SETTINGS)
-$(B)/5_3_fill.sig: $(B)/5_2_route.sig FORCE
+$(B)/5_3_eco.sig: $(B)/5_2_route.sig FORCE
+	@$(SIGN) $@ $< flow/eco.tcl $(ROUTE_SETTINGS) flow/config/cts.tcl flow/config/place.tcl
+$(B)/5_4_fill.sig: $(B)/5_3_eco.sig FORCE
 	@$(SIGN) $@ $< flow/fill.tcl $(ROUTE_SETTINGS)
-$(B)/6_final.sig: $(B)/5_3_fill.sig FORCE
+$(B)/6_final.sig: $(B)/5_4_fill.sig FORCE
 	@$(SIGN) $@ $< flow/final.tcl flow/image.tcl flow/image.py $(ROUTE_SETTINGS)
 $(B)/6_final_power.sig: $(B)/6_final.sig FORCE
 	@$(SIGN) $@ $< flow/power_grid.tcl flow/config/power.tcl
@@ -50,8 +52,12 @@ $(B)/5_1_global_route.odb: $(B)/5_1_global_route.sig | $(B)/4_2_repair.odb
 $(B)/5_2_route.odb: $(B)/5_2_route.sig | $(B)/5_1_global_route.odb
 	$(RUN_TCL) flow/detail_route.tcl > $(B)/5_2_route.log 2>&1 || (tail -20 $(B)/5_2_route.log; exit 1)
 
-$(B)/5_3_fill.odb: $(B)/5_3_fill.sig | $(B)/5_2_route.odb
-	$(RUN_TCL) flow/fill.tcl > $(B)/5_3_fill.log 2>&1 || (tail -20 $(B)/5_3_fill.log; exit 1)
+# Repairs what the extracted database misses, and routes the changed nets
+$(B)/5_3_eco.odb: $(B)/5_3_eco.sig | $(B)/5_2_route.odb
+	$(RUN_TCL) flow/eco.tcl > $(B)/5_3_eco.log 2>&1 || (tail -20 $(B)/5_3_eco.log; exit 1)
+
+$(B)/5_4_fill.odb: $(B)/5_4_fill.sig | $(B)/5_3_eco.odb
+	$(RUN_TCL) flow/fill.tcl > $(B)/5_4_fill.log 2>&1 || (tail -20 $(B)/5_4_fill.log; exit 1)
 
 # FINAL DATABASE, DEF, NETLIST, GDS
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -60,7 +66,7 @@ STREAM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 STREAM_GDS = $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(B)/6_final.odb: $(B)/6_final.sig | $(B)/5_3_fill.odb
+$(B)/6_final.odb: $(B)/6_final.sig | $(B)/5_4_fill.odb
 	$(RUN_TCL) flow/final.tcl > $(B)/6_final.log 2>&1 || (tail -20 $(B)/6_final.log; exit 1)
 	STAGE=6_final QT_QPA_PLATFORM=offscreen $(RUN_TCL) flow/image.tcl > $(B)/6_final_image.log 2>&1
 	@test -s $(B)/6_final.png || (tail -3 $(B)/6_final_image.log; exit 1)

@@ -31,7 +31,7 @@ if {$repair_after_global_route} {
   repair_design -max_utilization $max_utilization
   repair_timing -setup -setup_margin $route_setup_margin -max_utilization $max_utilization
   unset_dont_use [get_lib_cells $hold_cells]
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent \
+  repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent \
     -max_utilization $max_utilization
   set_dont_use [get_lib_cells $hold_cells]
   set_placement_padding -global -left $place_pad -right $place_pad

@@ -16,6 +16,11 @@ if {$place_effort eq "ci"} {
 global_placement -timing_driven -density $place_density \
   -pad_left $place_pad -pad_right $place_pad {*}$effort_args
 
+# PORT BUFFERS
+# Every port that switches meets a buffer, so its load and drive are the
+# same for every bit. Ports under case analysis get none from buffer_ports.
+buffer_ports -inputs -outputs -buffer_cell [lindex $buffer_cell 0]
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design -max_utilization $max_utilization

@@ -54,6 +54,8 @@ foreach share $bump_rows row {0 1} {
 
 # Lines for the sign-off configuration, and the same points for the solver
 set toml [open $out/${stage}_power_sources.toml w]
+puts $toml "# Written by flow/power_grid.tcl: the bump array of flow/config/power.tcl as points on the $source_layer straps"
+puts $toml {[power]}
 foreach net {VDD VSS} {
   set points [lmap point [dict get $sources $net] {
     format {["%s", %.3f, %.3f]} $source_layer [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}]
@@ -70,6 +72,8 @@ foreach net {VDD VSS} {
 close $toml
 
 # LOADS
+# PSM adds the power set here to the macro's own power by its Liberty view,
+# as sign-off adds macro_mw to its workload's figure for the macro.
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[dict exists $macro_power $master]} {
@@ -91,8 +95,9 @@ dict for {net count} $bumps {
 close $report
 foreach net {VDD VSS} {
   set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? $supply_voltage : 0.0}]
-  analyze_power_grid -net $net -corner $setup_corner -vsrc $out/${stage}_power_sources_$net.loc \
-    -voltage_file $out/${stage}_power_$net.voltage.csv -error_file $out/${stage}_power_$net.errors >> $out/${stage}_power.rpt
+  tee -file $out/${stage}_power.rpt -append [list analyze_power_grid -net $net -corner $setup_corner \
+    -vsrc $out/${stage}_power_sources_$net.loc -voltage_file $out/${stage}_power_$net.voltage.csv \
+    -error_file $out/${stage}_power_$net.errors]
 }
 report_power -scene $setup_corner >> $out/${stage}_power.rpt
 puts "Report: $out/${stage}_power.rpt"

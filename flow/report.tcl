@@ -21,8 +21,9 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
-  set cell_area [expr {$cell_area + $area}]
   set name [$master getName]
+  if {[string match FILLER* $name]} continue
+  set cell_area [expr {$cell_area + $area}]
   dict incr counts cells
   if {[string match *_SL $name]} { dict incr counts slvt }
   if {[string match TAPCELL* $name]} { dict incr counts taps }

@@ -126,15 +126,34 @@ def port_y(name):
     return (box.yMin() + box.yMax()) // 2
 
 
-ports = sorted(range(chain_count), key=lambda index: -port_y(f"{scan_in}[{index}]"))
+# A domain named in scan_domain_ports keeps those ports, which its SDC clocks.
+fixed = dict(settings.pairs("$scan_domain_ports"))
+taken = [int(index) for indices in fixed.values() for index in indices.split()]
+ports = sorted((index for index in range(chain_count) if index not in taken),
+               key=lambda index: -port_y(f"{scan_in}[{index}]"))
 chains.sort(key=lambda chain: -sum(e.y for e in chain[1]) / len(chain[1]))
-chains = list(zip(ports, chains))
+placed = []
+for domain, indices in fixed.items():
+    own = [chain for chain in chains if chain[0] == domain]
+    if len(own) != len(indices.split()):
+        sys.exit(f"Domain {domain} has {len(own)} chains for ports {indices}")
+    placed += list(zip([int(index) for index in indices.split()], own))
+chains = placed + list(zip(ports, [chain for chain in chains if chain[0] not in fixed]))
 
 # STITCHING
 buffer_master = db.findMaster(f"{settings.text('$scan_out_buffer')}_ASAP7_75t_L")
 removed_ties = 0
+core = block.getCoreArea()
 for index, (domain, order) in chains:
-    previous = block.findBTerm(f"{scan_in}[{index}]").getNet()
+    # Each scan_in meets a buffer at the port
+    port = block.findBTerm(f"{scan_in}[{index}]")
+    previous = odb.dbNet_create(block, f"{scan_in}_buffered_{index}")
+    buffer = odb.dbInst_create(block, buffer_master, f"{scan_in}_buffer_{index}")
+    buffer.findITerm("A").connect(port.getNet())
+    buffer.findITerm("Y").connect(previous)
+    buffer.setLocation(core.xMin(), port_y(f"{scan_in}[{index}]"))
+    buffer.setPlacementStatus("PLACED")
+
     for element in order:
         element.scan_input.disconnect()
         element.scan_input.connect(previous)

@@ -1,4 +1,4 @@
-include = "signoff/eudora_sch.limits.toml"
+include = ["signoff/eudora_sch.limits.toml", "signoff/eudora_sch.power.toml"]
 design = "design.json"
 
 # The flow's build folder (make signoff uses build/flow)
@@ -61,3 +61,61 @@ max = 86.41
 figure = "die_area_um2"
 min = 31744.0
 max = 31745.5
+
+# CROSSINGS
+# Names as in the final netlist. The specification's crossing list gives them by unit.
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.acknowledge_toggle_reg", "u_control.request_toggle_reg"]
+reason = "request and acknowledge toggles of the AHB-Lite crossing, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n asserts asynchronously and is released through the reset synchronizers of clk and of the crossing, and reaches the hclk side only through its own synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+modes = ["func"]
+reason = "hresetn asserts asynchronously and is released through the reset synchronizers of hclk and of the crossing"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.transfer_write_reg", "u_control.transfer_write_data[*]_reg", "u_control.transfer_address[*]_reg"]
+to = ["u_control.u_regs.write_reg", "u_control.u_regs.write_data[*]_reg", "u_control.u_regs.address[*]_reg"]
+reason = "an access is held in hclk flops until its acknowledge returns, and the clk side captures it on the request toggle out of its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.response_data[*]_reg"]
+to = ["u_control.hrdata[*]_reg"]
+reason = "read data is held in clk flops until the next request, and the hclk side captures it on the acknowledge toggle out of its synchronizer"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[96]", "cmd_data[97]", "cmd_data[98]", "cmd_data[99]", "cmd_data[100]", "cmd_data[101]",
+  "cmd_data[102]", "cmd_data[103]", "cmd_data[104]", "cmd_data[105]", "cmd_data[106]", "cmd_data[107]",
+  "cmd_data[108]", "cmd_data[109]", "cmd_data[110]", "cmd_data[111]", "cmd_data[112]", "cmd_data[113]",
+  "cmd_data[114]", "cmd_data[115]", "cmd_data[116]", "cmd_data[117]", "cmd_data[118]", "cmd_data[119]",
+  "cmd_data[120]", "cmd_data[121]", "cmd_data[122]", "cmd_data[123]", "cmd_data[124]", "cmd_data[125]",
+  "cmd_data[126]", "cmd_data[127]"]
+reason = "descriptor bits 127:96 are not kept; dispatch replaces them with the prediction (interface, Formats)"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave answers NONSEQ and SEQ alike, so only htrans[1] (a transfer or not) is read"
+
+# SCAN PORTS IN FUNCTIONAL MODE
+# The locked limits budget the scan ports in shift mode only. In the functional mode scan_en
+# is 0, so scan_in reaches no register's D and scan_out shows a register's state; the SDC
+# gives them the intake budget so that no endpoint goes untimed.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]

@@ -20,6 +20,10 @@ set tree_options {}
 # from -90 to -41 ps and hold from -164 to -95 ps.
 set macro_clock_mode stock
 
+# CLOCK PIN SLEW
+set clock_slew_limit 60                ;# ps at SS, against 60 at TT
+set clock_sizes {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+
 # REPAIR AFTER THE TREE
 # Setup at SS, hold at FF. The setup margin covers the loss from placement
 # estimates to global route (about 50 ps in run 05). The hold margin covers
@@ -28,7 +32,7 @@ set macro_clock_mode stock
 # with buffers alone it had not finished a pass over 2,665 endpoints in 20
 # minutes.
 set setup_margin 40                    ;# ps
-set hold_margin 10                     ;# ps
+set hold_margin 25                     ;# ps
 set hold_buffer_percent 40
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 

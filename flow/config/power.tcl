@@ -10,8 +10,9 @@ set source_step 4.0                    ;# um between points along a strap under 
 set source_size 1.0                    ;# um, each point's square for the solver
 
 # LOADS
-# The macros draw their locked powers. The cells take the timer's default
-# activity at the typical corner's supply.
+# Each macro draws its locked power on top of its Liberty power at the
+# timer's default activity. The cells take the timer's default activity at
+# the typical corner's supply.
 set macro_power {fakeram_256x64 1.5e-3 fakeregfile_128x64 1.2e-3 fakeregfile_64x64 0.8e-3}
 set supply_voltage 0.7
 set drop_limit_pct 2.0

@@ -19,11 +19,26 @@ set congestion_iterations 100
 set route_end_iteration 64
 
 # FILL
-set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each Vt flavour needs its own fill, since the placer keeps implants apart.
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # PARASITICS
 set rcx_rules $platform_dir/rcx_patterns.rules
 
 # REPAIR AFTER GLOBAL ROUTE
+# Routed and extracted, run 06 lost 13 ps of hold and none of setup against
+# the global-route estimate. Hold repair at global route is slow (a margin of
+# 25 ps gave 7,896 endpoints, and no pass ended in 30 minutes), so most of the
+# margin is taken at the repair stage, on placement estimates.
 set repair_after_global_route 1
 set route_setup_margin 10              ;# ps
+set route_hold_margin 15               ;# ps
+
+# ECO AFTER DETAILED ROUTE
+# Margins on the extracted database at SS (setup) and FF (hold). The repair
+# is off: on run 06's routed database, 16 hold buffers and an incremental
+# global route sent the detailed router over every net (674,951 markers at
+# 30%), so the stage only extracts and reports until that is mended.
+set eco_repair 0
+set eco_setup_margin 0                 ;# ps
+set eco_hold_margin 5                  ;# ps
