@@ -14,7 +14,7 @@ test-model:
 	$(PYTHON) -m pytest -q tests
 
 function:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # The floorplan check needs legal placement (halos, rows), so CI goes on to detailed placement.
 check-floorplan-ci: flow-ci

@@ -13,9 +13,10 @@ the planned 50,000 placed cells (51,915 in runs/02_heap5.rst).
 Core. The requirements fix the starting utilization at 52%, counting standard cells and
 macros over the core, and the outline at 4:1. With a synthesized cell area ``A`` the core area
 is ``(A + 9,129) / 0.52`` and its height is the square root of a quarter of that. The flow
-computes both from the real synthesis (flow/floorplan.tcl) and writes them to
-build/flow/outline.tcl. With ``A`` = 6,391 um2 (run 02) the core is 345.6 x 86.4 um. The
-outline is fixed at RTL freeze. Until then it follows the netlist.
+computes both from the real synthesis (flow/floorplan.tcl). With ``A`` = 6,390.4 um2 of the
+frozen netlist the core is 345.6 x 86.4 um (29,859.8 um2). The die adds 2.16 um on each side
+and measures 349.92 x 90.72 um (31,744.7 um2). The outline was fixed at RTL freeze in
+flow/config/outline.tcl, and the sign-off configuration holds the run to it as goals.
 
 Cycle budget. The period is 1,250 ps. Setup uncertainty takes 30 ps and the 5% late derate
 about 55 ps of a full-length path, which leaves about 1,150 ps of logic and wire on a
@@ -73,25 +74,63 @@ late change, which adds 128 flags beside the copy B macros.
 Clocks
 ------
 
-``clk`` enters at the west end and runs along the strip's centre on a trunk. The macros' clock
-pins hang on the register tree. Insertion stays under 300 ps, and the registers on port paths
-arrive within 30 ps of their mean. ``hclk`` has a small tree at the west end. Clock gates sit
+``clk`` enters at the west end. The tree is the builder's own, with SLVT buffers, leaf
+clusters of 20 sinks within 25 um and clock wires estimated on M5. The macros' clock pins
+stay on the builder's macro tree. Hung on the register tree behind a buffer each, they came
+100 ps after the flops, and the worst setup and hold paths both ran into them (run 06). After
+the tree, drivers whose sinks see more than 60 ps of slew at SS are sized up, because
+sign-off allows 60 ps at TT. ``hclk`` has a small tree at the west end. Clock gates sit
 behind ``sch_clock_gate``, one for each heap level, table path and register group, with
 ``scan_en`` as their test enable.
+
+The plan's targets are an insertion delay under 300 ps and port registers within 30 ps of
+their mean arrival. The port registers meet it, and the insertion delay does not. The
+builder balances the gated branches against the free ones with delay buffers, and the clock
+crosses 130 um from the west pin to the root, so the latest pin sits near 400 ps at SS. A
+trunk of our own along the strip is the fix, and it is not built.
 
 Power
 -----
 
 M1 and M2 carry the rails, and M8 and M9 the straps, with stacked vias down to the rails and
 the macros' pins. Signals use M1 to M7. The static drop is at most 2% per rail, with each
-256x64 counted at 1.5 mW, each 128x64 at 1.2 mW and each 64x64 at 0.8 mW (22.6 mW for the 17
+256x64 counted at 1.5 mW, each 128x64 at 1.2 mW and each 64x64 at 0.8 mW (23.4 mW for the 18
 macros). The heap end draws about 3.3 W/mm2 against 2 W/mm2 on average, so the mesh is sized
-for it: wide straps and an M9 pitch of 20 um or less per net. The supply is fed at the chip's
-bump positions over the strip, each bump as source points along the straps under its pad.
+for it. The supply is fed at the chip's bump positions over the strip, each bump as source
+points along the straps under its pad. No document gives those positions, so we assume two
+rows across the die with each rail's bumps 50 um apart and 16 um pads
+(flow/config/power.tcl). flow/power_grid.tcl writes them as sign-off's ``power.sources``
+(signoff/eudora_sch.power.toml).
+
+* M9 straps run north to south, 0.7 um wide, VDD and VSS alternating every 1.2 um (2.4 um a
+  net). 0.7 um is the widest strap that keeps the 0.5 um spacing at that pitch.
+* M8 carries a 0.22 um strap over every rail and a 0.3 um strap (0.7 um on the 64x64 files)
+  over every macro supply pin, each of the net below it. pdngen keeps its stacks clear of any
+  M8 shape, so flow/pdn.tcl draws these straps itself after pdngen.
+* Stacks join each M9 strap to every rail of its net with two cut columns, and to every macro
+  pin of its net with four. More columns leave pads on M5 and M6 wider than the floorplan
+  check allows.
+
+Without M8 over the rows, a strap that no pad of its net covers (18 um of every 50 um) was fed
+through the rails at about 15 ohm a square, and the macros had only four to eight stacks
+each. With the grid above, the flow's estimate is 1.60% on VDD and 1.61% on VSS. Note that
+both the flow's solver and sign-off add the locked macro powers to the macros' own Liberty
+power. With the locked powers alone the estimate is 1.16% and 1.27%. The grid takes 11% of
+the routing capacity on M3, 16% on M5 and 17% on M7.
 
 Scan
 ----
 
-Every flop is a scan flop on one of 16 chains of about equal length, stitched by placement.
-A chain stays within one clock domain. ``scan_mode`` holds the resets inactive and
-``scan_en`` opens the clock gates. No chain ends on the first stage of a synchronizer.
+Every flop is a scan flop, stitched by placement after detailed placement
+(flow/scan_chains.py). Each clock domain gets chains in proportion to its flops, so ``clk``
+has 15 chains of 564 or 565 flops and ``hclk`` one of 99, and no chain needs a lockup latch.
+The ``hclk`` chain always takes ``scan_in[6]`` and ``scan_out[6]``, which the constraints time
+on ``hclk``. ``scan_mode`` holds the resets inactive and ``scan_en`` opens the clock gates.
+No chain ends on the first stage of a synchronizer. The kit's scan flop has only ``QN``, so
+every element inverts, and a chain of odd length returns its input inverted. Flops with an
+asynchronous reset keep their cell and take an AO22 in front of ``D``.
+
+Sign-off does not trace chains, so ``make scan-flush`` shifts every chain of the final netlist
+in Icarus, with cell models written from the kit's Liberty at run time, and compares the
+length and polarity at each ``scan_out`` with a trace of the netlist and with the flow's chain
+report.

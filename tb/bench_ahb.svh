@@ -175,7 +175,7 @@
   bit ahb_previous_error_first = 1'b0;
 
   always @(posedge hclk) begin
-    if (!hresetn) begin
+    if (!hresetn && !scan_mode) begin
       // Flops with an asynchronous reset that is low from time 0 clear at their first edge
       if ((!hreadyout || hresp) && hcycle > 1)
         fail("hreadyout low or hresp high while hresetn is low");

@@ -380,7 +380,7 @@
   always @(posedge clk) begin
     stall_history[cycle % 4096] <= (disp_valid && !disp_ready) || (miss_valid && !miss_ready);
 
-    if (!rst_n) begin
+    if (!rst_n && !scan_mode) begin
       if ((cmd_ready || cpl_ready || disp_valid || miss_valid) && cycle > 1)
         fail("a port is active while rst_n is low");
       disp_previous_valid <= 1'b0;
@@ -440,6 +440,38 @@
         else if (outstanding_per_channel[channel] == 0)
           channel_dirty[channel] = 1'b0;
       end
+    end
+  end
+
+  // COMPLETION BUFFER MODEL
+  // On a quiet block the predictor starts a slot read in the first cycle that finds an entry
+  // and no read in flight, and takes the entry two cycles later, so cpl_ready follows from the
+  // accepts alone. Any other predictor user delays the slot, so the model is switched on only
+  // with the buffer empty and no command, window access or table access in the block.
+  bit       cpl_model_on = 1'b0;
+  int       cpl_model_held = 0;
+  bit [1:0] cpl_model_reads = '0;        // slot reads one and two cycles ago
+
+  task automatic cpl_model_start();
+    @(negedge clk);
+    cpl_model_held = 0;
+    cpl_model_reads = '0;
+    cpl_model_on = 1'b1;
+  endtask
+
+  always @(posedge clk) begin
+    bit taken;
+    bit granted;
+    bit read;
+    if (cpl_model_on && rst_n) begin
+      taken = cpl_valid && cpl_ready;
+      granted = cpl_model_reads[1];
+      read = cpl_model_held != 0 && cpl_model_reads == 2'b00;
+      if (cpl_ready != (cpl_model_held < 2))
+        fail($sformatf("cpl_ready %0d with %0d completions in the two-entry buffer", cpl_ready,
+                       cpl_model_held));
+      cpl_model_held = cpl_model_held + int'(taken) - int'(granted);
+      cpl_model_reads = {cpl_model_reads[0], read};
     end
   end
 

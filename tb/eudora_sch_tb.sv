@@ -5,6 +5,7 @@ module eudora_sch_tb;
   logic hclk = 1'b0;
   logic rst_n = 1'b0;
   logic hresetn = 1'b0;
+  logic scan_mode = 1'b0;
 
   real clk_period_ns = 1.25;
   real hclk_half_ns = 1.253;             // 2.506 ns, so the crossing phase drifts slowly
@@ -70,7 +71,7 @@ module eudora_sch_tb;
     .hreadyout     (hreadyout),
     .hresp         (hresp),
     .scan_en       (1'b0),
-    .scan_mode     (1'b0),
+    .scan_mode     (scan_mode),
     .scan_in       (16'h0000),
     .scan_out      (scan_out)
   );

@@ -161,6 +161,52 @@
     d = make_command(40, 0, 0, 0, 1000 + (1 << 31) + 10500);
     send_command(d);
     expect_prediction(field_tag(d), 1000 + (1 << 31) + 10100, "read on a scrubbed die");
+
+    // Completion buffer
+    reg_write(ADDR_SCRUB_INTERVAL, 4096);
+    completion_buffer(96, 1000 + (1 << 31) + 12_000);
     wait_drained(400, "die state");
     check_counters();
+  endtask
+
+  // A lone completion is followed after 0 to 8 cycles by a pair, so that one pair arrives as
+  // the predictor takes the lone entry. The burst gives each die its own positive correction on
+  // a frozen time base, so a dropped or doubled entry shows in the die state.
+  task automatic completion_buffer(input int first, input bit [31:0] now_value);
+    longint start;
+    longint accepted;
+    set_time(65535, now_value);
+    for (int die = first; die < first + 8; die++) begin
+      settle_die(die);
+      expect_die(die, now_value, now_value, "settled before the completion buffer");
+    end
+
+    // Zero corrections at every spacing
+    cpl_model_start();
+    for (int gap = 0; gap <= 8; gap++) begin
+      cpl_queue.push_back(make_completion(first, 0, 100));
+      repeat (gap + 1)
+        @(negedge clk);
+      cpl_queue.push_back(make_completion(first + 1, 0, 100));
+      cpl_queue.push_back(make_completion(first + 2, 0, 100));
+      repeat (16)
+        @(negedge clk);
+    end
+
+    // Burst
+    start = cycle;
+    accepted = sb_count_completions;
+    for (int k = 0; k < 8; k++)
+      cpl_queue.push_back(make_completion(first + k, 0, 100 + 40 * (k + 1)));
+    while (sb_count_completions < accepted + 8 && cycle < start + 200)
+      @(posedge clk);
+    if (sb_count_completions != accepted + 8)
+      fail($sformatf("%0d of 8 burst completions accepted in 200 cycles",
+                     sb_count_completions - accepted));
+    wait_cycles(20);
+    cpl_model_on = 1'b0;
+
+    for (int k = 0; k < 8; k++)
+      expect_die(first + k, now_value + 40 * (k + 1), now_value + 40 * (k + 1),
+                 "after the completion burst");
   endtask

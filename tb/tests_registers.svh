@@ -69,6 +69,14 @@
     end
     reg_write(ADDR_SCRUB_INTERVAL, 4096);
     reg_write(ADDR_MISS_THRESHOLD, 0);
+
+    // Credit returns saturate at 255
+    reg_write(ADDR_CREDIT + 4 * 6, 253);
+    return_credits(6, 4);
+    wait_cycles(10);
+    reg_expect(ADDR_CREDIT + 4 * 6, 255, 32'hFF);
+    reg_write(ADDR_CREDIT + 4 * 6, 8);
+
     set_time(80, 32'h1234_5678);
     reg_expect(ADDR_TICK_DIV, 80, 32'hFFFF);
     check_now_read();

@@ -200,4 +200,37 @@
     disp_stall_percent = 0;
     miss_stall_percent = 0;
     wait_drained(20000, "reset");
+    scan_mode_hold();
+  endtask
+
+  // Both resets pulsed with scan_mode high leave the block running. The slave still sees the
+  // level of rst_n through its own synchronizer, so the bus stays idle until that has cleared.
+  task automatic scan_mode_hold();
+    longint low_cycles = 0;
+    reg_write(ADDR_MISS_THRESHOLD, 32'h0321);
+    @(negedge clk);
+    scan_mode = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    repeat (2 * 16) begin
+      @(posedge clk);
+      if (!cmd_ready || !cpl_ready)
+        low_cycles++;
+    end
+    hresetn = 1'b1;
+    rst_n = 1'b1;
+    repeat (4)
+      @(posedge hclk);
+    @(negedge clk);
+    scan_mode = 1'b0;
+    if (low_cycles > 0)
+      fail($sformatf("cmd_ready or cpl_ready low in %0d cycles of a reset held off by scan_mode",
+                     low_cycles));
+    reg_expect(ADDR_MISS_THRESHOLD, 32'h0321, 32'hFFFF);
+    check_now_read();
+    check_counters();
+    reg_write(ADDR_MISS_THRESHOLD, 0);
+    send_command(random_command($urandom_range(15)));
+    wait_drained(400, "after scan_mode");
   endtask

@@ -1,6 +1,7 @@
   // RANDOM COMMANDS
   bit traffic_stop = 1'b0;
   bit reader_done = 1'b1;
+  int reader_channel = -1;               // starved channel whose die windows the reader checks
 
   function automatic bit [31:0] bench_now();
     return now_high(cycle);
@@ -49,11 +50,27 @@
           reg_read(ADDR_HEAP_ENTRIES, data);
           reg_read(ADDR_PARKED, data);
           reg_read(ADDR_CNT_COMPLETIONS, data);
+          if (reader_channel >= 0)
+            check_idle_busy(reader_channel * 8 + $urandom_range(7));
           wait_cycles($urandom_range(40));
         end
         reader_done = 1'b1;
       end
     join_none
+  endtask
+
+  // A die whose channel has no credits has no dispatch and no completion, so its busy-until
+  // holds still while the window read competes with the traffic for the predictor
+  task automatic check_idle_busy(input int die);
+    bit [31:0] vt;
+    bit [31:0] bu;
+    bit [31:0] low;
+    bit [31:0] high;
+    read_die(die, vt, bu);
+    die_settle(die, low, high);
+    if (!in_range(bu, low, high))
+      fail($sformatf("DIE_BUSY of die %0d reads %0d under traffic, model %0d..%0d", die, bu,
+                     low, high));
   endtask
 
   task automatic stop_traffic();
@@ -197,6 +214,7 @@
     disp_stall_percent = 25;
     miss_stall_percent = 30;
     traffic_stop = 1'b0;
+    reader_channel = starved;
     start_register_reader();
 
     // Traffic, with the output held now and then so that the heap fills

@@ -32,7 +32,7 @@ set clock_sizes {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx1
 # with buffers alone it had not finished a pass over 2,665 endpoints in 20
 # minutes.
 set setup_margin 40                    ;# ps
-set hold_margin 25                     ;# ps
+set hold_margin 15                     ;# ps (25 inserted 5,229 hold buffers)
 set hold_buffer_percent 40
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
