@@ -1,6 +1,4 @@
 source flow/config/common.tcl
-source flow/config/place.tcl
-source flow/config/cts.tcl
 source flow/config/route.tcl
 set out $::env(FLOW_BUILD)
 set stage_input $out/5_2_route.odb
@@ -12,52 +10,62 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 
 # PARASITICS OF THE ROUTED DATABASE
+# This session only decides the changes. Extraction drops the router's
+# patches, so eco_apply.tcl makes them on the routed database itself.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $out/5_3_eco_before.spef
+write_spef $out/5_3_eco.spef
 foreach corner $corners {
-  read_spef -corner $corner $out/5_3_eco_before.spef
+  read_spef -corner $corner $out/5_3_eco.spef
 }
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "Routed: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
-# REPAIR
-# Only where the routed database misses. New and resized cells are placed
-# among locked neighbours, and only their nets are routed again.
-if {$eco_repair && ($setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin)} {
-  set block [ord::get_db_block]
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-  }
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization \
-    -skip_gate_cloning -skip_pin_swap
-  unset_dont_use [get_lib_cells $hold_cells]
-  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5 \
-    -max_utilization $max_utilization
-  set_dont_use [get_lib_cells $hold_cells]
-
-  # Locked cells stay where they were routed
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
-      if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-    }
-  }
-  set_placement_padding -global -left 0 -right 0
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-  }
-  check_placement -verbose
-  global_connect
-  global_route -end_incremental
-  set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_route_layers
-  detailed_route -droute_end_iter $route_end_iteration -output_drc $out/5_3_eco_drc.rpt -verbose 1
+# HOLD BY VT SWAP
+# A launching register's clock driver in SLVT takes its LVT twin, which has
+# the same footprint and pins, so no wire changes. A swap stays only if hold
+# improves (total negative slack) and setup keeps its margin.
+set swaps {}
+set margin [sta::time_ui_sta $eco_hold_margin]
+set starts {}
+foreach end [find_timing_paths -path_delay min -corner $hold_corner -slack_max $margin \
+               -group_path_count 200 -endpoint_path_count 1] {
+  set start [[$end path] start_path]
+  if {$start eq "NULL" || $start eq ""} continue
+  set cell [get_cells -quiet -of_objects [$start pin]]
+  if {$cell ne ""} { dict set starts $cell 1 }
 }
 
-write_db $out/5_3_eco.odb
+# The paths above are stale after the first swap, so only the registers are
+# kept. A swap keeps the instance, so their handles stay valid.
+foreach cell [dict keys $starts] {
+  set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+  if {$clock_pin eq ""} continue
+  set driver [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+  set buffer [get_cells -of_objects $driver]
+  set name [[sta::sta_to_db_inst $buffer] getName]
+  set master [get_property $buffer ref_name]
+  if {[dict exists $swaps $name] || ![string match *_SL $master]} continue
+  set twin [string range $master 0 end-2]L
+  if {[get_lib_cells -quiet $twin] eq ""} continue
+  set tns_before [sta::total_negative_slack_cmd min]
+  replace_cell $buffer $twin
+  set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  if {[sta::total_negative_slack_cmd min] > $tns_before && $setup_after >= $eco_setup_margin} {
+    dict set swaps $name $twin
+    puts [format "Swapped %s to %s: setup %.1f ps, hold %.1f ps" $name $twin $setup_after $hold_after]
+  } else {
+    replace_cell $buffer $master
+  }
+}
+set file [open $out/5_3_eco_swaps.tcl w]
+dict for {name twin} $swaps {
+  puts $file [list swap $name $twin]
+}
+close $file
+puts [format "ECO: %d swaps, setup %.1f ps, hold %.1f ps" [dict size $swaps] \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]

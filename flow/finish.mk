@@ -23,7 +23,7 @@ $(B)/5_1_global_route.sig: $(B)/4_2_repair.sig FORCE
 $(B)/5_2_route.sig: $(B)/5_1_global_route.sig FORCE
 	@$(SIGN) $@ $< flow/detail_route.tcl $(ROUTE_SETTINGS)
 $(B)/5_3_eco.sig: $(B)/5_2_route.sig FORCE
-	@$(SIGN) $@ $< flow/eco.tcl $(ROUTE_SETTINGS) flow/config/cts.tcl flow/config/place.tcl
+	@$(SIGN) $@ $< flow/eco.tcl flow/eco_apply.tcl $(ROUTE_SETTINGS)
 $(B)/5_4_fill.sig: $(B)/5_3_eco.sig FORCE
 	@$(SIGN) $@ $< flow/fill.tcl $(ROUTE_SETTINGS)
 $(B)/6_final.sig: $(B)/5_4_fill.sig FORCE
@@ -52,9 +52,10 @@ $(B)/5_1_global_route.odb: $(B)/5_1_global_route.sig | $(B)/4_2_repair.odb
 $(B)/5_2_route.odb: $(B)/5_2_route.sig | $(B)/5_1_global_route.odb
 	$(RUN_TCL) flow/detail_route.tcl > $(B)/5_2_route.log 2>&1 || (tail -20 $(B)/5_2_route.log; exit 1)
 
-# Repairs what the extracted database misses, and routes the changed nets
+# Hold misses of the extracted database, mended by Vt swaps that change no wire
 $(B)/5_3_eco.odb: $(B)/5_3_eco.sig | $(B)/5_2_route.odb
 	$(RUN_TCL) flow/eco.tcl > $(B)/5_3_eco.log 2>&1 || (tail -20 $(B)/5_3_eco.log; exit 1)
+	$(RUN_TCL) flow/eco_apply.tcl > $(B)/5_3_eco_apply.log 2>&1 || (tail -20 $(B)/5_3_eco_apply.log; exit 1)
 
 $(B)/5_4_fill.odb: $(B)/5_4_fill.sig | $(B)/5_3_eco.odb
 	$(RUN_TCL) flow/fill.tcl > $(B)/5_4_fill.log 2>&1 || (tail -20 $(B)/5_4_fill.log; exit 1)

@@ -35,10 +35,8 @@ set route_setup_margin 10              ;# ps
 set route_hold_margin 15               ;# ps
 
 # ECO AFTER DETAILED ROUTE
-# Margins on the extracted database at SS (setup) and FF (hold). The repair
-# is off: on run 06's routed database, 16 hold buffers and an incremental
-# global route sent the detailed router over every net (674,951 markers at
-# 30%), so the stage only extracts and reports until that is mended.
-set eco_repair 0
+# Margins on the extracted database at SS (setup) and FF (hold). Buffers and
+# an incremental global route sent the detailed router over every net in run
+# 06 (674,951 markers at 30%), so the ECO swaps Vt only.
 set eco_setup_margin 0                 ;# ps
-set eco_hold_margin 5                  ;# ps
+set eco_hold_margin 2                  ;# ps

@@ -1,0 +1,105 @@
+Verification
+============
+
+The block is checked by one self-checking testbench, ``tb/eudora_sch_tb.sv``, written from the
+interface and the Python model, and by sign-off, which runs it on the RTL, on the synthesized
+netlist and on the final netlist. A few checks of our own cover what sign-off does not
+measure. Figures below name the run record that gave them.
+
+Bench runs
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - run
+     - what it checks
+   * - ``test=workload``
+     - the sustained rate (one insert and one dispatch every four cycles) with channel 0
+       starved and channels 1 to 15 at the rate
+   * - ``test=random`` seeds 1 and 2
+     - random traffic against the model; seed 2 keeps channel 9 without credits and reads its
+       dies' ``DIE_BUSY`` while traffic runs
+   * - ``test=latency``
+     - accept to eligible and pop to dispatch, at the ports and by RTL assertions
+   * - ``test=registers``
+     - every register, bad accesses, credit writes and saturation at 255
+   * - ``test=reset`` seeds 5 and 6
+     - each reset alone and both, at the minimum length, mid-traffic and in every ``hclk``
+       cycle of an access; both resets pulsed with ``scan_mode`` high
+   * - ``test=capacity``
+     - the 1,024th command waits at the port, with distinct shuffled deadlines
+   * - ``test=starved``
+     - parked commands, credit returned at offsets 0 to 10 around a pop
+   * - ``test=deadlines``
+     - overdue and far deadlines against the clamped keys
+   * - ``test=die_state``
+     - die-state operations in every order of offsets 0 to 8, the scrub, and the two-entry
+       completion buffer
+   * - ``test=parked_deadline``
+     - a command accepted after another of its channel was parked, with an earlier deadline,
+       must leave first; fails, listed in signoff/pending (design review SR-5)
+
+The completion buffer is checked on a quiet block with the time base frozen. A single
+completion is followed 0 to 8 cycles later by a pair, so that one pair arrives just as the
+predictor takes the single entry. The testbench tracks the two entries with the slot timing
+(an entry is taken in the third cycle after its read starts) and expects ``cpl_ready`` high
+exactly when fewer than two completions are held. A burst of eight completions then gives
+each die its own positive correction, and ``DIE_VT`` and ``DIE_BUSY`` must read exactly
+``now`` plus that correction.
+
+Coverage and mutants
+--------------------
+
+Sign-off measures neither while a run fails, so both stay open with ``test=parked_deadline``.
+On a copy of design.json without that run, kept outside the repository, the other 11 runs
+reach 944 of 946 lines and 514 of 517 branches, and a mutant draw catches 30 of 30 and 18 of
+20 (runs/07_freeze.rst). Three branches are not reached:
+
+* ``sch_dispatch_credits`` taking a credit at zero, which needs a ``CREDIT`` write while the
+  channel is busy. The interface forbids it and an assertion checks it.
+* the ``else`` of the register clock gate's process in ``sch_regs``, which gets no clock edge
+  while the gate is closed.
+* the carry into a counter's upper 16 bits, which needs 65,535 events since the last clear,
+  more than twice the longest run.
+
+Mutants 101 (a level-6 register file read enabled in idle cycles) and 104 (the parked lists'
+head pointers not cleared by reset) survive, and we argue both equivalent by reasoning only
+(runs/04_mutants.rst). The read data are used only in the cycle after a real read, and a head
+is read only while its list is not empty, which reset clears. Neither was proved by a tool.
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - check
+     - fails when
+     - bad input
+   * - ``scripts/check_reset_x.py``
+     - a control output is X or Z after both resets, through 600 idle cycles and a read of
+       every register (Icarus, four states, flops not initialized)
+     - ``tests/cases/reset_x``: a unit with one register left out of its reset
+   * - ``scripts/scan_flush.py``
+     - a chain of the final netlist shifts at another length or polarity than its trace and
+       the flow's report, or shows X after it has filled
+     - ``tests/cases/scan_broken``: chains crossed, undriven and one flop short
+   * - ``scripts/check_layout_figures.py``
+     - SLVT cells over 32%, or utilization over 70%
+     - ``tests/cases/slvt_heavy``, ``tests/cases/utilization_over``
+   * - ``scripts/check_clock_spread.py``
+     - insertion delay over 300 ps, or a section or line of the clock report not understood
+     - ``tests/cases/clock_insertion_over``, ``tests/cases/clock_report_truncated``
+   * - ``scripts/check_floorplan.tcl``
+     - a pin, macro row, layer or scan flop breaks the floorplan rules
+     - ``tests/cases/pin_wrong_side``
+
+The port-register spread is printed by the clock check but judged by sign-off's clocks
+check, which holds the final layout to it at every corner. The latency bounds are asserted by
+the bench. ``make own-checks-ci`` runs the reset check and every bad input in CI, and
+``make signoff`` runs all of them on the final database. The patches in
+``tests/cases/completion_ready_stuck``, ``credit_no_saturation``, ``scan_mode_ignored`` and
+``window_with_dispatch`` each made the bench fail when applied to a copy of the RTL.
