@@ -86,7 +86,7 @@ README.
      - medium
      - M8/M9 mesh sized for the heap end, fed as source points along the straps under each
        bump pad.
-     - sign-off ``ir`` (not run yet); an estimate in runs/05 gives about 11%, so it stays open
+     - sign-off ``ir`` passes at 1.70% with the assumed bump array (runs/07_freeze.rst)
    * - DR-12
      - The late change needs a program-in-flight flag that the die-state word lacks.
      - note

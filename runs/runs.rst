@@ -67,3 +67,23 @@ uncertainty, ideal clocks before the tree) and FF (hold). Cells are placed cells
      - not run
      - 52,312
      - 29,860 core
+   * - :doc:`06_first_route`
+     - de63ec0
+     - whole sign-off (FAIL, 17 checks pass)
+     - +4.7
+     - 0
+     - -8.5
+     - 0
+     - 0 markers (drc, 70 of 350 windows)
+     - 54,236
+     - 29,860 core
+   * - :doc:`07_freeze`
+     - 0b666da (frozen)
+     - GDS, whole sign-off (FAIL on drc M8.L.1, 22 checks pass)
+     - +7.4
+     - 0
+     - +0.5
+     - 0
+     - 40 markers, one rule (70 of 350 windows)
+     - 55,726
+     - 29,860 core

@@ -5,55 +5,78 @@ Eudora-SCH is the command scheduler of an enterprise SSD controller with 16 flas
 the commands in a 1,023-node min-heap on their deadlines, and dispatches the earliest deadline
 first under per-channel credits, with a miss warning when the prediction at dispatch passes the
 deadline. It is one flat ASAP7 block, `eudora_sch`, at 800 MHz, with 18 SRAM macros and about
-52,000 placed cells.
+56,000 placed cells.
 
-![placed layout, run 03: heap orange, intake purple, dispatch green, predictor pink, control yellow, macros grey](runs/03_ports.png)
+![routed layout, run 07](runs/07_freeze.png)
 
-**Status: not signed off.** The RTL, the bench and the flow through detailed placement exist
-and run, and placed timing meets 800 MHz at SS with ideal clocks. Scan chains, a first clock
-tree and global route have run (run 05), but timing after the tree, the clock targets and the
-static drop are far from met, so detailed routing, GDS and the whole sign-off run have not been
-done yet. RTL freeze has not been
-declared, so the outline still follows the netlist. The figures below come from the RTL of
-commit de63ec0 and the flow of commit ca0f187 (runs/03_ports.rst) unless the row says
-otherwise.
+**Status: not signed off.** RTL freeze is declared at commit 0b666da (RTL unchanged since
+de63ec0). The full design runs from a clean checkout to a routed GDS with `make signoff`, and
+the whole sign-off has run on it in both modes at every corner (run 07): SIGNOFF FAIL with
+22 checks passed, among them lvs, routing, slack, ir, equiv, rtl, crossings, electrical and
+sdc. drc fails on one rule, now listed, so the same run reads as open. What stays open is
+listed below and in signoff/pending. The figures below come from run 07 (RTL 0b666da, flow
+through routing of 0b666da and ECO to GDS of e34853d, sign-off configuration of the commit
+that adds this text; runs/07_freeze.rst) unless the row says otherwise.
+
+## RTL freeze and outline
+
+The RTL is frozen. The outline that the 52% starting utilization and the 4:1 ratio give for
+the frozen netlist (6,390.4 um2 of cells, 9,129.1 um2 of macros) is fixed in
+flow/config/outline.tcl and held by goals in signoff/eudora_sch.toml:
+
+| | width (um) | height (um) | area (um2) |
+|---|---|---|---|
+| core | 345.6 | 86.4 | 29,859.8 |
+| die | 349.92 | 90.72 | 31,744.7 |
+
+Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Targets and results
 
 | target | limit | measured | from |
 |---|---|---|---|
-| main clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.25 ns, WNS >= 0 | WNS +25 ps placed, ideal clocks (+5 ps with a 20 ps skew allowance) | run 03 |
-| fabric clock | 2.5 ns | met at placement (no `hclk` path near the worst) | run 03 |
-| hold, FF, 8 ps | >= 0 | -20 ps before the tree (not repaired yet) | run 03 |
-| sustained rate | <= 4.0 cycles per insert and per dispatch | 4.0 and 4.0 (8,000 cycles, 2,000 each) | bench `test=workload`, de63ec0 |
-| accept to eligible, pop to dispatch | 5 and 6 cycles | accept to `disp_valid` at most 10 cycles at the ports (bound 12); RTL assertions for each | bench `test=latency`, de63ec0 |
-| SLVT share | <= 32% of cells | 0.0% | run 03 |
-| starting utilization | 52% | 52.0% at the floorplan, 55.4% placed | run 03 |
-| outline | 4:1 strip | 345.6 x 86.4 um core | run 03 |
-| size | about 50,000 cells | 50,833 placed cells and 3,987 taps | run 03 |
-| pin edges, layers, macro rows, scan flops | requirements' floorplan | `scripts/check_floorplan.tcl` passes | run 03 |
-| bench mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 with the 11 passing runs; open in CI | run 04 |
-| static IR drop | <= 2% per rail | about 11% (estimate: default activity, assumed bumps, global-route database) | run 05 |
-| clock insertion and port-register spread | under 300 ps, within 30 ps | 560 ps and 217 ps with the stock tree | run 05 |
-| timing after the tree, global route | WNS >= 0, hold >= 0 | -141 ps setup, -142 ps hold (no repair after the tree) | run 05 |
-| DRC, LVS, antennas | clean | not run | |
-
-The bench figures come from `signoff run signoff/eudora_sch.toml --only design,bench` on the
-RTL of commit de63ec0: 11 of its 12 runs pass. The failing run, `test=parked_deadline`, shows
-a known limitation and is listed in signoff/pending.
+| main clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.25 ns, WNS >= 0 | +7.4 ps routed and extracted (sign-off `slack` passes) | run 07 |
+| fabric clock | 2.5 ns | met (sign-off `slack`) | run 07 |
+| hold, every corner, 8 ps | >= 0 | +0.5 ps at FF after the ECO (sign-off `slack` passes) | run 07 |
+| sustained rate | <= 4.0 cycles per insert and per dispatch | 4.0 and 4.0 (8,000 cycles, 2,000 each) | bench `test=workload`, run 07 |
+| accept to eligible, pop to dispatch | 5 and 6 cycles | accept to `disp_valid` at most 10 cycles at the ports (bound 12); RTL assertions for each | bench `test=latency`, run 07 |
+| SLVT share | <= 32% of cells | 1.5% | `check_layout_figures.py`, run 07 |
+| starting utilization | 52% | 52.0% at the floorplan, 57.6% final | run 07 |
+| outline | 4:1 strip | 345.6 x 86.4 um core, fixed | run 07 |
+| size | about 50,000 cells | 55,726 placed cells (2,909 hold and 399 port buffers among them) and 3,987 taps | run 07 |
+| clock insertion | under 300 ps | 418 ps at SS, 284 ps at FF (latest pin); mean 390 ps at SS | run 07, open |
+| port registers | within 30 ps of the mean | 27.2 ps (flow), 44.5 ps port skew at sign-off, which passes | run 07 |
+| static IR drop | <= 2% per rail | 1.70% at sign-off, at the assumed bump sources, with each macro at its Liberty power plus the locked power (81.7 mW of 92.6 mW); flow estimate 1.65% | run 07 |
+| routing, antennas | clean, signals M1-M7 | 0 router markers; the kit has no antenna rules | run 07 |
+| DRC, LVS | clean | LVS clean; DRC 40 markers of M8.L.1 (a via-stack landing 7 nm past an M8 strap at the macro pins) in the 70 windows checked, listed; all else clean | run 07 |
+| scan | 16 chains, flushed | 15 of 564-565 flops on `clk`, 1 of 99 on `hclk`; all 16 shift on the final netlist | `scan_flush.py`, run 07 |
+| reset | no control output unknown after reset | none (four-state Icarus) | `check_reset_x.py`, run 07 |
+| coverage | 90% of lines and branches | not measurable while `test=parked_deadline` fails; 99.8% and 99.4% on the other 11 runs | run 07, open |
+| mutants | 26 of 30, 14 of 20 | not drawable while that run fails; 30 of 30 and 18 of 20 on the other 11 runs | run 07, open |
 
 ## Open
 
-- The clock tree: the plan's trunk along the strip is not built, and the stock tree clocks
-  the macros about 100 ps after the flops (run 05). Repair after the tree is off.
-- The power grid: about 11% static drop at the heap end against 2% (estimate, run 05).
-- Detailed routing, fill, GDS, DRC, LVS and the whole sign-off run.
-- The mutants check cannot draw in CI while `test=parked_deadline` fails (signoff/pending). Run
-  04 drew them without that run. One survivor (the completion skid buffer) still needs a
-  better test, and two are argued equivalent by reasoning only.
 - A channel's parked commands leave in pop order, so a command accepted later with an earlier
-  deadline leaves after them (doc/design_review.rst, SR-5).
-- The heap maps to about 20,000 cells against the plan's 17,000.
+  deadline leaves after them (doc/design_review.rst, SR-5). `test=parked_deadline` shows it and
+  fails, listed in signoff/pending. While it fails, sign-off can measure neither coverage nor
+  mutants. On the other 11 runs coverage reads 944 of 946 lines and 514 of 517 branches, and a
+  draw catches 30 of 30 and 18 of 20 (figures from a copy of design.json without that run).
+- DRC M8.L.1: the grid leaves 40 nm M8 slivers where a macro pin's via stack lands 7 nm past
+  the strap over the pin (signoff/pending). The fix is in the grid stage, and it needs the
+  whole layout again.
+- Clock-pin slew: 65.2 ps at TT at 6 pins of one heap-level branch against 60 ps
+  (signoff/pending).
+- The clock tree is the builder's own: insertion is about 420 ps at SS against the plan's 300
+  ps. A trunk of our own along the strip is not built.
+- The ECO stage mends hold only by Vt swaps of clock drivers. Buffer insertion with an
+  incremental route rerouted every net (run 06), so it is off.
+- No document gives the chip's bump positions. The IR figures rest on an assumed array
+  (flow/config/power.tcl).
+- Sign-off and the flow's solver count each macro at its Liberty power plus the locked power,
+  where the requirements count it at the locked power alone, so the drop is judged on 81.7 mW
+  of macro power instead of 23.4 mW. It passes even so.
+- The bench and gate-level runs of `test=parked_deadline`, coverage and mutants are open for
+  the limitation above (signoff/pending).
 
 ## Layout of the repository
 
@@ -67,24 +90,30 @@ a known limitation and is listed in signoff/pending.
 | `flow/` | OpenROAD Tcl and OpenDB Python stages under make, settings in `flow/config/` |
 | `scripts/` | own checks that sign-off does not make |
 | `signoff/` | sign-off configuration, the specification's limits and pending items |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, verification |
 | `runs/` | run table and records |
 
 ## Tools
 
 The project needs the `signoff` command (sign-off 1.6d), OpenROAD, Yosys with `read_slang`,
-Verilator, Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts in
-`$FLOW_HOME/platforms/asap7`. Only `signoff` gives a sign-off verdict, and only SIGNOFF PASS
-counts as signed off.
+Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform of
+OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. Only `signoff` gives a sign-off
+verdict, and only SIGNOFF PASS counts as signed off. The project's own checks
+(doc/verification.rst) cover only what sign-off does not measure.
 
 ## Commands
 
 - `make ci` is the test command. It runs the model's tests, `signoff run --only
-  lock,design,bench,mutants`, the flow through global placement with its checks (unconstrained
-  endpoints, constraints that match nothing, illegal macros, unconnected supplies), then
-  detailed placement, the floorplan check with its failing case, and `signoff run --early` on
-  the placed database.
-  `.ci/run` installs what it needs and calls it.
-- `make flow-place` builds through detailed placement in `build/flow/`. Each stage reruns only
-  when the content of its inputs changes.
+  lock,design,bench,coverage,mutants`, the four-state reset check and every own check on its
+  bad input, the flow through global placement with its checks (unconstrained endpoints,
+  constraints that match nothing, illegal macros, unconnected supplies), then detailed
+  placement, the floorplan check with its failing case, and `signoff run --early` on the
+  placed database. `.ci/run` installs what it needs and calls it (about 10 minutes).
+- `make signoff` builds the design from a clean checkout to GDS in `build/flow/` (about 80
+  minutes on 8 threads), runs the whole `signoff run --record`, the own checks on the final
+  database, the scan flush on the final netlist and every bad input, and prints where each
+  result is. It runs outside CI.
+- `make flow-place`, `flow-cts`, `flow-repair`, `flow-global-route`, `flow-route` and
+  `flow-final` stop after a stage. Each stage reruns only when the content of its inputs
+  changes.
 - `build/` is a work folder and is not committed.
