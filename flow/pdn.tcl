@@ -73,6 +73,10 @@ foreach net {VDD VSS} {
 }
 
 # M8 STRAPS OVER THE MACRO PINS
+# A strap ends past the pin, so that the M8 landing of a stack at the pin's
+# end lies inside it (run 07: a landing 7 nm past the strap left a sliver
+# that broke M8.L.1).
+set overhang [expr {round($m8_pin_overhang * $dbu)}]
 foreach macro $macros {
   set box [$macro getBBox]
   set orient [$macro getOrient]
@@ -87,6 +91,8 @@ foreach macro $macros {
         set y [expr {$orient in {MX R180} ? [$box yMax] - $y : [$box yMin] + $y}]
         set x0 [expr {$orient in {MY R180} ? [$box xMax] - [$pin xMax] : [$box xMin] + [$pin xMin]}]
         set x1 [expr {$x0 + [$pin xMax] - [$pin xMin]}]
+        set x0 [expr {$x0 - $overhang}]
+        set x1 [expr {$x1 + $overhang}]
         odb::dbSBox_create $swire $m8 $x0 [expr {$y - $half_width}] $x1 [expr {$y + $half_width}] STRIPE
       }
     }

@@ -15,6 +15,7 @@ set m9_offset 1.0
 set m8_width 0.22
 set m8_macro_width {fakeram_256x64 0.3 fakeregfile_128x64 0.3 fakeregfile_64x64 0.7}
 set m8_macro_clearance 0.2             ;# rail straps stop short of a macro
+set m8_pin_overhang 0.1                ;# um past each end of a macro pin
 set macro_pin_layer M4
 
 # VIAS

@@ -62,8 +62,9 @@ Later RTL changes need a reason from a report, a review or a failing test.
   mutants. On the other 11 runs coverage reads 944 of 946 lines and 514 of 517 branches, and a
   draw catches 30 of 30 and 18 of 20 (figures from a copy of design.json without that run).
 - DRC M8.L.1: the grid leaves 40 nm M8 slivers where a macro pin's via stack lands 7 nm past
-  the strap over the pin (signoff/pending). The fix is in the grid stage, and it needs the
-  whole layout again.
+  the strap over the pin (signoff/pending). flow/pdn.tcl now extends those straps 0.1 um past
+  each pin, which covers the landing in the grid stage, but run 07's layout predates it and the
+  design has not been built again.
 - Clock-pin slew: 65.2 ps at TT at 6 pins of one heap-level branch against 60 ps
   (signoff/pending).
 - The clock tree is the builder's own: insertion is about 420 ps at SS against the plan's 300
