@@ -15,8 +15,8 @@ the whole sign-off has run on it in both modes at every corner (run 07): SIGNOFF
 22 checks passed, among them lvs, routing, slack, ir, equiv, rtl, crossings, electrical and
 sdc. drc fails on one rule, now listed, so the same run reads as open. What stays open is
 listed below and in signoff/pending. The figures below come from run 07 (RTL 0b666da, flow
-through routing of 0b666da and ECO to GDS of e34853d, sign-off configuration of the commit
-that adds this text; runs/07_freeze.rst) unless the row says otherwise.
+through routing of 0b666da, ECO to GDS and sign-off configuration of e34853d;
+runs/07_freeze.rst) unless the row says otherwise.
 
 ## RTL freeze and outline
 
@@ -78,6 +78,9 @@ Later RTL changes need a reason from a report, a review or a failing test.
   of macro power instead of 23.4 mW. It passes even so.
 - The bench and gate-level runs of `test=parked_deadline`, coverage and mutants are open for
   the limitation above (signoff/pending).
+- Run 07 was built by make through detailed routing, and its ECO, fill, final and GDS stages
+  were run by hand with the committed scripts (runs/07_freeze.rst). `make signoff` has not yet
+  run from a clean checkout to the end in one call.
 
 ## Layout of the repository
 
