@@ -80,3 +80,9 @@ max = 4.0
 figure = "sustained_cycles_per_insert"
 value = "bench_sustained_cycles / bench_sustained_inserts"
 max = 4.0
+
+# OUTLINE: fixed at RTL freeze, 52% starting utilization at 4:1 (core 345.6 x 86.4 um, die 349.92 x 90.72 um)
+
+[[goal]]
+figure = "die_area_um2"
+max = 31745.0
