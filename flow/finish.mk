@@ -27,7 +27,7 @@ $(B)/5_3_eco.sig: $(B)/5_2_route.sig FORCE
 $(B)/5_4_fill.sig: $(B)/5_3_eco.sig FORCE
 	@$(SIGN) $@ $< flow/fill.tcl $(ROUTE_SETTINGS)
 $(B)/6_final.sig: $(B)/5_4_fill.sig FORCE
-	@$(SIGN) $@ $< flow/final.tcl flow/image.tcl flow/image.py $(ROUTE_SETTINGS)
+	@$(SIGN) $@ $< flow/final.tcl flow/image.tcl flow/image.py flow/unit_map.py $(ROUTE_SETTINGS)
 $(B)/6_final_power.sig: $(B)/6_final.sig FORCE
 	@$(SIGN) $@ $< flow/power_grid.tcl flow/config/power.tcl
 
