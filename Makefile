@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/eudora_sch.toml
 PYTHON ?= python3
 THREADS ?= 6
 
-.PHONY: ci test-model function early-ci check-floorplan-ci own-checks-ci unit-map clean signoff own-cases
+.PHONY: ci test-model function early-ci check-floorplan-ci own-checks-ci unit-map clean signoff own-cases views
 
 # CI: the model's tests, the function checks, and the flow through global placement with its
 # own checks and the early sign-off. The function checks and the flow run side by side (make -j2).
@@ -64,6 +64,13 @@ own-cases: own-checks-cases scan-flush-case check-floorplan-cases
 check-floorplan-cases:
 	@mkdir -p $(FLOW_BUILD)
 	$(MAKE) -f flow/flow.mk flow-check-cases
+
+# HAND-OFF VIEWS
+# GDS, netlist, LEF abstract, Liberty and SPEF at SS, TT and FF, and SDC for each mode, in
+# build/views/NAME. Every view rests on the typical-only SRAM models, so figures read from
+# them are estimates.
+views: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.odb
+	$(MAKE) --no-print-directory -f flow/views.mk views-one VIEWS_NAME=eudora_sch VIEWS_INPUT=$(FLOW_BUILD) FLOW_THREADS=$(THREADS)
 
 clean:
 	rm -rf build/*
