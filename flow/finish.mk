@@ -15,7 +15,8 @@ ROUTE_SETTINGS = flow/config/route.tcl flow/load.tcl flow/report.tcl
 $(B)/3_3_scan_chains.sig: $(B)/3_2_place_detail.sig FORCE
 	@$(SIGN) $@ $< flow/scan_chains.py flow/config/scan_chains.tcl flow/config/scan.tcl
 $(B)/4_1_cts.sig: $(B)/3_3_scan_chains.sig FORCE
-	@$(SIGN) $@ $< flow/cts.tcl flow/config/cts.tcl flow/load.tcl flow/report.tcl $(SDC) /opt/signoff/sdc.tcl
+	@$(SIGN) $@ $< flow/cts.tcl flow/config/cts.tcl flow/load.tcl flow/report.tcl $(SDC) /opt/signoff/sdc.tcl \
+	  flow/scan_reorder.py flow/config/scan_reorder.tcl
 $(B)/4_2_repair.sig: $(B)/4_1_cts.sig FORCE
 	@$(SIGN) $@ $< flow/repair.tcl flow/config/cts.tcl flow/config/place.tcl flow/load.tcl flow/report.tcl
 $(B)/5_1_global_route.sig: $(B)/4_2_repair.sig FORCE
@@ -35,8 +36,13 @@ $(B)/6_final_power.sig: $(B)/6_final.sig FORCE
 $(B)/3_3_scan_chains.odb: $(B)/3_3_scan_chains.sig | $(B)/3_2_place_detail.odb
 	$(RUN_PYTHON) flow/scan_chains.py > $(B)/3_3_scan_chains.log 2>&1 || (tail -20 $(B)/3_3_scan_chains.log; exit 1)
 
+# The chains are stitched again by clock leaf once the tree is built, so that shift paths
+# stay on one leaf.
 $(B)/4_1_cts.odb: $(B)/4_1_cts.sig | $(B)/3_3_scan_chains.odb
 	$(RUN_TCL) flow/cts.tcl > $(B)/4_1_cts.log 2>&1 || (tail -20 $(B)/4_1_cts.log; exit 1)
+	$(RUN_PYTHON) flow/scan_reorder.py > $(B)/4_1_scan_reorder.log 2>&1 || (tail -20 $(B)/4_1_scan_reorder.log; exit 1)
+
+$(B)/4_1_scan_reorder.rpt: $(B)/4_1_cts.odb
 
 # Insertion delay and the spread at the port registers
 $(B)/%_clock.rpt: $(B)/%.odb flow/clock_report.tcl flow/config/cts.tcl

@@ -1,7 +1,7 @@
 FLOW_BUILD ?= build/flow
 PYTHON ?= python3
 SCAN_NETLIST ?= $(FLOW_BUILD)/6_final.v
-SCAN_REPORT ?= $(FLOW_BUILD)/3_3_scan_chains.rpt
+SCAN_REPORT ?= $(FLOW_BUILD)/4_1_scan_reorder.rpt
 SCAN_BUILD ?= $(FLOW_BUILD)/scan_flush
 SCAN_CASE = tests/cases/scan_broken
 
