@@ -204,9 +204,15 @@ past its offset. A root key that has waited longer sets the sticky ``STATUS.late
 * A popped command is dispatched when its channel has a credit and no parked command.
   Otherwise it is appended to its channel's parked list. A list can hold every command in the
   block, so a channel without credits never stops the pops for the others.
-* When a channel has a credit and parked commands, its oldest parked command is dispatched
-  next, ahead of new pops of that channel, and is predicted against the die state of that
-  moment. Parked commands of one channel leave in the order in which they were popped.
+* When a channel has a credit and parked commands, one of them is dispatched next, ahead of
+  new pops of that channel, and is predicted against the die state of that moment. The first
+  to leave after the channel last had no parked command is the one with the earliest key
+  offset among those parked since then (offsets compare as in the heap), and of equal offsets
+  the one parked first. The others leave in the order in which they were popped, until the
+  channel has no parked command again.
+* A known limitation remains. After a channel's first release, and until the channel has no
+  parked command again, a command accepted later with an earlier deadline than commands parked
+  before it is parked behind them and leaves after them.
 * The prediction and the warning are made when the command is actually dispatched, never
   while it waits in a parked list.
 * ``disp_valid`` holds its command until ``disp_ready``; pops stop while the output or the

@@ -66,8 +66,9 @@ the operation codes 0 to 3.
 
 Without contention the key is presented in A2 and taken in A2 or A3, so the command is
 eligible 3 or 4 cycles after the accept. Contention means a full skid buffer, a key stage
-that waits on the heap (a pop won the alternation, or the heap is full), a predictor request
-that is not yet granted, or the free map's one-cycle gap after an allocation.
+that waits on the heap (a pop won the alternation, the slot is held for a re-entry that
+unlinks a record, or the heap is full), a predictor request that is not yet granted, or the
+free map's one-cycle gap after an allocation.
 
 The entry is written four cycles after its insert, not earlier, because that even cycle is
 the one its slot owns in the store (see the port table below). The entry data shift through
@@ -130,10 +131,11 @@ a high ``sch_sram_256x64`` (``g_bank[b].u_low`` and ``g_bank[b].u_high``).
      - zero
 
 Each slot owns one odd cycle and one even cycle of the store. The read of slot ``s`` is in
-``s + 1`` and its write, if any, is in ``s + 4``. A slot has at most one write: an insert slot
-writes its entry, a pop slot whose command is parked writes one link, and a re-entry never
-parks. Because slots are two cycles apart, the store sees at most one access per cycle, on
-one bank.
+``s + 1`` and its write, if any, is in ``s + 4``. A slot has at most one write. An insert slot
+writes its entry, and a pop slot whose command is parked writes one link. A re-entry never
+parks, and it writes one link only when its record leaves from behind the head (see Parked
+lists). Such a slot takes no insert. Because slots are two cycles apart, the store sees at
+most one access per cycle, on one bank.
 
 .. list-table::
    :header-rows: 1
@@ -154,7 +156,8 @@ one bank.
    * - link write
      - high
      - even
-     - pop slot + 4, two cycles after the park decision in P2
+     - pop slot + 4, two cycles after the park decision in P2, or re-entry slot + 4, two
+       cycles after the arrival of a record that unlinks
 
 Each write is loaded into its register on an even edge, so it is visible for one odd cycle
 before its phase. A read in that odd cycle compares its index with both waiting writes and,
@@ -168,12 +171,13 @@ on a match, takes the waiting value in the next cycle instead of the macro's wor
      - outcome
    * - pop in slot ``s + 2`` of the key inserted in slot ``s``
      - the read in ``s + 3`` precedes the write in ``s + 4``, so the descriptor is forwarded
-   * - re-entry of head ``T`` in the slot in which a pop is parked behind ``T``
+   * - re-entry of ``T`` (head or record) in the slot in which a pop is parked behind ``T``
      - the read of ``T`` precedes the link write, so the link is forwarded
    * - any other read of a written entry
      - the write was at least one cycle earlier, and the macro returns it
    * - intake write and link write in one cycle
-     - cannot happen (one slot, one write) and is asserted
+     - cannot happen (one slot, one write, and an unlinking slot takes no insert) and is
+       asserted
 
 Assertions in the store check that no macro port has two users in a cycle, that reads are
 only in odd cycles and that the two writers never meet. Read data are taken only in the cycle
@@ -192,14 +196,16 @@ The dispatch pipeline starts one command per slot at most, either a pop or a re-
      - work
    * - P0
      - even. ``pop_request`` or a re-entry, decided in the odd cycle before and registered.
-       For a pop the index comes from ``pop_key[9:0]``, for a re-entry from the channel's head.
+       For a pop the index comes from ``pop_key[9:0]``. For a re-entry it is the channel's
+       record while the record is set, and its head otherwise.
    * - P1
      - store read of the whole entry
    * - P2
      - store data out. Channel = die[6:3]. A pop goes ahead when its channel has a credit, no
-       parked command and no head in transit; otherwise it is parked. A re-entry always goes
-       ahead. A command that goes ahead takes its credit and raises ``dispatch_request``
-       (die, class, size).
+       parked command and no command in transit. Otherwise it is parked, and its key offset
+       (``pop_key[31:10]``, carried from P0) is compared with the channel's record. A
+       re-entry always goes ahead. A command that goes ahead takes its credit and raises
+       ``dispatch_request`` (die, class, size).
    * - P3
      - the predictor works. The command is held in one register through P3 and P4.
    * - P4
@@ -220,19 +226,53 @@ from a flop, so the block never holds more than 1,024 commands.
 The P0 decision is made in the odd cycle from registered state, with the next credit counts.
 Takes come only in even cycles (P2), so the decision counts only the registered returns and a
 register write, and the store data of a P2 never reach it.
-Parked lists change only in even cycles, so nothing else can move between the decision and
-its slot. A channel is eligible for re-entry when its list is not empty, its head is not in
-transit and it has a credit. When any channel is eligible, one re-enters (round robin from the
-channel after the last one chosen) and ``pop_request`` stays low for that slot. Otherwise
-``pop_request`` is raised. The heap may still give the slot to an insert.
+Parked lists and records change only in even cycles, so nothing else can move between the
+decision and its slot. A channel is eligible for re-entry when its list is not empty, no
+command of it is in transit and it has a credit. When any channel is eligible, one re-enters
+(round robin from the channel after the last one chosen) and ``pop_request`` stays low for
+that slot. Otherwise ``pop_request`` is raised. The heap may still give the slot to an
+insert, except when the re-entry is a record that leaves from behind the head. The decision
+then also registers ``insert_hold``, and the heap takes no insert in that slot.
 
 Parked lists
 ~~~~~~~~~~~~
 
-Each channel has a list of parked commands in pop order. Its state is kept in flops: head and
-tail index, an empty flag, an in-transit flag and the descriptor bits 95:64 of the tail. The
-links live in the store. Because a list is limited only by the store, pops never stop for
-parking.
+Each channel has a list of parked commands in pop order and a record of the earliest command
+parked since the list was last empty. The list state is kept in flops: head and tail index, an
+empty flag, an in-transit flag and the descriptor bits 95:64 of the tail. The links live in the
+store. Because a list is limited only by the store, pops never stop for parking.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - record register
+     - bits
+     - content
+   * - ``record_set``
+     - 1
+     - no command of the list has left since the list was last empty
+   * - ``record_index``
+     - 10
+     - store index of the record
+   * - ``record_key``
+     - 22
+     - key offset the record was popped with
+   * - ``predecessor_valid``
+     - 1
+     - the record is not the head
+   * - ``predecessor_index``
+     - 10
+     - the entry in front of the record
+   * - ``predecessor_upper``
+     - 32
+     - descriptor bits 95:64 of that entry
+
+A record is empty while its list is empty, set from the first park until the first leave,
+and used after that until the list is empty again. Records compare key offsets as serial
+numbers, as the heap does. An offset ``a`` is earlier than ``b`` when ``(b - a) mod 2^22``
+lies in ``[1, 2^21)``. Only a strictly earlier command replaces the record, so on equal
+offsets the record keeps the command parked first.
 
 .. list-table::
    :header-rows: 1
@@ -240,35 +280,100 @@ parking.
 
    * - event (even cycle)
      - effect on the channel
-   * - park (P2)
-     - empty list: head and tail become the command. Otherwise the link ``tail -> command``
-       is written in the slot's write cycle, and the tail moves. The command's bits 95:64
-       are kept as the new tail word.
+   * - park (P2), list empty
+     - head, tail and record become the command, with no predecessor. The record is set.
+   * - park (P2), list not empty
+     - the link ``tail -> command`` is written in the slot's write cycle, and the tail moves.
+       The command's bits 95:64 are kept as the new tail word. When the record is set, the
+       channel does not leave in this cycle and the command is strictly earlier than the
+       record, the command becomes the record, with the old tail and tail word as its
+       predecessor.
    * - leave (P0 of a re-entry)
-     - the head leaves and the list is marked in transit. When the head was also the tail and
-       nothing is parked in the same cycle, the list becomes empty.
-   * - arrive (P2 of the re-entry)
+     - the record leaves while it is set, the head otherwise. The record becomes used and the
+       list is marked in transit. When the head was also the tail and nothing is parked in the
+       same cycle, the list becomes empty.
+   * - arrive (P2 of the re-entry), the head left
      - the head becomes the link read with the old head, and the transit ends
-   * - leave and park in one cycle, head equal to tail
-     - the link to the parked command is written and forwarded to the head's read, so the
-       parked command becomes the head at arrival
+   * - arrive (P2 of the re-entry), a record with a predecessor left
+     - the predecessor's high word is written with ``{link, predecessor bits 95:64}`` in the
+       write cycle of the re-entry slot, with the link read with the record. When the tail
+       register still holds the record, the tail and the tail word become the predecessor's.
+       The head stays, and the transit ends.
+   * - leave and park in one cycle
+     - the park only appends. When the head was also the tail, the link to the parked
+       command is written and forwarded to the head's read, so the parked command becomes
+       the head at arrival.
+
+The first release after a list becomes non-empty therefore takes exactly the earliest of its
+commands, since every park up to then was compared and nothing has left. Later releases take
+the head, in pop order, until the list has been empty again, so the order is never worse than
+pop order. While the record is set nothing leaves, so its predecessor stays in the list and
+still links to it.
+
+A record that leaves from behind the head goes through the slot as follows (slot ``s``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - cycle
+     - work
+   * - ``s - 1``
+     - decision. The channel's record is set and has a predecessor, so the record index and
+       ``insert_hold`` are registered with the re-entry.
+   * - ``s`` (P0)
+     - leave. The record becomes used. The heap takes no insert in this slot. A park of the
+       channel in this cycle (P2 of slot ``s - 2``) only appends.
+   * - ``s + 1`` (P1)
+     - store read of the record. A link to a command parked in cycle ``s`` is forwarded.
+   * - ``s + 2`` (P2)
+     - arrival. The record goes ahead and takes its credit. The link register is loaded with
+       the predecessor, the record's link and the predecessor's bits 95:64. The tail moves
+       back to the predecessor if it still holds the record.
+   * - ``s + 4``
+     - the predecessor's high word is written. No other write can fall in this cycle, since
+       the slot has no insert and the P2 in ``s + 2`` is the re-entry's own, which never
+       parks.
+
+Two hazards decide this timing. A park in the leave cycle must not be compared, because it
+would take the leaving command as the predecessor of a new record, and the new record would
+be lost once the leaving command is freed. Whether the record was the tail is judged from the
+tail register at arrival and not at the leave, because a park in the leave cycle has already
+moved the tail, and the predecessor must then link to the parked command. The insert hold
+costs the intake one slot at most once per list between two empty states.
+
+Every channel compares the parked key with its own record, from flops, and the channel
+decoded from the store data in P2 only selects which record is updated. One compare behind the
+channel decode would add a 16-way mux and a 22-bit subtraction to the P2 path, which already
+limits timing.
 
 The SRAM has no write mask, so writing a link into the tail's high word needs the tail's
 descriptor bits 95:64. We keep them in flops for each channel (512 flops) rather than read the
 tail back. A read-back would need a second read in the slot, and the odd cycles are already
-fully used when pops come in every slot.
+fully used when pops come in every slot. The predecessor's bits 95:64 are kept for the same
+reason, and are taken from the tail word when the record moves.
 
-The in-transit flag blocks a second re-entry of the channel until the head's link has been
-read, so a channel re-enters at most once every two slots. It also keeps the credit take of
-the leaving command ahead of the next decision, which reads the credit count. A new pop of a
-channel with parked or moving commands is parked, so it never takes a credit ahead of them.
-Parked commands of a channel leave in pop order. A re-entered command is predicted at its P2,
-against the die state of that moment, and nothing is predicted or written for a command while
-it is parked.
+The in-transit flag blocks a second re-entry of the channel until the leaving command's link
+has been read and the list updated, so a channel re-enters at most once every two slots. It
+also keeps the credit take of the leaving command ahead of the next decision, which reads the
+credit count. A new pop of a channel with parked or moving commands is parked, so it never
+takes a credit ahead of them. A re-entered command is predicted at its P2, against the die
+state of that moment, and nothing is predicted or written for a command while it is parked.
 
-A known limitation follows from the lists. A command that is accepted after another command
-of its channel was parked, and has an earlier deadline, is popped later and appended behind
-it, so it leaves after it. The order between channels is unchanged.
+A release costs one slot, whatever the length of the list. A ``credit_return`` bit high in
+cycle ``t`` is counted from ``t + 1``, so the channel is eligible in ``t + 1``, is chosen in
+the first odd cycle from then and re-enters in ``t + 2`` or ``t + 3`` when no other channel is
+eligible and an output place is free. In the worst case every other channel is eligible too.
+The round robin reaches a channel that stays eligible before it chooses any other channel
+twice, so at most 15 re-entries come first. While ``disp_ready`` and ``miss_ready`` are high,
+at least two of any three consecutive slots start a command (see Output and miss queues), so
+the 16th start comes within 24 slots. The release therefore re-enters by ``t + 3 + 2 x 23 =
+t + 49``, and ``disp_valid`` rises 5 cycles later, by ``t + 54``.
+
+A known limitation remains. After a channel's first release, its later releases go in pop
+order until its list has been empty. A command that is accepted after that release, with an
+earlier deadline than commands parked before it, is appended behind them and leaves after
+them. The order between channels is unchanged.
 
 Credits
 ~~~~~~~
@@ -340,7 +445,9 @@ The bounds follow from the tables above.
 The sustained rate is one accept and one dispatch every four cycles. With keys and pops both
 waiting, the heap alternates insert and pop slots. Each insert slot uses one store write and
 one intake request, each pop slot one read, one ``dispatch_request`` and one output place. The
-store, the predictor and the queues all take one operation per slot, so no slot is lost.
+store, the predictor and the queues all take one operation per slot, so no slot is lost. A
+re-entry slot with an insert hold passes the waiting key to the next slot, and it comes at
+most once per list between two empty states, so it does not lower the rate.
 
 RTL assertions check the bounds directly. The intake carries the accept cycle with each
 command and asserts, for a command that found the pipeline empty and lost no even cycle to the
@@ -365,6 +472,8 @@ Flop counts from a generic synthesis (Yosys, assertions removed):
      - 563
    * - parked lists (heads, tails, tail words, link register)
      - 928
+   * - records (16 x 76 for state, index, key and predecessor)
+     - 1,216
    * - output queue (3 x 138)
      - 417
    * - miss queue (4 x 32)
@@ -372,11 +481,13 @@ Flop counts from a generic synthesis (Yosys, assertions removed):
    * - credits and registered returns
      - 144
    * - dispatch pipeline, reservations and free register
-     - 228
+     - 275
    * - store port registers
      - 4
    * - total
-     - 3,532
+     - 4,795
 
-The total is about 700 flops over the plan's 2,800 for these units. The difference comes
-from the parked lists (the tail words alone are 512 flops) and the three-entry output queue.
+The total is about 2,000 flops over the plan's 2,800 for these units. The difference comes
+from the parked lists and their records (the tail words and the predecessor words are 512
+flops each) and the three-entry output queue. The dispatch pipeline carries the key offset
+to P2 for the record compare (44 flops).

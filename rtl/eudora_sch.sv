@@ -61,6 +61,7 @@ module eudora_sch #(
   logic        insert_valid;
   logic [31:0] insert_key;
   logic        insert_taken;
+  logic        insert_hold;
   logic        pop_request;
   logic        pop_taken;
   logic [31:0] pop_key;
@@ -173,6 +174,7 @@ module eudora_sch #(
     .insert_valid (insert_valid),
     .insert_key   (insert_key),
     .insert_taken (insert_taken),
+    .insert_hold  (insert_hold),
     .pop_request  (pop_request),
     .pop_taken    (pop_taken),
     .pop_key      (pop_key),
@@ -238,6 +240,7 @@ module eudora_sch #(
     .rst_n                (main_rst_n),
     .even                 (even),
     .pop_request          (pop_request),
+    .insert_hold          (insert_hold),
     .pop_taken            (pop_taken),
     .pop_key              (pop_key),
     .store_read_valid     (store_read_valid),

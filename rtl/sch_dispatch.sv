@@ -4,6 +4,7 @@ module sch_dispatch (
   input  logic         rst_n,
   input  logic         even,
   output logic         pop_request,
+  output logic         insert_hold,
   input  logic         pop_taken,
   input  logic [31:0]  pop_key,
   output logic         store_read_valid,
@@ -56,7 +57,8 @@ module sch_dispatch (
   logic [15:0] open;
   logic [15:0] eligible;
   logic [3:0]  chosen_channel;
-  logic [9:0]  chosen_head;
+  logic [9:0]  chosen_index;
+  logic        chosen_unlink;
   logic        judge_valid;
 
   // RESERVATIONS
@@ -100,11 +102,12 @@ module sch_dispatch (
 
   // P0 DECISION
   // Made in the odd cycle for the even cycle that follows. A channel with a credit and a parked
-  // head re-enters ahead of any pop, in round-robin order between channels.
+  // command re-enters ahead of any pop, in round-robin order between channels.
   logic [3:0] round_robin;
   logic       reentry_start;
   logic [3:0] reentry_channel;
-  logic [9:0] reentry_head;
+  logic [9:0] reentry_index;
+  logic       reentry_unlink;
 
   assign eligible = ~list_empty & ~list_in_transit & credit_nonzero_next;
 
@@ -134,17 +137,24 @@ module sch_dispatch (
   always_ff @(posedge clk) begin
     if (!even) begin
       reentry_channel <= chosen_channel;
-      reentry_head <= chosen_head;
+      reentry_index <= chosen_index;
+      reentry_unlink <= chosen_unlink;
     end
   end
+
+  // A record that leaves from behind the head rewrites its predecessor's link in the slot's
+  // write cycle, so the slot must not take an insert, whose entry is written in that cycle too.
+  assign insert_hold = reentry_start && reentry_unlink;
 
   assign start = pop_taken || reentry_start;
 
   // P1 STORE READ
-  logic       p1_valid;
-  logic       p1_reentry;
-  logic [9:0] p1_index;
-  logic [3:0] p1_channel;
+  logic        p1_valid;
+  logic        p1_reentry;
+  logic        p1_unlink;
+  logic [9:0]  p1_index;
+  logic [21:0] p1_key;
+  logic [3:0]  p1_channel;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -157,7 +167,9 @@ module sch_dispatch (
   always_ff @(posedge clk) begin
     if (start) begin
       p1_reentry <= reentry_start;
-      p1_index <= reentry_start ? reentry_head : pop_key[9:0];
+      p1_unlink <= reentry_start && reentry_unlink;
+      p1_index <= reentry_start ? reentry_index : pop_key[9:0];
+      p1_key <= pop_key[31:10];
       p1_channel <= reentry_channel;
     end
   end
@@ -168,12 +180,14 @@ module sch_dispatch (
   // P2 CREDIT DECISION
   // A new pop goes ahead only on a channel with a credit and nothing parked or moving, so it
   // never takes a credit ahead of a parked command.
-  logic       p2_valid;
-  logic       p2_reentry;
-  logic [9:0] p2_index;
-  logic [3:0] p2_channel;
-  logic [3:0] channel;
-  logic [1:0] operation;
+  logic        p2_valid;
+  logic        p2_reentry;
+  logic        p2_unlink;
+  logic [9:0]  p2_index;
+  logic [21:0] p2_key;
+  logic [3:0]  p2_channel;
+  logic [3:0]  channel;
+  logic [1:0]  operation;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -186,7 +200,9 @@ module sch_dispatch (
   always_ff @(posedge clk) begin
     if (p1_valid) begin
       p2_reentry <= p1_reentry;
+      p2_unlink <= p1_unlink;
       p2_index <= p1_index;
+      p2_key <= p1_key;
       p2_channel <= p1_channel;
     end
   end
@@ -223,14 +239,18 @@ module sch_dispatch (
     .park           (park),
     .park_channel   (channel),
     .park_index     (p2_index),
+    .park_key       (p2_key),
     .park_upper     (store_read_data[95:64]),
     .leave          (reentry_start),
     .leave_channel  (reentry_channel),
     .arrive         (p2_valid && p2_reentry),
     .arrive_channel (p2_channel),
+    .arrive_index   (p2_index),
+    .arrive_unlink  (p2_unlink),
     .arrive_link    (store_read_link),
     .select_channel (chosen_channel),
-    .select_head    (chosen_head),
+    .select_index   (chosen_index),
+    .select_unlink  (chosen_unlink),
     .empty          (list_empty),
     .in_transit     (list_in_transit),
     .link_valid     (store_link_valid),

@@ -9,6 +9,7 @@ module sch_heap #(
   input  logic [21:0] now_offset,
   input  logic        insert_valid,
   input  logic [31:0] insert_key,               // {deadline offset, store index}
+  input  logic        insert_hold,              // slot given to a re-entry that unlinks
   output logic        insert_taken,
   input  logic        pop_request,
   output logic        pop_taken,
@@ -66,7 +67,7 @@ module sch_heap #(
   // When both kinds are ready, the kind not taken last time goes first.
   assign heap_empty = (entries == 10'd0);
   assign heap_full = &entries;
-  assign insert_ready = running && even && insert_valid && !heap_full;
+  assign insert_ready = running && even && insert_valid && !heap_full && !insert_hold;
   assign pop_ready = running && even && pop_request && !heap_empty;
   assign insert_taken = insert_ready && !(pop_ready && !pop_last);
   assign pop_taken = pop_ready && !(insert_ready && pop_last);
