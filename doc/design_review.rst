@@ -136,3 +136,122 @@ README.
      - medium
      - The scrub rewrites a time only when it lies more than 2^30 ticks from ``now``.
      - bench ``test=die_state``
+
+Parked order after freeze
+-------------------------
+
+The second half of SR-5 changed the dispatch after RTL freeze, so the change got the same
+review before its RTL. The first proposal was a shared release search: before a channel
+re-entered, one unit walked the channel's whole parked list in free store read cycles to find
+its earliest deadline. The review broke it (PO-1), and the record of the earliest parked
+command was built instead. PO-2 and PO-3 apply to the record as well and are fixed in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - PO-1
+     - Channel 5 has two parked commands and gets its credits back while a new command of
+       channel 5 arrives every 4 cycles. Each new pop is parked and moves the tail, so the
+       search reads one entry every 4 cycles and never reaches the tail. Nothing leaves until
+       the store is full, about 4,100 cycles later, and each release then rescans about
+       1,021 entries. With all 16 channels starved and then released, the block dispatches one
+       command per 130 cycles for as long as traffic continues.
+     - high
+     - The search was dropped. Any rule that searches a list on each release costs L reads,
+       and the store has one read per slot. Each channel instead keeps a record of the
+       earliest command parked since its list was last empty, updated by one compare at park
+       time. The first release takes the record. Later releases go in pop order until the
+       list has been empty (interface, Order).
+     - bench ``test=parked_deadline``, ``test=release_worst``, ``test=random_starved``
+   * - PO-2
+     - A re-entry slot can also take an insert, since the heap takes inserts whenever
+       ``pop_request`` is low. The insert's store write and the unlink of a record that is not
+       the head fall in the same write cycle, slot + 4.
+     - high
+     - The P0 decision holds inserts for a re-entry slot whose record is not the head.
+     - RTL assertion (store writers never meet), bench ``test=random_starved``
+   * - PO-3
+     - Channel 3 has list H, B with B the tail and the earliest. A pop of N with an earlier
+       deadline is parked in the cycle that B leaves. A compare in that cycle makes N the
+       best with B as its predecessor, and N is lost once B is freed.
+     - high
+     - A record leaves only once, and the leave marks it used in the same cycle, so a park in
+       that cycle only appends. Whether the record was the tail is judged at arrival.
+     - bench ``test=random_starved``
+   * - PO-4
+     - With ``now`` 1,000, a deadline of 990 and one of ``1,000 + 2^31 - 1`` compare the wrong
+       way as 32-bit serial numbers, although the heap pops the first one first.
+     - low
+     - Records compare the 22-bit key offsets that the heap compares.
+     - model tests
+   * - PO-5
+     - A shared search unit could pick the leaving channel again before its in-transit flag
+       was set.
+     - low
+     - Not applicable to the record, which has no shared pick.
+     - none needed
+
+Late change
+-----------
+
+The program-suspend change (eco/) got the same review before its RTL, on its specification
+and model as first written. Each fault below was fixed in the specification and the model
+before the RTL was written (eco/doc.patch, eco/model.patch).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - LC-1
+     - The flag and one more compressor row in the update stage land on the worst path from
+       the latency word, which had 27.6 ps of slack in run 07. A trial of the flag mux
+       settled about 98 ps after today's entry, about -115 ps on ``write_word``.
+     - high
+     - The update stage computes the suspend and resume sum beside the flag and registers
+       both. The flag only selects in the last prediction mux. The sum is added to
+       busy-until in the write stage and to the prediction at P4.
+     - the ECO's sign-off (slack)
+   * - LC-2
+     - An erase, then a program, then a read to one die: the flag was set at the program's
+       dispatch, so the read was predicted from ``now`` as a suspension, although the die
+       erases until 31,000.
+     - high
+     - The flag is set only when the program starts at once (busy-until not later than
+       ``now``).
+     - model tests, ECO bench
+   * - LC-3
+     - A lost program completion leaves the flag set with no way to see it, and later reads
+       are predicted about 29,000 ticks early.
+     - medium
+     - The flag reads in ``DIE_FLAG`` through the die window. No die-state write exists, so a
+       wrong flag stays until the next program completion of its die or ``rst_n``, and the
+       interface says so.
+     - model tests, ECO bench
+   * - LC-4
+     - A second read during one program is predicted without the first read's time, so its
+       lateness is too small and its miss can go unwarned.
+     - low
+     - Stated in the interface as a lower bound.
+     - model tests
+   * - LC-5
+     - At an exact 2^31 tie the model's serial maximum took the second operand, and the RTL
+       the first.
+     - low
+     - The model takes the first operand.
+     - model tests
+   * - LC-6
+     - The sum of four 16-bit entries and a transfer needs 18 bits, and a 16-bit row loses it.
+     - low
+     - The sums carry into the full 32 bits.
+     - model tests

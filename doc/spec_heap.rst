@@ -88,6 +88,9 @@ Ports
    * - ``insert_taken``
      - out
      - the key enters the root in this cycle (combinational)
+   * - ``insert_hold``
+     - in
+     - no insert in this cycle (a re-entry that unlinks owns the slot's store write)
    * - ``pop_request``
      - in
      - dispatch can take a key in this cycle
@@ -107,8 +110,8 @@ Ports
 Arbitration
 -----------
 
-An insert is ready when ``even`` and ``insert_valid`` are high and ``entries``
-is below 1,023. A pop is ready when ``even`` and ``pop_request`` are high and
+An insert is ready when ``even`` and ``insert_valid`` are high, ``insert_hold`` is low
+and ``entries`` is below 1,023. A pop is ready when ``even`` and ``pop_request`` are high and
 ``entries`` is not zero. When only one is ready, it is taken. When both are
 ready, the kind not taken last time is taken, so inserts and pops alternate
 under full load. Neither is taken in the first cycle after reset.
