@@ -44,9 +44,9 @@ SIGNOFF_OUT := build/signoff/eudora_sch
 # signoff/eudora_sch.power.toml is a copy of what flow/power_grid.tcl writes for the final
 # database, and must still match it.
 signoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final_power.rpt
-	@cmp $(FLOW_BUILD)/6_final_power_sources.toml signoff/eudora_sch.power.toml || \
-	  (echo "FAIL signoff/eudora_sch.power.toml differs from $(FLOW_BUILD)/6_final_power_sources.toml"; exit 1)
 	@status=0; \
+	cmp $(FLOW_BUILD)/6_final_power_sources.toml signoff/eudora_sch.power.toml || \
+	  { echo "FAIL signoff/eudora_sch.power.toml differs from $(FLOW_BUILD)/6_final_power_sources.toml"; status=1; }; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record --out $(SIGNOFF_OUT) > build/signoff.log 2>&1 || status=1; \
 	tail -1 build/signoff.log; \
 	$(MAKE) --no-print-directory own-checks CHECK_STAGE=6_final || status=1; \
