@@ -29,9 +29,8 @@ puts [format "Routed: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 # the same footprint and pins, so no wire changes. A swap stays only if hold
 # improves (total negative slack) and setup keeps its margin.
 set swaps {}
-set margin [sta::time_ui_sta $eco_hold_margin]
 set starts {}
-foreach end [find_timing_paths -path_delay min -corner $hold_corner -slack_max $margin \
+foreach end [find_timing_paths -path_delay min -corner $hold_corner -slack_max $eco_hold_margin \
                -group_path_count 200 -endpoint_path_count 1] {
   set start [[$end path] start_path]
   if {$start eq "NULL" || $start eq ""} continue

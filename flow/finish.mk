@@ -24,7 +24,8 @@ $(B)/5_1_global_route.sig: $(B)/4_2_repair.sig FORCE
 $(B)/5_2_route.sig: $(B)/5_1_global_route.sig FORCE
 	@$(SIGN) $@ $< flow/detail_route.tcl $(ROUTE_SETTINGS)
 $(B)/5_3_eco.sig: $(B)/5_2_route.sig FORCE
-	@$(SIGN) $@ $< flow/eco.tcl flow/eco_apply.tcl $(ROUTE_SETTINGS)
+	@$(SIGN) $@ $< flow/eco.tcl flow/eco_apply.tcl flow/eco_route.tcl flow/eco_wires.tcl flow/eco_check.tcl \
+	  flow/config/place.tcl flow/config/cts.tcl $(ROUTE_SETTINGS)
 $(B)/5_4_fill.sig: $(B)/5_3_eco.sig FORCE
 	@$(SIGN) $@ $< flow/fill.tcl $(ROUTE_SETTINGS)
 $(B)/6_final.sig: $(B)/5_4_fill.sig FORCE
@@ -58,10 +59,12 @@ $(B)/5_1_global_route.odb: $(B)/5_1_global_route.sig | $(B)/4_2_repair.odb
 $(B)/5_2_route.odb: $(B)/5_2_route.sig | $(B)/5_1_global_route.odb
 	$(RUN_TCL) flow/detail_route.tcl > $(B)/5_2_route.log 2>&1 || (tail -20 $(B)/5_2_route.log; exit 1)
 
-# Hold misses of the extracted database, mended by Vt swaps that change no wire
+# Hold and setup misses of the extracted database, mended by Vt swaps and then by cells,
+# with only the touched nets routed again, and checked from the written database
 $(B)/5_3_eco.odb: $(B)/5_3_eco.sig | $(B)/5_2_route.odb
 	$(RUN_TCL) flow/eco.tcl > $(B)/5_3_eco.log 2>&1 || (tail -20 $(B)/5_3_eco.log; exit 1)
 	$(RUN_TCL) flow/eco_apply.tcl > $(B)/5_3_eco_apply.log 2>&1 || (tail -20 $(B)/5_3_eco_apply.log; exit 1)
+	$(RUN_TCL) flow/eco_check.tcl > $(B)/5_3_eco_check.log 2>&1 || (rm -f $@; grep -E "FAIL|ECO" $(B)/5_3_eco_check.log | tail -20; exit 1)
 
 $(B)/5_4_fill.odb: $(B)/5_4_fill.sig | $(B)/5_3_eco.odb
 	$(RUN_TCL) flow/fill.tcl > $(B)/5_4_fill.log 2>&1 || (tail -20 $(B)/5_4_fill.log; exit 1)

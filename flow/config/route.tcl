@@ -35,8 +35,16 @@ set route_setup_margin 10              ;# ps
 set route_hold_margin 15               ;# ps
 
 # ECO AFTER DETAILED ROUTE
-# Margins on the extracted database at SS (setup) and FF (hold). Buffers and
-# an incremental global route sent the detailed router over every net in run
-# 06 (674,951 markers at 30%), so the ECO swaps Vt only.
+# Margins on the extracted database at SS (setup) and FF (hold) for the Vt
+# swaps, which change no wire and go first.
 set eco_setup_margin 0                 ;# ps
 set eco_hold_margin 2                  ;# ps
+
+# ECO WITH CELLS
+# After the swaps, the resizer mends what is left with buffers and sizing on
+# the same SPEF. Only the nets it touches are routed again, with every other
+# net held out of the router's reach. In run 06 a plain incremental route sent
+# the router over every net (674,951 markers at 30%).
+set eco_repair_setup_margin 0          ;# ps
+set eco_repair_hold_margin 2           ;# ps
+set eco_hold_buffer_percent 2          ;# % of the instances

@@ -1,0 +1,57 @@
+source flow/config/common.tcl
+source flow/config/route.tcl
+source flow/eco_wires.tcl
+set out $::env(FLOW_BUILD)
+set stage_input $out/5_3_eco.odb
+source flow/load.tcl
+set ::clock_tree_built 1
+read_sdc constraints/eudora_sch_func.sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+set block [ord::get_db_block]
+
+# WIRES AGAINST THE ROUTED DATABASE
+# The routed database is read into a database of its own, for its listing.
+write_wire_listing $block $out/5_3_eco_wires.txt
+set routed_db [odb::dbDatabase_create]
+odb::read_db $routed_db $out/5_2_route.odb
+write_wire_listing [[$routed_db getChip] getBlock] $out/5_2_route_wires.txt
+odb::dbDatabase_destroy $routed_db
+set changed [compare_wire_listings $out/5_2_route_wires.txt $out/5_3_eco_wires.txt $out/5_3_eco_nets.txt]
+foreach net [$block getNets] {
+  if {[string match eco_held_* [$net getName]]} {
+    puts "FAIL stand-in net [$net getName] is left in the database"
+    lappend changed [$net getName]
+  }
+}
+set file [open $out/5_3_eco_changed_nets.txt w]
+puts -nonewline $file [join $changed \n]
+close $file
+
+# DESIGN RULES
+# The detailed router's markers from the ECO route. Its own checker over the
+# whole die took over 35 GB here, so it is not run again.
+if {![file exists $out/5_3_eco_drc.rpt]} {
+  puts "FAIL no marker report $out/5_3_eco_drc.rpt"
+  exit 1
+}
+set file [open $out/5_3_eco_drc.rpt]
+set markers [regexp -all -line {^\s*violation type} [read $file]]
+close $file
+
+# EXTRACTED TIMING
+# A session of its own: nothing is written after extraction.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $out/5_3_eco_after.spef
+foreach corner $corners {
+  read_spef -corner $corner $out/5_3_eco_after.spef
+}
+puts [format "ECO result, extracted: setup %.1f ps (TNS %.1f ps), hold %.1f ps (TNS %.1f ps)" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+puts "ECO check: [llength $changed] nets changed outside the list, $markers design-rule markers"
+if {[llength $changed] || $markers} { exit 1 }
