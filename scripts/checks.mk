@@ -44,3 +44,4 @@ own-checks-cases:
 	$(call expect_failure,clock_insertion_over,$(CASE_CLOCK)/clock_insertion_over/4_1_cts_clock.rpt,"FAIL insertion delay of clk at ss is 318.4 ps")
 	$(call expect_failure,clock_report_truncated,$(CASE_CLOCK)/clock_report_truncated/4_1_cts_clock.rpt,"FAIL line 7 is not understood" "FAIL no INSERTION DELAY rows")
 	$(call expect_failure,eco_wires_changed,ECO_WIRES_BEFORE=tests/cases/eco_wires_changed/5_2_route_wires.txt ECO_WIRES_AFTER=tests/cases/eco_wires_changed/5_3_eco_wires.txt ECO_WIRES_ALLOWED=tests/cases/eco_wires_changed/5_3_eco_nets.txt tclsh flow/eco_wires.tcl,"FAIL wires of net8895 changed" "FAIL net net57002 is new")
+	$(call expect_failure,eco_wires_truncated,ECO_WIRES_BEFORE=tests/cases/eco_wires_truncated/5_2_route_wires.txt ECO_WIRES_AFTER=tests/cases/eco_wires_truncated/5_3_eco_wires.txt ECO_WIRES_ALLOWED=tests/cases/eco_wires_truncated/5_3_eco_nets.txt tclsh flow/eco_wires.tcl,"FAIL line not understood")
