@@ -15,7 +15,7 @@ ROUTE_SETTINGS = flow/config/route.tcl flow/load.tcl flow/report.tcl
 $(B)/3_3_scan_chains.sig: $(B)/3_2_place_detail.sig FORCE
 	@$(SIGN) $@ $< flow/scan_chains.py flow/config/scan_chains.tcl flow/config/scan.tcl
 $(B)/4_1_cts.sig: $(B)/3_3_scan_chains.sig FORCE
-	@$(SIGN) $@ $< flow/cts.tcl flow/config/cts.tcl flow/load.tcl flow/report.tcl $(SDC) /opt/signoff/sdc.tcl \
+	@$(SIGN) $@ $< flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/config/cts.tcl flow/load.tcl flow/report.tcl $(SDC) /opt/signoff/sdc.tcl \
 	  flow/scan_reorder.py flow/config/scan_reorder.tcl
 $(B)/4_2_repair.sig: $(B)/4_1_cts.sig FORCE
 	@$(SIGN) $@ $< flow/repair.tcl flow/config/cts.tcl flow/config/place.tcl flow/load.tcl flow/report.tcl

@@ -4,9 +4,20 @@
 set clock_layer M5
 set clock_route_layers M4-M7
 
-# TREE
-set macro_clock_pins {clk wclk rclk}
-set macro_clock_buffer BUFx4_ASAP7_75t_SL
+# TRUNK AND SPINE
+# Three spine levels with a fanout of 2 give eight taps, each 43 um of the
+# strip wide. Gates and macros start one level above the taps.
+set clock_port_buffer BUFx12_ASAP7_75t_SL
+set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
+set clock_spine_buffer BUFx16f_ASAP7_75t_SL
+set clock_tap_buffer BUFx12_ASAP7_75t_SL
+set clock_macro_buffer BUFx8_ASAP7_75t_SL
+set clock_trunk_step 70                ;# um
+set clock_spine_fanouts {2 2 2}
+set clock_gate_lift 1
+set clock_macro_clearance 1.5          ;# um
+
+# TREE BELOW THE TAPS AND GATES
 # SLVT buffers, for less insertion delay than LVT gives
 set root_buffer BUFx12_ASAP7_75t_SL
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
@@ -14,11 +25,11 @@ set cluster_size 20
 set cluster_diameter 25                ;# um
 set tree_options {}
 
-# Macros on the builder's own macro tree (stock), or hung on the register
-# tree after it is built (register_tree). Hung on the register tree, they
-# were clocked 100 ps after the flops (run 05); on the macro tree, setup went
-# from -90 to -41 ps and hold from -164 to -95 ps.
-set macro_clock_mode stock
+# BRANCH BALANCE
+set clock_macro_reach 30               ;# um
+set clock_pad_buffer BUFx4_ASAP7_75t_SL
+set clock_pad_delay 23                 ;# ps at SS, one pad buffer
+set clock_pad_rounds 8
 
 # CLOCK PIN SLEW
 set clock_slew_limit 60                ;# ps at SS, against 60 at TT
