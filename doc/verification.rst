@@ -39,7 +39,28 @@ Bench runs
        completion buffer
    * - ``test=parked_deadline``
      - a command accepted after another of its channel was parked, with an earlier deadline,
-       must leave first; fails, listed in signoff/pending (design review SR-5)
+       must leave first (design review SR-5)
+The bench may have twelve runs in design.json, so the two runs below run as a second bench
+of the same top ([[extra_bench]] in signoff/eudora_sch.toml). Sign-off counts them for
+coverage and mutants, where every run must also pass with no mutant on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - run
+     - what it checks
+   * - ``test=release_worst``
+     - 1,024 commands parked on one starved channel, with shuffled deadlines, and the 1,025th
+       held at the port. The first credit must release the earliest key and later credits the
+       head, each with ``disp_valid`` within 8 cycles of the credit. With traffic for the
+       channel the full list must then drain at one dispatch every four cycles. With every
+       channel eligible the release must come within 54 cycles.
+   * - ``test=random_starved`` seed 11
+     - a record that leaves as a new pop of its channel parks, at offsets 0 to 10, at the tail
+       and at the head. Then random traffic with one channel starved for long stretches and its
+       credits returned at random. The first release of each list that starts empty must be its
+       earliest key.
 
 The completion buffer is checked on a quiet block with the time base frozen. A single
 completion is followed 0 to 8 cycles later by a pair, so that one pair arrives just as the
@@ -52,10 +73,11 @@ each die its own positive correction, and ``DIE_VT`` and ``DIE_BUSY`` must read 
 Coverage and mutants
 --------------------
 
-Sign-off measures neither while a run fails, so both stay open with ``test=parked_deadline``.
-On a copy of design.json without that run, kept outside the repository, the other 11 runs
-reach 944 of 946 lines and 514 of 517 branches, and a mutant draw catches 30 of 30 and 18 of
-20 (runs/07_freeze.rst). Three branches are not reached:
+Both were measured by sign-off on the RTL of the parked-order change (figures in the README,
+from the run record named there). Before that change they were measured on a copy of
+design.json without ``test=parked_deadline``, which then failed: 944 of 946 lines, 514 of 517
+branches, and a draw that caught 30 of 30 and 18 of 20 (runs/07_freeze.rst). Three branches
+were not reached there:
 
 * ``sch_dispatch_credits`` taking a credit at zero, which needs a ``CREDIT`` write while the
   channel is busy. The interface forbids it and an assertion checks it.

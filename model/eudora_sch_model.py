@@ -14,6 +14,7 @@ CLASSES = 8
 CREDIT_RESET = 8
 CREDIT_MAX = 255
 LATENESS_MAX = 0xFFFF
+RECORD_USED = "used"
 
 READ, PROGRAM, ERASE, RESERVED = 0, 1, 2, 3
 CLASS_BASE = {READ: 0, RESERVED: 2, PROGRAM: 4, ERASE: 6}
@@ -43,7 +44,8 @@ def later(a, b):
 
 
 def serial_max(a, b):
-    return a if later(a, b) else b
+    """The later of a and b. At an exact 2^31 tie neither is later and a is taken."""
+    return b if later(b, a) else a
 
 
 def key_later(a, b):
@@ -155,6 +157,8 @@ class Scheduler:
         self.in_transit = deque()
         self.heap = []
         self.parked = [deque() for _ in range(CHANNELS)]
+        self.parked_offset = {}
+        self.record = [None] * CHANNELS
         self.miss_queue = deque()
         self.dispatched = []
         self.late = False
@@ -254,17 +258,47 @@ class Scheduler:
         channel = self.store[index].channel
         if self.credit[channel] > 0 and not self.parked[channel]:
             return self._dispatch(index)
-        self.parked[channel].append(index)
-        self.counters["parked"] += 1
+        self.park(channel, index, root[0])
         return None
 
+    # Parked lists
+
+    def park(self, channel, index, offset):
+        """Appends to the list. The record keeps the earliest key parked since the list was empty."""
+        queue = self.parked[channel]
+        record = self.record[channel]
+        if not queue:
+            self.record[channel] = index
+        elif record not in (None, RECORD_USED) and key_later(self.parked_offset[record], offset):
+            self.record[channel] = index
+        queue.append(index)
+        self.parked_offset[index] = offset
+        self.counters["parked"] += 1
+
+    def next_parked(self, channel):
+        """The record while no release has used it, otherwise the head."""
+        if not self.parked[channel]:
+            return None
+        record = self.record[channel]
+        if record in (None, RECORD_USED):
+            return self.parked[channel][0]
+        return record
+
     def release_parked(self, channel):
-        """The oldest parked command of a channel with a credit leaves ahead of new pops."""
+        """A channel with a credit sends one parked command ahead of new pops.
+
+        A park in the leave cycle only appends in the RTL. Here it comes after the leave, and
+        finds an empty list when the leave emptied it.
+        """
         if self.credit[channel] == 0 or not self.parked[channel]:
             return None
         if len(self.miss_queue) >= MISS_QUEUE_ENTRIES:
             return None
-        return self._dispatch(self.parked[channel].popleft())
+        index = self.next_parked(channel)
+        self.parked[channel].remove(index)
+        del self.parked_offset[index]
+        self.record[channel] = RECORD_USED if self.parked[channel] else None
+        return self._dispatch(index)
 
     def release_all_parked(self):
         out = []

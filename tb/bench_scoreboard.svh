@@ -221,6 +221,59 @@
     end
   endfunction
 
+  // Parked lists
+
+  // Key a earlier than key b, as the heap compares its 22-bit offsets
+  function automatic bit key_earlier(input bit [31:0] a, input bit [31:0] b);
+    bit [21:0] distance = b[21:0] - a[21:0];
+    return distance != 0 && !distance[21];
+  endfunction
+
+  function automatic void list_clear();
+    for (int channel = 0; channel < 16; channel++) begin
+      list_model_on[channel] = 1'b0;
+      list_tags[channel].delete();
+      list_record[channel] = RECORD_EMPTY;
+    end
+  endfunction
+
+  function automatic void list_park(input int channel, input int tag);
+    int record = list_record[channel];
+    if (list_tags[channel].size() == 0)
+      list_record[channel] = tag;
+    else if (record >= 0 && key_earlier(outstanding[tag].offset_high, outstanding[record].offset_low))
+      list_record[channel] = tag;
+    list_tags[channel].push_back(tag);
+  endfunction
+
+  function automatic int list_next(input int channel);
+    if (list_tags[channel].size() == 0)
+      return -1;
+    if (list_record[channel] >= 0)
+      return list_record[channel];
+    return list_tags[channel][0];
+  endfunction
+
+  function automatic void list_leave(input int channel, input int tag);
+    foreach (list_tags[channel][i]) begin
+      if (list_tags[channel][i] == tag) begin
+        list_tags[channel].delete(i);
+        break;
+      end
+    end
+    list_record[channel] = (list_tags[channel].size() > 0) ? RECORD_USED : RECORD_EMPTY;
+  endfunction
+
+  function automatic void list_check_release(input int channel, input int tag);
+    int expected = list_next(channel);
+    if (tag != expected)
+      fail($sformatf("channel %0d released tag %0d (deadline %0d), the model releases tag %0d (deadline %0d%s)",
+                     channel, tag, field_deadline(outstanding[tag].data), expected,
+                     (expected >= 0) ? field_deadline(outstanding[expected].data) : 0,
+                     (expected == list_record[channel]) ? ", the record" : ", the head"));
+    list_leave(channel, tag);
+  endfunction
+
   // Port events
 
   function automatic void sb_accept(input bit [127:0] d, input longint accepted);
@@ -240,6 +293,8 @@
     outstanding[tag] = o;
     accept_cycle_of[tag] = accepted;
     outstanding_per_channel[o.channel]++;
+    if (list_model_on[o.channel])
+      list_park(o.channel, tag);
     sb_count_accepted++;
     vt_low[die] = smax(low_now, vt_low[die]) + service;
     vt_high[die] = smax(high_now, vt_high[die]) + service;
@@ -264,10 +319,14 @@
     check_prediction(o.data, prediction, rise);
     if (order_check_enable)
       check_order(tag, rise);
+    if (list_model_on[o.channel])
+      list_check_release(o.channel, tag);
     dispatch_rise_cycle[tag] = rise;
     dispatch_prediction[tag] = prediction;
     dispatch_deadline[tag] = field_deadline(o.data);
     dispatch_order.push_back(tag);
+    channel_rises[o.channel]++;
+    channel_last_rise[o.channel] = rise;
 
     lateness = $signed(prediction - field_deadline(o.data));
     if (lateness > int'(sb_miss_threshold)) begin
@@ -355,6 +414,7 @@
     sb_count_dispatched = 0;
     sb_count_misses = 0;
     sb_count_completions = 0;
+    list_clear();
     ports_reset();
   endfunction
 
@@ -433,6 +493,8 @@
 
       // Credits
       for (int channel = 0; channel < 16; channel++) begin
+        if (credit_return[channel])
+          credit_seen_cycle[channel] = cycle;
         if (credit_return[channel] && sb_credit[channel] < 255)
           sb_credit[channel]++;
         if (sb_credit[channel] <= 4)

@@ -69,3 +69,17 @@
   int           outstanding_per_channel [16];
   bit           channel_dirty [16];
   bit           order_check_enable = 1'b1;
+  longint       credit_seen_cycle [16];  // last cycle in which credit_return was sampled high
+  longint       channel_rises [16];      // dispatches seen, per channel
+  longint       channel_last_rise [16];
+
+  // MODEL OF THE PARKED LISTS
+  // Directed tests switch it on for a channel whose pop order is its accept order. Each list
+  // keeps its tags in pop order and a record: the earliest key parked since the list was
+  // empty, until a release uses it.
+  localparam int RECORD_EMPTY = -1;
+  localparam int RECORD_USED = -2;
+
+  bit list_model_on [16];
+  int list_tags [16][$];
+  int list_record [16];

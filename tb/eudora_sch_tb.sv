@@ -153,6 +153,8 @@ module eudora_sch_tb;
       "parked_deadline": test_parked_deadline();
       "deadlines":       test_deadlines();
       "die_state":       test_die_state();
+      "release_worst":   test_release_worst();
+      "random_starved":  test_random_starved();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -289,3 +289,183 @@
     reg_expect(ADDR_STATUS, 0, 32'h2);
     check_counters();
   endtask
+
+  // LONGEST PARKED LIST
+  // Channel 6 is starved while the store fills with its commands, parked one at a time so that
+  // the pop order is the accept order, with the deadlines shuffled. The first credit releases
+  // the earliest key, later credits the head. Traffic for the channel then keeps the list full
+  // while it drains. Last, every channel has parked commands and credits, and channel 6 gets
+  // its credit after all the others.
+  localparam int RELEASE_QUIET_CYCLES = 8;     // credit to disp_valid, no other channel eligible
+  localparam int RELEASE_LOADED_CYCLES = 54;   // every other channel eligible
+
+  task automatic release_one(input int channel, output int delay);
+    int dispatched_before = dispatch_order.size();
+    longint start = cycle;
+    int tag;
+    delay = -1;
+    return_credits(channel, 1);
+    while (dispatch_order.size() == dispatched_before && cycle - start < 5000)
+      @(posedge clk);
+    if (dispatch_order.size() == dispatched_before) begin
+      fail($sformatf("channel %0d: no release within 5000 cycles of its credit", channel));
+      dump_state(channel);
+      return;
+    end
+    tag = dispatch_order[dispatched_before];
+    delay = int'(dispatch_rise_cycle[tag] - credit_seen_cycle[channel]);
+    wait_cycles(40);
+    if (dispatch_order.size() != dispatched_before + 1)
+      fail($sformatf("channel %0d: %0d commands left on one credit", channel,
+                     dispatch_order.size() - dispatched_before));
+    if (delay < 0 || delay > RELEASE_QUIET_CYCLES)
+      fail($sformatf("channel %0d: tag %0d left %0d cycles after its credit on a quiet block",
+                     channel, tag, delay));
+  endtask
+
+  task automatic test_release_worst();
+    int channel = 6;
+    int rank [1024];
+    int at;
+    int delay;
+    int worst = 0;
+    longint window = 4000;
+    longint start_dispatched;
+    longint dispatches;
+    bit [127:0] waiting;
+    bit [31:0] base;
+    watchdog_cycles = 60_000;
+    power_on();
+    set_time(1, 100_000);
+    reg_write(ADDR_CREDIT + 4 * channel, 0);
+    list_model_on[channel] = 1'b1;
+
+    // A list of one
+    send_command(make_command(channel * 8, 0, 0, 0, bench_now() + 50_000));
+    wait_cycles(60);
+    reg_expect(ADDR_PARKED, 1, 32'h7FF);
+    release_one(channel, delay);
+    note($sformatf("a list of one is released %0d cycles after its credit", delay));
+
+    // Ranks shuffled, the earliest away from head and tail
+    for (int i = 0; i < 1024; i++)
+      rank[i] = i;
+    for (int i = 1023; i > 0; i--) begin
+      int j = $urandom_range(i);
+      int swap = rank[i];
+      rank[i] = rank[j];
+      rank[j] = swap;
+    end
+    at = $urandom_range(923, 100);
+    foreach (rank[i]) begin
+      if (rank[i] == 0) begin
+        rank[i] = rank[at];
+        rank[at] = 0;
+        break;
+      end
+    end
+
+    // Fill the store. Each command is popped and parked within 12 cycles of its accept, before
+    // the next one is eligible.
+    base = bench_now() + 200_000;
+    for (int i = 0; i < 1024; i++) begin
+      send_command(make_command(channel * 8 + i % 8, i % 3, i % 2, i % 5,
+                                base + 32'(16 * rank[i])));
+      while (cmd_queue.size() > 0)
+        @(posedge clk);
+      wait_cycles(12);
+    end
+    waiting = make_command(channel * 8, 0, 0, 0, base - 1000);
+    send_command(waiting);
+    wait_cycles(200);
+    if (cmd_ready)
+      fail("cmd_ready high with 1,024 commands parked");
+    if (!cmd_valid || field_tag(cmd_data) != field_tag(waiting))
+      fail("the 1,025th command is not waiting at the port");
+    reg_expect(ADDR_PARKED, 1024, 32'h7FF);
+    reg_expect(ADDR_HEAP_ENTRIES, 0, 32'h3FF);
+    reg_expect(ADDR_CNT_PARKED, 1025);
+    note($sformatf("1,024 parked, the earliest key at position %0d", at));
+
+    // The record leaves first
+    release_one(channel, delay);
+    $display("FIGURE release_worst_cycles %0d", delay);
+
+    // The waiting command, earliest of all, is appended since the record is used
+    wait_cycles(60);
+    reg_expect(ADDR_PARKED, 1024, 32'h7FF);
+    for (int i = 0; i < 5; i++)
+      release_one(channel, delay);
+
+    // Traffic for the channel while its credits come back. Rising deadlines keep the pop
+    // order equal to the accept order.
+    credits_automatic(channel, 2, 10);
+    return_credits(channel, 8);
+    traffic_stop = 1'b0;
+    fork
+      begin
+        int i = 0;
+        while (!traffic_stop) begin
+          while (cmd_queue.size() < 2) begin
+            send_command(make_command(channel * 8 + i % 8, 0, 0, 0,
+                                      base + 100_000 + 32'(i)));
+            i++;
+          end
+          @(posedge clk);
+        end
+      end
+    join_none
+    wait_cycles(200);
+    start_dispatched = dispatched_total;
+    wait_cycles(window);
+    dispatches = dispatched_total - start_dispatched;
+    traffic_stop = 1'b1;
+    $display("FIGURE release_traffic_dispatches %0d", dispatches);
+    if (dispatches * 4 < window)
+      fail($sformatf("%0d dispatches in %0d cycles from a full list with traffic, below one every four",
+                     dispatches, window));
+
+    // The rest is dropped by a reset. The commands still queued at the port enter after it.
+    credit_auto[channel] = 1'b0;
+    wait_cycles(40);
+    @(negedge clk);
+    power_on();
+    reg_expect(ADDR_PARKED, 0, 32'h7FF);
+    wait_drained(2000, "after the reset");
+    set_time(1, 100_000);
+
+    // Every channel eligible: four parked on each, credits for the others first
+    for (int other = 0; other < 16; other++)
+      reg_write(ADDR_CREDIT + 4 * other, 0);
+    for (int round = 0; round < 4; round++) begin
+      wait_cycles(8);
+      for (int other = 0; other < 16; other++)
+        send_command(make_command(other * 8 + round, 0, 0, 0, bench_now() + 10_000));
+    end
+    wait_sent();
+    wait_cycles(100);
+    reg_expect(ADDR_PARKED, 64, 32'h7FF);
+    for (int round = 0; round < 4; round++) begin
+      longint rises_before = channel_rises[channel];
+      longint start = cycle;
+      for (int other = 0; other < 16; other++)
+        if (other != channel)
+          return_credits(other, 1);
+      wait_cycles(2);
+      return_credits(channel, 1);
+      while (channel_rises[channel] == rises_before && cycle - start < 2000)
+        @(posedge clk);
+      delay = int'(channel_last_rise[channel] - credit_seen_cycle[channel]);
+      if (delay > worst)
+        worst = delay;
+      if (channel_rises[channel] == rises_before || delay > RELEASE_LOADED_CYCLES)
+        fail($sformatf("round %0d: channel %0d left %0d cycles after its credit, with every channel eligible",
+                       round, channel, delay));
+      while ((outstanding.size() != 48 - 16 * round || disp_valid) && cycle - start < 2000)
+        @(posedge clk);
+      wait_cycles(20);
+    end
+    $display("FIGURE release_loaded_cycles %0d", worst);
+    wait_drained(2000, "every channel eligible");
+    check_counters();
+  endtask

@@ -1,3 +1,4 @@
+import random
 import sys
 from pathlib import Path
 
@@ -278,17 +279,127 @@ def test_case5_parked_command_is_not_overtaken():
     assert [item.command.tag for item in model.dispatched] == [1, 2]
 
 
-def test_case5_earlier_deadline_after_parking_leaves_second():
+def test_case5_earlier_deadline_after_parking_leaves_first():
     model = Scheduler()
     model.write_credit(3, 0)
     model.accept(read(1, die_of(3), 5_000))
     model.run()
     model.accept(read(2, die_of(3), 4_000))
     model.run()
-    model.return_credit(3)
+    assert model.parked_count == 2
     model.return_credit(3)
     model.run()
-    assert [item.command.tag for item in model.dispatched] == [1, 2]
+    assert [item.command.tag for item in model.dispatched] == [2]
+    model.return_credit(3)
+    model.run()
+    assert [item.command.tag for item in model.dispatched] == [2, 1]
+
+
+# PARKED LISTS
+
+def park(model, channel, commands):
+    before = len(model.parked[channel])
+    for command in commands:
+        assert model.accept(command)
+        model.run()
+    assert len(model.parked[channel]) == before + len(commands)
+
+
+def release_one(model, channel):
+    model.return_credit(channel)
+    (item,) = model.run()
+    return item.command.tag
+
+
+def index_of(model, tag):
+    (index,) = [index for index, command in model.store.items() if command.tag == tag]
+    return index
+
+
+def test_first_release_takes_the_earliest_key_then_pop_order():
+    model = Scheduler()
+    model.write_credit(5, 0)
+    park(model, 5, [read(1, die_of(5), 9_000), read(2, die_of(5, 1), 7_000),
+                    read(3, die_of(5, 2), 8_000), read(4, die_of(5, 3), 7_500)])
+    assert model.next_parked(5) == index_of(model, 2)
+    assert [release_one(model, 5) for _ in range(4)] == [2, 1, 3, 4]
+
+
+def test_record_tie_keeps_the_command_parked_first():
+    model = Scheduler()
+    model.write_credit(5, 0)
+    park(model, 5, [read(1, die_of(5), 9_000), read(2, die_of(5, 1), 7_000),
+                    read(3, die_of(5, 2), 7_000)])
+    assert [release_one(model, 5) for _ in range(3)] == [2, 1, 3]
+
+
+def test_record_compares_key_offsets_as_22_bit_serial_numbers():
+    model = Scheduler()
+    model.set_now(0xFFFF_F000)
+    model.write_credit(2, 0)
+    park(model, 2, [read(1, die_of(2), 0x0000_0100), read(2, die_of(2), 0xFFFF_FF00),
+                    read(3, die_of(2), 0x7FFF_0000)])
+    assert model.parked_offset[index_of(model, 1)] == 0x00_0100
+    assert model.parked_offset[index_of(model, 2)] == 0x3F_FF00
+    assert [release_one(model, 2) for _ in range(3)] == [2, 1, 3]
+
+
+def test_record_follows_the_clamped_keys_not_the_deadlines():
+    model = Scheduler()
+    now = 2_000_000
+    model.set_now(now)
+    model.write_credit(4, 0)
+    park(model, 4, [read(1, die_of(4), now + 5_000)])
+    model.advance(1_000)
+    park(model, 4, [read(2, die_of(4), 100), read(3, die_of(4), now + 1_100)])
+    model.advance(1_000)
+    park(model, 4, [read(4, die_of(4), 50)])
+    assert [release_one(model, 4) for _ in range(4)] == [2, 1, 3, 4]
+
+
+def test_after_the_first_release_the_list_keeps_pop_order_until_empty():
+    model = Scheduler()
+    model.write_credit(6, 0)
+    park(model, 6, [read(1, die_of(6), 6_000), read(2, die_of(6), 5_000)])
+    assert release_one(model, 6) == 2
+    park(model, 6, [read(3, die_of(6), 4_000)])
+    assert model.next_parked(6) == index_of(model, 1)
+    assert [release_one(model, 6) for _ in range(2)] == [1, 3]
+    assert model.record[6] is None
+    park(model, 6, [read(4, die_of(6), 7_000), read(5, die_of(6), 3_000)])
+    assert [release_one(model, 6) for _ in range(2)] == [5, 4]
+
+
+def test_record_at_the_tail_and_at_the_head():
+    model = Scheduler()
+    model.write_credit(3, 0)
+    park(model, 3, [read(1, die_of(3), 6_000), read(2, die_of(3), 5_000)])
+    assert model.next_parked(3) == model.parked[3][-1]
+    assert [release_one(model, 3) for _ in range(2)] == [2, 1]
+    park(model, 3, [read(3, die_of(3), 5_000), read(4, die_of(3), 6_000)])
+    assert model.next_parked(3) == model.parked[3][0]
+    assert [release_one(model, 3) for _ in range(2)] == [3, 4]
+
+
+def test_store_full_of_parked_commands():
+    model = Scheduler()
+    model.set_now(1_000)
+    model.write_credit(7, 0)
+    rank = list(range(STORE_ENTRIES))
+    random.Random(11).shuffle(rank)
+    for tag in range(STORE_ENTRIES):
+        assert model.accept(read(tag, die_of(7, tag % 8), 100_000 + 16 * rank[tag]))
+        model.run()
+    assert not model.heap and model.parked_count == STORE_ENTRIES
+    assert not model.can_accept()
+    assert not model.accept(read(STORE_ENTRIES, die_of(7), 50_000))
+    earliest = rank.index(0)
+    assert release_one(model, 7) == earliest
+    assert model.accept(read(STORE_ENTRIES, die_of(7), 50_000))
+    model.run()
+    assert model.parked[7][-1] == index_of(model, STORE_ENTRIES)
+    heads = [tag for tag in range(STORE_ENTRIES) if tag != earliest][:8]
+    assert [release_one(model, 7) for _ in range(8)] == heads
 
 
 def test_case6_late_completion_is_counted_once():
@@ -391,3 +502,10 @@ def test_late_flag_after_long_wait():
     model.set_now(100 + CLAMP_SPAN + 10)
     model.check_late()
     assert model.late
+
+
+def test_serial_max_takes_first_at_exact_tie():
+    # Neither time is later at a distance of exactly 2^31, and the RTL keeps its first operand.
+    assert serial_max(1000, 1000 + (1 << 31)) == 1000
+    assert serial_max(1000 + (1 << 31), 1000) == 1000 + (1 << 31)
+    assert serial_max(5, 6) == 6
