@@ -74,20 +74,34 @@ late change, which adds 128 flags beside the copy B macros.
 Clocks
 ------
 
-``clk`` enters at the west end. The tree is the builder's own, with SLVT buffers, leaf
-clusters of 20 sinks within 25 um and clock wires estimated on M5. The macros' clock pins
-stay on the builder's macro tree. Hung on the register tree behind a buffer each, they came
-100 ps after the flops, and the worst setup and hold paths both ran into them (run 06). After
-the tree, drivers whose sinks see more than 60 ps of slew at SS are sized up, because
-sign-off allows 60 ps at TT. ``hclk`` has a small tree at the west end. Clock gates sit
-behind ``sch_clock_gate``, one for each heap level, table path and register group, with
-``scan_en`` as their test enable.
+``clk`` enters at the west end, and the flops it feeds spread over the whole 346 um strip,
+so the tree is built from the strip's length (flow/clock_trunk.tcl). A buffer at the port
+drives a trunk with repeaters at most 70 um apart to the middle of the strip. From there a
+balanced spine of three levels with a fanout of two runs along the centre line and ends in
+eight taps, each serving 43 um of the strip. Every free register goes to the tap of its
+region. Each clock gate takes its clock one spine level above the taps, so that a gate and
+the builder's tree below it are as deep as a tap and its tree. The builder then grows a tree
+below each tap, each gate and ``hclk`` (SLVT buffers, clusters of 20 sinks within 25 um, clock
+wires estimated on M5).
+
+The builder balances each of its trees alone, so flow/clock_balance.tcl balances the branches
+at SS. An early branch gets delay buffers at its root until its mean arrival is within half a
+buffer of the latest one. Each macro gets a buffer beside its clock pins, fed from the latest
+clock net within 30 um that does not make it later than the registers that read and write it.
+A driver whose sinks see more than 60 ps of slew at SS is sized up, and one that is still slow
+at the largest size is split, with the copy taking the farther half of its loads. Sign-off
+allows 60 ps at TT. Clock gates sit behind ``sch_clock_gate``, one for each heap level, table
+path and register group, with ``scan_en`` as their test enable.
 
 The plan's targets are an insertion delay under 300 ps and port registers within 30 ps of
-their mean arrival. The port registers meet it, and the insertion delay does not. The
-builder balances the gated branches against the free ones with delay buffers, and the clock
-crosses 130 um from the west pin to the root, so the latest pin sits near 400 ps at SS. A
-trunk of our own along the strip is the fix, and it is not built.
+their mean arrival. The port registers meet it, and the insertion delay does not. At SS the
+port buffer takes about 69 ps, the trunk to the middle about 77 ps and the spine about
+117 ps, and the tap with the builder's three levels below it another 105 ps. A tree fed from
+the west pin must reach flops 325 um away, which we estimate sets a floor of 330 to 350 ps at
+placement estimates. The pin position is frozen. The figures of each run are in runs/.
+
+Once the tree is built, the chains are stitched again by clock leaf (flow/scan_reorder.py), so
+that a shift path joins two flops of one leaf and does not cross the skew between leaves.
 
 Power
 -----
@@ -122,7 +136,9 @@ Scan
 ----
 
 Every flop is a scan flop, stitched by placement after detailed placement
-(flow/scan_chains.py). Each clock domain gets chains in proportion to its flops, so ``clk``
+(flow/scan_chains.py) and stitched again by clock leaf once the tree is built
+(flow/scan_reorder.py), which keeps each chain's members, ports and length. Each clock
+domain gets chains in proportion to its flops, so ``clk``
 has 15 chains of 564 or 565 flops and ``hclk`` one of 99, and no chain needs a lockup latch.
 The ``hclk`` chain always takes ``scan_in[6]`` and ``scan_out[6]``, which the constraints time
 on ``hclk``. ``scan_mode`` holds the resets inactive and ``scan_en`` opens the clock gates.
