@@ -136,34 +136,44 @@ module eudora_sch_tb;
   end
 
   // TEST SELECTION
+  // Each test runs from an initial block of its own, so that the simulator's code for one
+  // test stays one function of its own size.
+  bit selected = 1'b0;
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     hclk_start_ns = 0.05 + real'($urandom_range(2400)) / 1000.0;
+    selected = 1'b1;
+    if (!(test_name inside {"workload", "random", "latency", "registers", "reset", "capacity",
+                            "starved", "parked_deadline", "deadlines", "die_state",
+                            "release_worst", "random_starved"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_test();
+    end
+  end
 
-    case (test_name)
-      "workload":        test_workload();
-      "random":          test_random();
-      "latency":         test_latency();
-      "registers":       test_registers();
-      "reset":           test_reset();
-      "capacity":        test_capacity();
-      "starved":         test_starved();
-      "parked_deadline": test_parked_deadline();
-      "deadlines":       test_deadlines();
-      "die_state":       test_die_state();
-      "release_worst":   test_release_worst();
-      "random_starved":  test_random_starved();
-      default:           fail($sformatf("unknown test %s", test_name));
-    endcase
-
+  task automatic finish_test();
     sb_final_checks();
     if (errors == 0)
       $display("BENCH PASS");
     else
       $display("BENCH FAIL: %0d errors", errors);
     $finish;
-  end
+  endtask
+
+  initial begin wait (selected); if (test_name == "workload") begin test_workload(); finish_test(); end end
+  initial begin wait (selected); if (test_name == "random") begin test_random(); finish_test(); end end
+  initial begin wait (selected); if (test_name == "latency") begin test_latency(); finish_test(); end end
+  initial begin wait (selected); if (test_name == "registers") begin test_registers(); finish_test(); end end
+  initial begin wait (selected); if (test_name == "reset") begin test_reset(); finish_test(); end end
+  initial begin wait (selected); if (test_name == "capacity") begin test_capacity(); finish_test(); end end
+  initial begin wait (selected); if (test_name == "starved") begin test_starved(); finish_test(); end end
+  initial begin wait (selected); if (test_name == "parked_deadline") begin test_parked_deadline(); finish_test(); end end
+  initial begin wait (selected); if (test_name == "deadlines") begin test_deadlines(); finish_test(); end end
+  initial begin wait (selected); if (test_name == "die_state") begin test_die_state(); finish_test(); end end
+  initial begin wait (selected); if (test_name == "release_worst") begin test_release_worst(); finish_test(); end end
+  initial begin wait (selected); if (test_name == "random_starved") begin test_random_starved(); finish_test(); end end
 
 endmodule
