@@ -55,7 +55,10 @@ coverage and mutants, where every run must also pass with no mutant on.
        held at the port. The first credit must release the earliest key and later credits the
        head, each with ``disp_valid`` within 8 cycles of the credit. With traffic for the
        channel the full list must then drain at one dispatch every four cycles. With every
-       channel eligible the release must come within 54 cycles.
+       channel eligible the release must come within 54 cycles. Last, the record cases run on
+       each channel in turn: a later park that is not earlier must leave the record alone, a
+       record that leaves from the tail must hand the tail word back to its predecessor, and a
+       park in the leave cycle of a record behind the head must only append (offsets 0 to 10).
    * - ``test=random_starved`` seed 11
      - a record that leaves as a new pop of its channel parks, at offsets 0 to 10, at the tail
        and at the head. Then random traffic with one channel starved for long stretches and its
@@ -86,10 +89,30 @@ were not reached there:
 * the carry into a counter's upper 16 bits, which needs 65,535 events since the last clear,
   more than twice the longest run.
 
-Mutants 101 (a level-6 register file read enabled in idle cycles) and 104 (the parked lists'
+In the draw on the RTL of the parked-order change, three survivors sat in the record logic
+of the parked lists. Each mutant changes one channel only (12 for 100, 5 for 103 and 108), and
+the record paths were then exercised on channels 6 and 11 alone. The record cases of
+``test=release_worst`` now run on every channel and kill all three:
+
+* 100, the record key loaded in every cycle except a park into an empty list. After parks
+  with offsets 5000, 4000, 4500 and 4200 on channel 12 the record key follows the 4500 park,
+  the 4200 park then takes the record, and it leaves first instead of the 4000 one.
+* 103, the tail word kept when the record leaves from the tail. The next park writes the
+  record's bits 95:64 into the predecessor's high word, and the predecessor is dispatched with
+  the record's flash address.
+* 108, the leave term dropped from the condition of the record update. It is not equivalent.
+  A park with an earlier key in the cycle in which a record with a predecessor leaves then
+  becomes the record and takes the old tail as its predecessor. At the arrival the link is
+  written into that tail and not into the leaving record's predecessor, which still links to
+  the freed entry. That entry re-enters later, and in the test the leaving command is
+  dispatched a second time. On every channel the park falls in the leave cycle at two of the
+  11 offsets.
+
+Mutants 102 (a level-6 register file read enabled in idle cycles) and 106 (the parked lists'
 head pointers not cleared by reset) survive, and we argue both equivalent by reasoning only
-(runs/04_mutants.rst). The read data are used only in the cycle after a real read, and a head
-is read only while its list is not empty, which reset clears. Neither was proved by a tool.
+(Run 04, where they are numbered 101 and 104). The read data are used only in the cycle after a
+real read, and a head is read only while its list is not empty, which reset clears. Neither
+was proved by a tool.
 
 Own checks
 ----------

@@ -239,10 +239,14 @@
 
   function automatic void list_park(input int channel, input int tag);
     int record = list_record[channel];
-    if (list_tags[channel].size() == 0)
+    if (list_tags[channel].size() == 0) begin
       list_record[channel] = tag;
-    else if (record >= 0 && key_earlier(outstanding[tag].offset_high, outstanding[record].offset_low))
-      list_record[channel] = tag;
+    end else if (record >= 0) begin
+      // Nested, because Verilator reads outstanding[record] even when record < 0, and the read
+      // adds an entry under a negative tag
+      if (key_earlier(outstanding[tag].offset_high, outstanding[record].offset_low))
+        list_record[channel] = tag;
+    end
     list_tags[channel].push_back(tag);
   endfunction
 

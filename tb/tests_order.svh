@@ -294,8 +294,8 @@
   // Channel 6 is starved while the store fills with its commands, parked one at a time so that
   // the pop order is the accept order, with the deadlines shuffled. The first credit releases
   // the earliest key, later credits the head. Traffic for the channel then keeps the list full
-  // while it drains. Last, every channel has parked commands and credits, and channel 6 gets
-  // its credit after all the others.
+  // while it drains. Next, every channel has parked commands and credits, and channel 6 gets
+  // its credit after all the others. Last, each channel in turn goes through the record cases.
   localparam int RELEASE_QUIET_CYCLES = 8;     // credit to disp_valid, no other channel eligible
   localparam int RELEASE_LOADED_CYCLES = 54;   // every other channel eligible
 
@@ -329,12 +329,14 @@
     int at;
     int delay;
     int worst = 0;
+    int early;
+    int records = 0;
     longint window = 4000;
     longint start_dispatched;
     longint dispatches;
     bit [127:0] waiting;
     bit [31:0] base;
-    watchdog_cycles = 60_000;
+    watchdog_cycles = 80_000;
     power_on();
     set_time(1, 100_000);
     reg_write(ADDR_CREDIT + 4 * channel, 0);
@@ -467,5 +469,103 @@
     end
     $display("FIGURE release_loaded_cycles %0d", worst);
     wait_drained(2000, "every channel eligible");
+
+    // Record cases on every channel, each without credits
+    for (int other = 0; other < 16; other++) begin
+      record_compare(other);
+      record_tail_release(other);
+      record_leave_park(other, early);
+      records += early;
+    end
+    note($sformatf("leave and park: N became the record in %0d of 176 cases", records));
+    wait_drained(2000, "record cases");
     check_counters();
+  endtask
+
+  // RECORD CASES
+  task automatic park_one(input bit [127:0] d);
+    send_command(d);
+    while (cmd_queue.size() > 0)
+      @(posedge clk);
+    wait_cycles(12);
+  endtask
+
+  // Later keys parked behind the record must not move it. With keys 5000, 4000, 4500 and 4200
+  // the first release is the 4000 one, and the rest leave in pop order.
+  task automatic record_compare(input int channel);
+    bit [31:0] base = bench_now() + 20_000;
+    int delay;
+    list_model_on[channel] = 1'b1;
+    park_one(make_command(channel * 8 + 0, 0, 0, 0, base + 1000));
+    park_one(make_command(channel * 8 + 1, 0, 0, 0, base));
+    park_one(make_command(channel * 8 + 2, 0, 0, 0, base + 500));
+    park_one(make_command(channel * 8 + 3, 0, 0, 0, base + 200));
+    repeat (4)
+      release_one(channel, delay);
+    list_model_on[channel] = 1'b0;
+  endtask
+
+  // The record leaves from the tail, so the tail goes back to its predecessor. The next park
+  // writes the link into the predecessor's high word, which must keep the predecessor's own
+  // bits 95:64. The two commands get complementary flash addresses so that a mix-up shows in
+  // the predecessor's dispatched word.
+  task automatic record_tail_release(input int channel);
+    bit [31:0] base = bench_now() + 20_000;
+    bit [127:0] predecessor = make_command(channel * 8 + 4, 0, 0, 0, base + 1000);
+    bit [127:0] record = make_command(channel * 8 + 5, 0, 0, 0, base);
+    int delay;
+    record[95:66] = ~predecessor[95:66];
+    list_model_on[channel] = 1'b1;
+    park_one(predecessor);
+    park_one(record);
+    release_one(channel, delay);
+    park_one(make_command(channel * 8 + 6, 0, 0, 0, base + 500));
+    release_one(channel, delay);
+    release_one(channel, delay);
+    list_model_on[channel] = 1'b0;
+  endtask
+
+  // H and then B parked, B the record behind the head. N, earlier still, is popped while the
+  // credit comes back at offsets 0 to 10, so that at some offsets N parks in the cycle in which
+  // B leaves. N is then only appended, and H must still link past B to N. The list model stays
+  // off, since the order depends on the race.
+  task automatic record_leave_park(input int channel, output int early);
+    early = 0;
+    for (int offset = 0; offset <= 10; offset++) begin
+      bit [31:0] base = bench_now() + 20_000;
+      bit [127:0] h = make_command(channel * 8 + 1, 0, 0, 0, base + 2000);
+      bit [127:0] b = make_command(channel * 8 + 2, 0, 0, 0, base + 1000);
+      bit [127:0] n = make_command(channel * 8 + 3, 0, 0, 0, base);
+      int dispatched_before;
+      int first;
+      longint start;
+      string seen = "";
+      park_one(h);
+      park_one(b);
+      @(negedge clk);
+      send_command(n);
+      wait_cycles(offset);
+      dispatched_before = dispatch_order.size();
+      return_credits(channel, 1);
+      wait_next_dispatch(dispatched_before, 200, "leave and park", first);
+      return_credits(channel, 2);
+      start = cycle;
+      while (dispatch_order.size() < dispatched_before + 3 && cycle - start < 200)
+        @(posedge clk);
+      wait_cycles(20);
+      for (int i = dispatched_before; i < dispatch_order.size(); i++)
+        seen = $sformatf("%s%s", seen, (dispatch_order[i] == field_tag(h)) ? "H" :
+                                       (dispatch_order[i] == field_tag(b)) ? "B" :
+                                       (dispatch_order[i] == field_tag(n)) ? "N" : "?");
+      if (seen == "NHB")
+        early++;
+      else if (seen != "BHN")
+        fail($sformatf("channel %0d, offset %0d: left in the order %s, NHB or BHN expected",
+                       channel, offset, seen));
+      if (outstanding_per_channel[channel] != 0) begin
+        fail($sformatf("channel %0d, offset %0d: %0d commands still held", channel, offset,
+                       outstanding_per_channel[channel]));
+        return;
+      end
+    end
   endtask
