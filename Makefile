@@ -4,11 +4,11 @@ SIGNOFF_CONFIG := signoff/eudora_sch.toml
 PYTHON ?= python3
 THREADS ?= 6
 
-.PHONY: ci test-model function early-ci check-floorplan-ci own-checks-ci unit-map clean signoff own-cases views
+.PHONY: eco-design eco-function eco-signoff ci test-model function early-ci check-floorplan-ci own-checks-ci unit-map clean signoff own-cases views
 
 # CI: the model's tests, the function checks, and the flow through global placement with its
 # own checks and the early sign-off. The function checks and the flow run side by side (make -j2).
-ci: test-model function early-ci own-checks-ci
+ci: test-model function eco-function early-ci own-checks-ci
 
 test-model:
 	$(PYTHON) -m pytest -q tests
@@ -64,6 +64,19 @@ own-cases: own-checks-cases scan-flush-case check-floorplan-cases
 check-floorplan-cases:
 	@mkdir -p $(FLOW_BUILD)
 	$(MAKE) -f flow/flow.mk flow-check-cases
+
+# LATE CHANGE
+# The patched copy and its function checks. The ECO layout starts from the frozen build.
+ECO_DESIGN := build/eco/design.json
+ECO_SIGNOFF_OUT := build/signoff/eudora_sch_eco
+
+eco-design:
+	$(MAKE) --no-print-directory -f eco/eco.mk eco-tree
+	$(PYTHON) eco/design_json.py build/eco/tree $(ECO_DESIGN)
+
+eco-function: eco-design
+	cd build/eco/tree && $(PYTHON) -m pytest -q tests
+	signoff run signoff/eudora_sch_eco.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/eco_function
 
 # HAND-OFF VIEWS
 # GDS, netlist, LEF abstract, Liberty and SPEF at SS, TT and FF, and SDC for each mode, in
