@@ -1,0 +1,111 @@
+ECO_BUILD ?= build/eco
+FROZEN_BUILD ?= build/flow
+FROZEN_ODB ?= $(FROZEN_BUILD)/6_final.odb
+FROZEN_SYNTH ?= $(FROZEN_BUILD)/1_synth.v
+OPENROAD ?= openroad
+YOSYS ?= yosys
+FLOW_THREADS ?= 4
+
+T := $(ECO_BUILD)/tree
+E := $(ECO_BUILD)/flow
+SIGN = python3 flow/signature.py
+RUN_TCL = FLOW_BUILD=$(E) $(OPENROAD) -no_init -exit -threads $(FLOW_THREADS)
+RUN_PYTHON = FLOW_BUILD=$(E) PYTHONPATH=flow $(OPENROAD) -python -no_init -threads $(FLOW_THREADS)
+ECO_PATCHES := $(wildcard eco/doc.patch eco/model.patch eco/rtl.patch eco/bench.patch)
+TREE_FILES = $(shell find . \( -path ./build -o -path ./.git -o -name __pycache__ -o -name .pytest_cache \) -prune \
+  -o -type f -print | LC_ALL=C sort)
+ROUTE_SETTINGS = flow/config/common.tcl flow/config/route.tcl flow/config/place.tcl flow/config/cts.tcl \
+  flow/config/scan.tcl flow/config/scan_chains.tcl flow/config/floorplan.tcl
+export FLOW_THREADS
+
+.PHONY: eco-tree eco-synth eco-cones eco-route eco-final eco-report eco-clean FORCE
+
+eco-tree: $(T)/.patched
+eco-synth: $(E)/1_synth.v
+eco-cones: $(E)/eco_1_cones.json
+eco-route: $(E)/5_3_eco.odb
+eco-final: $(E)/6_final.gds
+eco-report: $(E)/eco_report.rpt
+
+# SIGNATURES
+$(ECO_BUILD)/tree.sig: FORCE
+	@$(SIGN) $@ $(TREE_FILES)
+$(E)/1_synth.sig: $(ECO_BUILD)/tree.sig FORCE
+	@$(SIGN) $@ $<
+$(E)/eco_1_cones.sig: $(E)/1_synth.sig FORCE
+	@$(SIGN) $@ $< $(FROZEN_SYNTH) $(FROZEN_BUILD)/6_final.v eco/flow/cones.py eco/flow/flatten.tcl
+$(E)/5_3_eco.sig: $(E)/eco_1_cones.sig FORCE
+	@$(SIGN) $@ $< $(FROZEN_ODB) eco/flow/patch.py eco/flow/legalize.tcl eco/flow/place_route.tcl \
+	  eco/flow/changes.tcl eco/flow/config.tcl flow/settings.py flow/eco_route.tcl flow/eco_wires.tcl \
+	  $(ROUTE_SETTINGS) constraints/eudora_sch_func.sdc
+$(E)/5_4_fill.sig: $(E)/5_3_eco.sig FORCE
+	@$(SIGN) $@ $< flow/fill.tcl
+$(E)/6_final.sig: $(E)/5_4_fill.sig FORCE
+	@$(SIGN) $@ $< flow/final.tcl flow/load.tcl flow/report.tcl
+$(E)/eco_report.sig: $(E)/6_final.sig FORCE
+	@$(SIGN) $@ $< eco/flow/report.tcl eco/flow/changes.tcl
+
+# PATCHED TREE
+# The repository without its build and history, with the late change's
+# patches applied in the order doc, model, rtl, bench.
+$(T)/.patched: $(ECO_BUILD)/tree.sig
+	rm -rf $(T)
+	mkdir -p $(T)
+	rsync -a --exclude /build --exclude /.git ./ $(T)/
+	for patch in $(ECO_PATCHES); do patch -s -d $(T) -p1 < $$patch || exit 1; done
+	touch $@
+
+# SYNTHESIS
+# The frozen flow's script and settings, run inside the patched tree.
+$(E)/1_synth.v: $(E)/1_synth.sig | $(T)/.patched
+	mkdir -p $(E)
+	cd $(T) && FLOW_BUILD=$(abspath $(E)) \
+	  DESIGN_FILES="$$(python3 -c 'import glob, json; print(" ".join(sorted(f for p in json.load(open("design.json"))["files"] for f in glob.glob(p))))')" \
+	  $(YOSYS) -c flow/synth.tcl > $(abspath $(E))/1_synth.log 2>&1 || (tail -20 $(abspath $(E))/1_synth.log; exit 1)
+
+# CONES
+# Both netlists are flattened to JSON, the frozen one in a folder of its own.
+$(E)/eco_1_cones.json: $(E)/eco_1_cones.sig | $(E)/1_synth.v
+	mkdir -p $(E)/frozen
+	cp $(FROZEN_SYNTH) $(E)/frozen/1_synth.v
+	ECO_NETLIST=$(E)/frozen/1_synth.v $(YOSYS) -q -c eco/flow/flatten.tcl > $(E)/eco_1_flatten.log 2>&1
+	ECO_NETLIST=$(E)/1_synth.v $(YOSYS) -q -c eco/flow/flatten.tcl >> $(E)/eco_1_flatten.log 2>&1
+	python3 eco/flow/cones.py --frozen $(E)/frozen/1_synth.json --patched $(E)/1_synth.json \
+	  --units $(E)/frozen/1_synth.v $(E)/1_synth.v --layout $(FROZEN_BUILD)/6_final.v \
+	  --liberty $$(cat $(E)/1_synth_liberty.txt) --out $@ --report $(E)/eco_1_cones.rpt
+
+# PATCH, PLACEMENT AND ROUTE
+# One session, since the incremental global route must see every edit.
+$(E)/5_3_eco.odb: $(E)/5_3_eco.sig | $(E)/eco_1_cones.json
+	ECO_FROZEN=$(FROZEN_ODB) $(RUN_PYTHON) eco/flow/patch.py > $(E)/5_3_eco.log 2>&1 || (tail -20 $(E)/5_3_eco.log; exit 1)
+
+# FILL, FINAL DATABASE AND GDS
+$(E)/5_4_fill.odb: $(E)/5_4_fill.sig | $(E)/5_3_eco.odb
+	$(RUN_TCL) flow/fill.tcl > $(E)/5_4_fill.log 2>&1 || (tail -20 $(E)/5_4_fill.log; exit 1)
+
+$(E)/6_final.odb: $(E)/6_final.sig | $(E)/5_4_fill.odb
+	$(RUN_TCL) flow/final.tcl > $(E)/6_final.log 2>&1 || (tail -20 $(E)/6_final.log; exit 1)
+
+$(E)/6_final.v $(E)/6_final.def $(E)/6_final.spef: $(E)/6_final.odb
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+STREAM_GDS = $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(E)/6_final.gds: $(E)/6_final.odb flow/stream.py
+	klayout -zz -rd def_file=$(E)/6_final.def -rd gds_file=$@ -rd top=eudora_sch \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(STREAM_LEFS)" \
+	  -rd cell_gds="$(STREAM_GDS)" -rd black_boxes="fake.*" \
+	  -r flow/stream.py > $(E)/6_final_gds.log 2>&1 || (tail -20 $(E)/6_final_gds.log; exit 1)
+
+# REPORT
+# Cells, wires, design rules and extracted timing, in a fresh session.
+$(E)/eco_report.rpt: $(E)/eco_report.sig | $(E)/6_final.odb
+	ECO_FROZEN=$(FROZEN_ODB) $(RUN_TCL) eco/flow/report.tcl > $(E)/eco_report.log 2>&1 || (tail -20 $(E)/eco_report.log; exit 1)
+
+eco-clean:
+	rm -rf $(T) $(E) $(ECO_BUILD)/tree.sig
+
+FORCE:

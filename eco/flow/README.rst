@@ -1,0 +1,105 @@
+Functional ECO on the frozen layout
+===================================
+
+The late change is laid into the frozen routed block by copying cones. The patched RTL is
+synthesized with the frozen flow's script and settings, both netlists are compared register by
+register, and only the cones whose function changed are built again in the database, next to
+the logic that they replace. Every other cell keeps its place and every other net keeps its
+wires.
+
+Running it
+----------
+
+From the repository root:
+
+.. code-block:: sh
+
+   make -f eco/eco.mk eco-final eco-report
+
+``FROZEN_BUILD`` (default ``build/flow``) names the frozen build. Its ``6_final.odb`` is the
+start, its ``1_synth.v`` the frozen netlist and its ``6_final.v`` the netlist of the layout.
+The final database is taken rather than ``5_2_route.odb`` because it holds the hold swaps of
+the timing ECO, the router's patches, and it is the layout that sign-off compares against.
+Its fill is removed first and laid again by the fill stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - result
+   * - ``eco-tree``
+     - ``build/eco/tree``, the repository with the patches in the order doc, model, rtl, bench
+   * - ``eco-synth``
+     - ``build/eco/flow/1_synth.v``
+   * - ``eco-cones``
+     - ``eco_1_cones.json`` and ``.rpt``, the changed sinks and the cells to copy
+   * - ``eco-route``
+     - ``5_3_eco.odb``, patched, placed, repaired and routed, with ``eco_cells.txt`` and
+       ``eco_nets.txt`` (the touched nets)
+   * - ``eco-final``
+     - ``6_final.odb``, ``.def``, ``.v``, ``.spef`` and ``.gds``
+   * - ``eco-report``
+     - ``eco_report.rpt``: cells, wires, router markers and extracted timing, in a fresh session
+
+Each stage has a signature of its inputs' contents, as in the flow, so it runs again only
+when one of them changes.
+
+Cones
+-----
+
+Both netlists are flattened to JSON by Yosys. The leaves are flops, clock gates, macros, ports
+and ties. Every leaf takes the same 8,192 patterns in both netlists, and a sink is changed when
+its patterns differ. The sinks are register and clock-gate inputs, macro inputs and output
+ports. A quarter of the patterns are independent draws. In the rest the leaves of one bit
+index, or the bits of one bus, share a draw that each leaf flips with a probability of 1/16,
+so that equal words, ties at 2^31 and carries across a whole word occur. Independent draws
+missed those: a first layout built on them failed the equivalence check at 161 points, which
+these patterns find in the same netlist. A sink whose patterns are almost constant is copied
+unless its cone is the same in both netlists. Equal patterns are taken as an equal function,
+and the equivalence check of sign-off proves the result.
+
+A patched net whose patterns equal the output of a frozen gate, and are not almost constant,
+is taken from the layout, provided the layout still holds that gate under its name with a
+master of the same function.
+Repair only sizes, buffers, clones and swaps like pins, so such a gate still computes its
+frozen function. The copy stops there, which keeps the patch to the new logic.
+
+Database
+--------
+
+- New flops become scan flops as ``flow/scan.py`` makes them. SE takes the net of the nearest
+  scan flop.
+- A copied gate keeps its unit and takes an ``eco_`` prefix. Registers keep their names.
+- Gates that drive nothing after the sinks have moved are swept, back through their inputs.
+- New cells start at the mean of their neighbours and are legalized with every frozen cell
+  locked.
+- A new flop joins the nearest leaf of its clock that has fewer than the cluster size plus
+  ``eco_leaf_extra_sinks`` sinks. A leaf over ``clock_slew_limit`` afterwards gives its new
+  flops to new leaf buffers, each fed from a different net above the leaves.
+- Each clock domain's chains are filled from the shortest, so they stay within one flop of
+  each other, and each flop goes to the gap of its nearest chain that adds the least wire.
+- The resizer works with the untouched frozen nets held. Frozen cells that it sizes get their
+  own master back.
+- The nets to reroute are those whose pins changed and those with an M1 or M2 wire over a new
+  cell. ``flow/eco_route.tcl`` routes them and holds every other wire.
+
+Limits
+------
+
+- A removed flop is taken out of its chain, but the chain is not balanced again.
+- A new flop with an asynchronous set or reset stops the stage, since it needs a scan mux.
+- Macros cannot be added or removed.
+
+State
+-----
+
+The stages run end to end, but the ECO layout is not yet usable and has not been signed off.
+On run 07's final database with the first cone comparison, sign-off's equiv found 161
+differing points (85 registers and 76 macro inputs), setup was -179.9 ps at SS (a copied chain
+into the die-state macros' write data), hold -2.2 ps at FF, 128 frozen nets had lost their
+wires and the router's whole-die check found 1,176 markers. cones.py now shares each random
+draw across the bits of a bus and no longer reuses near-constant functions, and on the same
+netlists it flags all 161 points, but the layout has not been built again with it. Setup repair
+between the incremental global route and the detailed route, the 128 lost nets and the markers
+are open.
