@@ -160,6 +160,12 @@ puts [format "ECO cells: %d added, %d removed, %d resized, %d moved; %d nets to 
   [llength $added] [llength $removed] [llength $resized] [llength $moved] [llength $eco_nets] \
   [llength $removed_nets]]
 
-source flow/eco_route.tcl
+# With nothing left to mend, no net is touched and the router is not started, since it
+# stops on a route with no guides (DRT-0626).
+if {[llength $eco_nets]} {
+  source flow/eco_route.tcl
+} else {
+  puts "ECO route: no touched nets"
+}
 
 write_db $out/5_3_eco.odb
