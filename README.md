@@ -9,14 +9,23 @@ deadline. It is one flat ASAP7 block, `eudora_sch`, at 800 MHz, with 18 SRAM mac
 
 ![routed layout, run 07](runs/07_freeze.png)
 
-**Status: not signed off.** RTL freeze is declared at commit 0b666da (RTL unchanged since
-de63ec0). The full design runs from a clean checkout to a routed GDS with `make signoff`, and
-the whole sign-off has run on it in both modes at every corner (run 07): SIGNOFF FAIL with
-22 checks passed, among them lvs, routing, slack, ir, equiv, rtl, crossings, electrical and
-sdc. drc fails on one rule, now listed, so the same run reads as open. What stays open is
-listed below and in signoff/pending. The figures below come from run 07 (RTL 0b666da, flow
-through routing of 0b666da, ECO to GDS and sign-off configuration of e34853d;
-runs/07_freeze.rst) unless the row says otherwise.
+**Status: not signed off.** The layout figures below still come from run 07 (RTL 0b666da,
+sign-off configuration e34853d; runs/07_freeze.rst). Since then the parked-order change
+(RTL 6711cc1), the designed clock tree, the scan re-stitch by clock leaf, the ECO stage with cell
+insertion, the M8 strap fix and the late change's patches have landed, but no whole sign-off
+has run on a layout built from them. A clean `make signoff` of d11a2e2 routed the new design
+with 0 router markers (global route: setup +0.7 ps, hold +13.7 ps, no overflow; 256 hold cells
+at repair and 55 at global route, against 2,909 in run 07), and was stopped twice: once by the
+machine running out of memory during detailed routing, and once in the ECO stage (commit
+8653172), whose check wants a marker report that a run with nothing to mend does not write.
+That run was resumed by hand after each stop, so it is not the one clean call that closure asks
+for.
+
+Function checks measured on the current RTL and bench (CI on a clean clone of 1d7e237 and
+later, `make ci`, 18 minutes): bench 12 runs and the two parked-order runs pass, coverage
+99.8% of lines and 99.4% of branches, mutants 30 of 30 and 18 of 20 (build/signoff
+lead_function2 and mut8_mutants runs, commit d11a2e2). The late change's patched copy passes
+the same checks (coverage 99.8% and 99.4%, mutants 100% and 80% of control).
 
 ## RTL freeze and outline
 
@@ -56,31 +65,24 @@ Later RTL changes need a reason from a report, a review or a failing test.
 
 ## Open
 
-- A channel's parked commands leave in pop order, so a command accepted later with an earlier
-  deadline leaves after them (doc/design_review.rst, SR-5). `test=parked_deadline` shows it and
-  fails, listed in signoff/pending. While it fails, sign-off can measure neither coverage nor
-  mutants. On the other 11 runs coverage reads 944 of 946 lines and 514 of 517 branches, and a
-  draw catches 30 of 30 and 18 of 20 (figures from a copy of design.json without that run).
-- DRC M8.L.1: the grid leaves 40 nm M8 slivers where a macro pin's via stack lands 7 nm past
-  the strap over the pin (signoff/pending). flow/pdn.tcl now extends those straps 0.1 um past
-  each pin, which covers the landing in the grid stage, but run 07's layout predates it and the
-  design has not been built again.
-- Clock-pin slew: 65.2 ps at TT at 6 pins of one heap-level branch against 60 ps
-  (signoff/pending).
-- The clock tree is the builder's own: insertion is about 420 ps at SS against the plan's 300
-  ps. A trunk of our own along the strip is not built.
-- The ECO stage mends hold only by Vt swaps of clock drivers. Buffer insertion with an
-  incremental route rerouted every net (run 06), so it is off.
-- No document gives the chip's bump positions. The IR figures rest on an assumed array
-  (flow/config/power.tcl).
-- Sign-off and the flow's solver count each macro at its Liberty power plus the locked power,
-  where the requirements count it at the locked power alone, so the drop is judged on 81.7 mW
-  of macro power instead of 23.4 mW. It passes even so.
-- The bench and gate-level runs of `test=parked_deadline`, coverage and mutants are open for
-  the limitation above (signoff/pending).
-- Run 07 was built by make through detailed routing, and its ECO, fill, final and GDS stages
-  were run by hand with the committed scripts (runs/07_freeze.rst). `make signoff` has not yet
-  run from a clean checkout to the end in one call.
+- No whole sign-off on a layout of the current RTL. Run 07's sign-off (22 checks passed, drc
+  M8.L.1 listed) is on the RTL before the parked-order change. The next work is one clean
+  `make signoff` of the current commit, after the ECO check stops requiring a marker report
+  when nothing is rerouted.
+- Parked order: each channel records the earliest command parked since its list was last
+  empty, and its first release takes it; later releases keep pop order until the list is
+  empty (interface, Order). An exact earliest at every release needs a list search on each
+  release, which the review of the change showed breaks the sustained rate (doc/design_review.rst,
+  PO-1). The record costs 1,267 flops and about 17% of the synthesized cell area.
+- Clock insertion: the designed tree measured 460 ps at SS at placement estimates (run 07's
+  stock tree 502 ps on the same measure) against the plan's 300 ps; the west pin sets a floor
+  we estimate at 330 to 350 ps (doc/spec_physical.rst). Listed as clock_insertion.
+- Late change: specification, model, RTL and bench are patches in eco/, and their function
+  checks pass in CI. The ECO layout by cone copy (eco/flow) ran once on run 07's database and
+  is not usable yet (eco/flow/README.rst). eudora_sch_eco is not signed off, the views were
+  built only from run 07's database, and doc/integration.rst and the release section are not
+  written.
+- No document gives the chip's bump positions. The IR figures rest on an assumed array.
 
 ## Layout of the repository
 
