@@ -3,6 +3,8 @@ source flow/config/place.tcl
 source flow/config/cts.tcl
 source flow/config/route.tcl
 set out $::env(FLOW_BUILD)
+# A marker report from an earlier round would stand for a route not run in this one.
+file delete -force $out/5_3_eco_drc.rpt
 set stage_input $out/5_2_route.odb
 source flow/load.tcl
 set ::clock_tree_built 1

@@ -32,13 +32,23 @@ close $file
 # DESIGN RULES
 # The detailed router's markers from the ECO route. Its own checker over the
 # whole die took over 35 GB here, so it is not run again.
-if {![file exists $out/5_3_eco_drc.rpt]} {
-  puts "FAIL no marker report $out/5_3_eco_drc.rpt"
+# The router runs only when the ECO touched a net; with an empty net list no
+# report is written and there is nothing to count. A listed net without the
+# report fails.
+set file [open $out/5_3_eco_nets.txt]
+set listed [llength [regexp -all -inline -line {^\S+$} [read $file]]]
+close $file
+if {[file exists $out/5_3_eco_drc.rpt]} {
+  set file [open $out/5_3_eco_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+} elseif {$listed == 0} {
+  puts "ECO route: not run (no touched nets), no markers to count"
+  set markers 0
+} else {
+  puts "FAIL no marker report $out/5_3_eco_drc.rpt for $listed touched nets"
   exit 1
 }
-set file [open $out/5_3_eco_drc.rpt]
-set markers [regexp -all -line {^\s*violation type} [read $file]]
-close $file
 
 # EXTRACTED TIMING
 # A session of its own: nothing is written after extraction.
