@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/eudora_sch.toml
 PYTHON ?= python3
 THREADS ?= 6
 
-.PHONY: eco-design eco-function eco-signoff ci test-model function early-ci check-floorplan-ci own-checks-ci unit-map clean signoff own-cases views
+.PHONY: eco-design eco-function eco-layout eco-signoff ci test-model function early-ci check-floorplan-ci own-checks-ci unit-map clean signoff own-cases views
 
 # CI: the model's tests, the function checks, and the flow through global placement with its
 # own checks and the early sign-off. The function checks and the flow run side by side (make -j2).
@@ -56,6 +56,7 @@ signoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final_power.rpt
 	echo "own checks:    $(CHECKS_BUILD)"; \
 	echo "scan flush:    $(SCAN_BUILD)/final.log"; \
 	echo "layout:        $(FLOW_BUILD)/6_final.gds, $(FLOW_BUILD)/6_final.png, stage reports $(FLOW_BUILD)/*.rpt"; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # Each own check on its bad input
@@ -69,21 +70,46 @@ check-floorplan-cases:
 # The patched copy and its function checks. The ECO layout starts from the frozen build.
 ECO_DESIGN := build/eco/design.json
 ECO_SIGNOFF_OUT := build/signoff/eudora_sch_eco
+ECO_FLOW := build/eco/flow
+ECO_CHECKS := build/eco/checks
 
 eco-design:
 	$(MAKE) --no-print-directory -f eco/eco.mk eco-tree
 	$(PYTHON) eco/design_json.py build/eco/tree $(ECO_DESIGN)
 
+# The function checks need no layout. The configuration includes the list of frozen cells
+# that the ECO layout removed, so an empty list stands in when no ECO layout has been built.
 eco-function: eco-design
 	cd build/eco/tree && $(PYTHON) -m pytest -q tests
+	@test -f $(ECO_FLOW)/frozen_except.toml || { mkdir -p $(ECO_FLOW); \
+	  printf '# No ECO layout in this build (make eco-function)\n[frozen]\nexcept = []\n' > $(ECO_FLOW)/frozen_except.toml; }
 	signoff run signoff/eudora_sch_eco.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/eco_function
+
+# The ECO layout from the frozen final database, its sign-off with --record and the own checks
+# on the patched RTL and the ECO layout.
+eco-layout: eco-design $(FLOW_BUILD)/6_final.odb
+	$(MAKE) --no-print-directory -f eco/eco.mk eco-final eco-report eco-clock FROZEN_BUILD=$(FLOW_BUILD) \
+	  FLOW_THREADS=$(FLOW_THREADS)
+
+eco-signoff: eco-layout
+	@status=0; \
+	signoff run signoff/eudora_sch_eco.toml -j $(THREADS) --record --out $(ECO_SIGNOFF_OUT) > build/signoff_eco.log 2>&1 || status=1; \
+	tail -1 build/signoff_eco.log; \
+	(cd build/eco/tree && $(CHECK_PYTHON) scripts/check_reset_x.py --work $(abspath $(ECO_CHECKS))/reset_x) || status=1; \
+	$(MAKE) --no-print-directory own-checks-layout FLOW_BUILD=$(ECO_FLOW) CHECKS_BUILD=$(ECO_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO_FLOW)/6_final.v SCAN_REPORT=$(ECO_FLOW)/eco_scan_chains.rpt \
+	  SCAN_BUILD=$(ECO_FLOW)/scan_flush || status=1; \
+	echo "ECO sign-off:  $(ECO_SIGNOFF_OUT)/report.json, log build/signoff_eco.log"; \
+	echo "ECO layout:    $(ECO_FLOW)/6_final.gds, changes $(ECO_FLOW)/eco_report.rpt"; \
+	exit $$status
 
 # HAND-OFF VIEWS
 # GDS, netlist, LEF abstract, Liberty and SPEF at SS, TT and FF, and SDC for each mode, in
 # build/views/NAME. Every view rests on the typical-only SRAM models, so figures read from
 # them are estimates.
-views: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.odb
+views: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.odb eco-layout
 	$(MAKE) --no-print-directory -f flow/views.mk views-one VIEWS_NAME=eudora_sch VIEWS_INPUT=$(FLOW_BUILD) FLOW_THREADS=$(THREADS)
+	$(MAKE) --no-print-directory -f flow/views.mk views-one VIEWS_NAME=eudora_sch_eco VIEWS_INPUT=$(ECO_FLOW) FLOW_THREADS=$(THREADS)
 
 clean:
 	rm -rf build/*

@@ -18,7 +18,7 @@ ROUTE_SETTINGS = flow/config/common.tcl flow/config/route.tcl flow/config/place.
   flow/config/scan.tcl flow/config/scan_chains.tcl flow/config/floorplan.tcl
 export FLOW_THREADS
 
-.PHONY: eco-tree eco-synth eco-cones eco-route eco-final eco-report eco-clean FORCE
+.PHONY: eco-tree eco-synth eco-cones eco-route eco-final eco-report eco-clock eco-clean FORCE
 
 eco-tree: $(T)/.patched
 eco-synth: $(E)/1_synth.v
@@ -26,6 +26,7 @@ eco-cones: $(E)/eco_1_cones.json
 eco-route: $(E)/5_3_eco.odb
 eco-final: $(E)/6_final.gds
 eco-report: $(E)/eco_report.rpt
+eco-clock: $(E)/6_final_clock.rpt
 
 # SIGNATURES
 $(ECO_BUILD)/tree.sig: FORCE
@@ -99,6 +100,11 @@ $(E)/6_final.gds: $(E)/6_final.odb flow/stream.py
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(STREAM_LEFS)" \
 	  -rd cell_gds="$(STREAM_GDS)" -rd black_boxes="fake.*" \
 	  -r flow/stream.py > $(E)/6_final_gds.log 2>&1 || (tail -20 $(E)/6_final_gds.log; exit 1)
+
+# CLOCK REPORT
+# Insertion and spread at the port registers, for the own clock check.
+$(E)/6_final_clock.rpt: $(E)/6_final.odb flow/clock_report.tcl flow/config/cts.tcl
+	STAGE=6_final $(RUN_TCL) flow/clock_report.tcl > $(E)/6_final_clock.log 2>&1 || (tail -20 $(E)/6_final_clock.log; exit 1)
 
 # REPORT
 # Cells, wires, design rules and extracted timing, in a fresh session.

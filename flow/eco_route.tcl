@@ -41,10 +41,14 @@ if {[llength $unguided]} {
 # computes no pin access for its pins and crashes writing it back. One special
 # net for all shapes made the route six times slower. Square shapes are split
 # in two, to give every special shape a direction.
+# A large patch is routed without holding: the router may then rip up and
+# reroute the wires next to the new ones, and the report lists each net that
+# changed.
+if {![info exists eco_hold_other_nets]} { set eco_hold_other_nets 1 }
 set tech [$block getTech]
 set held_nets {}
 set held_guides {}
-foreach net [$block getNets] {
+foreach net [expr {$eco_hold_other_nets ? [$block getNets] : {}}] {
   if {[$net isSpecial] || [dict exists $eco_net_ids [$net getId]]} continue
   foreach guide [$net getGuides] {
     lappend held_guides [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] \

@@ -6,7 +6,7 @@ CHECK_PYTHON = python3
 CHECK_ODB_PYTHON = $(OPENROAD) -no_splash -python -no_init -exit -threads 1
 OPENROAD_NOISE = -e '^\[INFO' -e '^swig/python detected a memory leak'
 
-.PHONY: own-checks own-checks-cases
+.PHONY: own-checks own-checks-layout own-checks-cases
 
 # OWN CHECKS
 # All three run, and the target fails if any of them does.
@@ -14,6 +14,12 @@ own-checks:
 	@mkdir -p $(CHECKS_BUILD)
 	@status=0; \
 	$(CHECK_PYTHON) scripts/check_reset_x.py --work $(CHECKS_BUILD)/reset_x || status=1; \
+	$(MAKE) --no-print-directory own-checks-layout || status=1; \
+	exit $$status
+
+own-checks-layout:
+	@mkdir -p $(CHECKS_BUILD)
+	@status=0; \
 	$(CHECK_ODB_PYTHON) scripts/check_layout_figures.py $(FLOW_BUILD)/$(CHECK_STAGE).odb \
 	  > $(CHECKS_BUILD)/layout_figures.log 2>&1 || status=1; \
 	grep -v $(OPENROAD_NOISE) $(CHECKS_BUILD)/layout_figures.log; \

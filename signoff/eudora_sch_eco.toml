@@ -1,4 +1,5 @@
-include = ["signoff/eudora_sch_eco.limits.toml", "signoff/eudora_sch.power.toml"]
+# frozen_except.toml lists the frozen cells that the ECO removed (eco/flow/place_route.tcl).
+include = ["signoff/eudora_sch_eco.limits.toml", "signoff/eudora_sch.power.toml", "build/eco/flow/frozen_except.toml"]
 # The patched copy's design.json, with its paths made relative to the repository root
 # (make eco-design)
 design = "build/eco/design.json"
@@ -17,7 +18,7 @@ gds = "$build/6_final.gds"
 [frozen]
 start = "$frozen/6_final.odb"
 keep = ["outline", "pins", "pin_order", "placement"]
-reason = "the late change is laid into the frozen routed block; outline, pins and macro placement stay as frozen"
+reason = "the late change is laid into the frozen routed block, so outline, pins and placement stay as frozen; the cells under except are the frozen gates of the cones that the change replaced, removed by the ECO and listed from its own cell report"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -9,3 +9,9 @@ set eco_leaf_extra_sinks 3
 # gap to extraction.
 set eco_setup_repair_margin 20         ;# ps
 set eco_hold_repair_margin 10          ;# ps
+
+# ROUTE
+# Several thousand nets are rerouted, and with every other wire held as a
+# special net the router left 1,176 markers against them and lost 128 nets
+# on run 07. The frozen wires stay ordinary nets, which the router may mend.
+set eco_hold_other_nets 0

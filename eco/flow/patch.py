@@ -640,6 +640,27 @@ with open(f"{out}/eco_2_patch.rpt", "w") as report:
               f"{len(chain['pins']) - 1:5d}", file=report)
 print(open(f"{out}/eco_2_patch.rpt").read())
 
+# CHAIN REPORT FOR THE SCAN FLUSH
+# In the frozen flow's format. Each scan flop inverts, so a chain that takes an odd number
+# of new flops changes its polarity.
+frozen_chains = f"{os.path.dirname(os.environ['ECO_FROZEN'])}/4_1_scan_reorder.rpt"
+inverted_before = {}
+for line in open(frozen_chains):
+    row = re.match(r"\s*(\d+)\s+(\w+)\s+(\d+)\s+(yes|no)\s", line)
+    if row:
+        inverted_before[int(row.group(1))] = row.group(4) == "yes"
+if sorted(inverted_before) != sorted(chain["index"] for chain in chains):
+    sys.exit(f"ECO: {frozen_chains} lists chains {sorted(inverted_before)}")
+with open(f"{out}/eco_scan_chains.rpt", "w") as report:
+    print("STAGE eco", file=report)
+    print(f"chains {len(chains)}, flops {sum(len(chain['pins']) - 1 for chain in chains)}\n", file=report)
+    print("chain domain  flops inverted  added", file=report)
+    for chain in chains:
+        added = len(chain["pins"]) - 1 - lengths_before[chain["index"]]
+        inverted = inverted_before[chain["index"]] != (added % 2 == 1)
+        print(f"{chain['index']:5d} {chain['domain']:>6} {len(chain['pins']) - 1:6d} {'yes' if inverted else 'no':>8} "
+              f"{added:6d}", file=report)
+
 tcl("source eco/flow/place_route.tcl")
 
 # NETS OVER THE NEW CELLS

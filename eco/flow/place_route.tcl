@@ -72,6 +72,15 @@ foreach kind {added removed resized moved} {
   }
 }
 close $file
+# Sign-off's frozen placement counts a removed cell as a change, so the configuration
+# includes this list under except.
+set file [open $out/frozen_except.toml w]
+puts $file "# Frozen cells that the ECO removed (written by eco/flow/place_route.tcl)\n\[frozen\]\nexcept = \["
+foreach name [lsort [dict get $changes removed]] {
+  puts $file "  \"[string map {\\ \\\\ \" \\\"} $name]\","
+}
+puts $file "\]"
+close $file
 puts [format "ECO cells: %d added, %d removed, %d resized, %d moved; %d nets to reroute, %d removed" \
   [llength [dict get $changes added]] [llength [dict get $changes removed]] \
   [llength [dict get $changes resized]] [llength [dict get $changes moved]] \
