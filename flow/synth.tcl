@@ -23,6 +23,14 @@ read_slang -D SYNTHESIS --top $top --keep-hierarchy --ignore-assertions {*}$::en
 setattr -unset init
 hierarchy -check -top $top
 
+# MEMORIES
+# Arrays become word-wide flops ahead of synthesis, with no read ports merged
+# into wider words. Such a merge follows the logic around an array and renames
+# its flops, which a later functional ECO cannot match (record_key became two
+# 176-bit words in the late change's netlist).
+yosys proc
+memory -nowiden
+
 # UNITS
 # Every module instantiated by the top keeps its hierarchy, so that cell
 # names carry their unit and the count per unit needs no second run.
