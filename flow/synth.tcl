@@ -23,14 +23,6 @@ read_slang -D SYNTHESIS --top $top --keep-hierarchy --ignore-assertions {*}$::en
 setattr -unset init
 hierarchy -check -top $top
 
-# MEMORIES
-# Arrays become word-wide flops ahead of synthesis, with no read ports merged
-# into wider words. Such a merge follows the logic around an array and renames
-# its flops, which a later functional ECO cannot match (record_key became two
-# 176-bit words in the late change's netlist).
-yosys proc
-memory -nowiden
-
 # UNITS
 # Every module instantiated by the top keeps its hierarchy, so that cell
 # names carry their unit and the count per unit needs no second run.
@@ -39,7 +31,29 @@ setattr -mod -set keep_hierarchy 1 @units
 select -clear
 
 # GENERIC SYNTHESIS
-synth -top $top -flatten -noabc -extra-map $extra_map -run :fine
+# The coarse steps of synth, written out so that memory_share merges no read
+# ports into wider words. Such a merge follows the logic around an array and
+# renames its flops, which a later functional ECO cannot match (record_key
+# became two 176-bit words in the late change's netlist). Mapping the arrays
+# ahead of the coarse steps instead cost 60 ps at global route.
+synth -top $top -flatten -noabc -extra-map $extra_map -run :coarse
+yosys proc
+check
+flatten
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+fsm
+opt
+wreduce
+peepopt
+opt_clean
+alumacc
+share
+opt
+memory -nomap -nowiden
+opt_clean
 synth -top $top -flatten -noabc -extra-map $extra_map -run fine:check
 opt -purge
 

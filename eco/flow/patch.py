@@ -232,11 +232,25 @@ for endpoint in patch["endpoints"]:
 # REMOVED REGISTERS
 # A flop that the patched netlist no longer has leaves its chain: its
 # successor takes its SI net.
+# Hold repair may have put buffers between a flop's QN and the next SI, so
+# the successor is the load on QN's net that leads to an SI.
+def leads_to_scan_input(iterm, depth=0):
+    if iterm.getMTerm().getName() == "SI" or \
+            (iterm.getMTerm().getName() == "A2" and iterm.getInst().getName().endswith("_scan_mux")):
+        return True
+    inst = iterm.getInst()
+    if depth > 16 or not inst.getMaster().getName().startswith(("BUF", "HB")):
+        return False
+    output = inst.findITerm("Y")
+    net = output.getNet() if output is not None else None
+    return net is not None and any(load.isInputSignal() and leads_to_scan_input(load, depth + 1)
+                                   for load in net.getITerms())
+
+
 def scan_successor(inst):
     net = inst.findITerm("QN").getNet()
     for iterm in net.getITerms() if net else []:
-        if iterm.getMTerm().getName() == "SI" or \
-                (iterm.getMTerm().getName() == "A2" and iterm.getInst().getName().endswith("_scan_mux")):
+        if iterm.isInputSignal() and leads_to_scan_input(iterm):
             return iterm
     return None
 
@@ -641,14 +655,14 @@ with open(f"{out}/eco_2_patch.rpt", "w") as report:
 print(open(f"{out}/eco_2_patch.rpt").read())
 
 # CHAIN REPORT FOR THE SCAN FLUSH
-# In the frozen flow's format. Each scan flop inverts, so a chain that takes an odd number
-# of new flops changes its polarity.
+# In the frozen flow's format. Each scan flop inverts, so a chain whose length changed by an
+# odd number of flops changes its polarity.
 frozen_chains = f"{os.path.dirname(os.environ['ECO_FROZEN'])}/4_1_scan_reorder.rpt"
 inverted_before = {}
 for line in open(frozen_chains):
     row = re.match(r"\s*(\d+)\s+(\w+)\s+(\d+)\s+(yes|no)\s", line)
     if row:
-        inverted_before[int(row.group(1))] = row.group(4) == "yes"
+        inverted_before[int(row.group(1))] = (row.group(4) == "yes", int(row.group(3)))
 if sorted(inverted_before) != sorted(chain["index"] for chain in chains):
     sys.exit(f"ECO: {frozen_chains} lists chains {sorted(inverted_before)}")
 with open(f"{out}/eco_scan_chains.rpt", "w") as report:
@@ -657,7 +671,8 @@ with open(f"{out}/eco_scan_chains.rpt", "w") as report:
     print("chain domain  flops inverted  added", file=report)
     for chain in chains:
         added = len(chain["pins"]) - 1 - lengths_before[chain["index"]]
-        inverted = inverted_before[chain["index"]] != (added % 2 == 1)
+        frozen_inverted, frozen_length = inverted_before[chain["index"]]
+        inverted = frozen_inverted != ((len(chain["pins"]) - 1 - frozen_length) % 2 == 1)
         print(f"{chain['index']:5d} {chain['domain']:>6} {len(chain['pins']) - 1:6d} {'yes' if inverted else 'no':>8} "
               f"{added:6d}", file=report)
 
