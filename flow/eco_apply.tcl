@@ -81,7 +81,10 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-repair_timing -setup -setup_margin $eco_repair_setup_margin -max_utilization $max_utilization
+# Buffer removal crashed the resizer on the routed database (a segmentation
+# fault in its slew estimate), so setup repair only sizes and buffers here.
+repair_timing -setup -setup_margin $eco_repair_setup_margin -max_utilization $max_utilization \
+  -skip_buffer_removal
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $eco_repair_hold_margin -max_buffer_percent $eco_hold_buffer_percent \
   -max_utilization $max_utilization
