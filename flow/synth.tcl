@@ -31,29 +31,7 @@ setattr -mod -set keep_hierarchy 1 @units
 select -clear
 
 # GENERIC SYNTHESIS
-# The coarse steps of synth, written out so that memory_share merges no read
-# ports into wider words. Such a merge follows the logic around an array and
-# renames its flops, which a later functional ECO cannot match (record_key
-# became two 176-bit words in the late change's netlist). Mapping the arrays
-# ahead of the coarse steps instead cost 60 ps at global route.
-synth -top $top -flatten -noabc -extra-map $extra_map -run :coarse
-yosys proc
-check
-flatten
-opt_expr
-opt_clean
-check
-opt -nodffe -nosdff
-fsm
-opt
-wreduce
-peepopt
-opt_clean
-alumacc
-share
-opt
-memory -nomap -nowiden
-opt_clean
+synth -top $top -flatten -noabc -extra-map $extra_map -run :fine
 synth -top $top -flatten -noabc -extra-map $extra_map -run fine:check
 opt -purge
 
