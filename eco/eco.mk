@@ -57,12 +57,13 @@ $(T)/.patched: $(ECO_BUILD)/tree.sig
 	touch $@
 
 # SYNTHESIS
-# The frozen flow's script and settings, run inside the patched tree.
+# The frozen flow's script and settings, run inside the patched tree, with the arrays
+# that the frozen netlist keeps word-wide kept so (eco/flow/synth.tcl).
 $(E)/1_synth.v: $(E)/1_synth.sig | $(T)/.patched
 	mkdir -p $(E)
 	cd $(T) && FLOW_BUILD=$(abspath $(E)) \
 	  DESIGN_FILES="$$(python3 -c 'import glob, json; print(" ".join(sorted(f for p in json.load(open("design.json"))["files"] for f in glob.glob(p))))')" \
-	  $(YOSYS) -c flow/synth.tcl > $(abspath $(E))/1_synth.log 2>&1 || (tail -20 $(abspath $(E))/1_synth.log; exit 1)
+	  $(YOSYS) -c eco/flow/synth.tcl > $(abspath $(E))/1_synth.log 2>&1 || (tail -20 $(abspath $(E))/1_synth.log; exit 1)
 
 # CONES
 # Both netlists are flattened to JSON, the frozen one in a folder of its own.

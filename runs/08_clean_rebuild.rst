@@ -125,5 +125,10 @@ What this run did not settle
 - The short, fixed in the grid settings and not yet seen by a sign-off run.
 - The gate-level miss on the synthesized netlist.
 - The late change: its cone copy found 548 registers of the patched netlist without a match,
-  because Yosys had merged read ports of ``record_key`` into two 176-bit words there and not
-  in the frozen netlist. Synthesis now keeps arrays word-wide (9300787).
+  because Yosys had merged read ports of ``record_key``, ``record_index`` and the miss
+  queue's ``data`` into wide words there and not in the frozen netlist. Synthesis of the
+  frozen design without any port merging keeps the names, but closed 35 ps short at global
+  route (and 61 ps short with the arrays mapped ahead of synthesis), so the frozen flow keeps
+  synth's own steps and the ECO synthesis keeps those three arrays word-wide
+  (eco/flow/synth.tcl). The patched netlist's registers then match the frozen names but for
+  the new and removed ones and four unnamed flops.
