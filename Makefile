@@ -107,8 +107,9 @@ eco-signoff: eco-layout
 # GDS, netlist, LEF abstract, Liberty and SPEF at SS, TT and FF, and SDC for each mode, in
 # build/views/NAME. Every view rests on the typical-only SRAM models, so figures read from
 # them are estimates.
-views: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.odb eco-layout
+views: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.odb
 	$(MAKE) --no-print-directory -f flow/views.mk views-one VIEWS_NAME=eudora_sch VIEWS_INPUT=$(FLOW_BUILD) FLOW_THREADS=$(THREADS)
+	$(MAKE) --no-print-directory eco-layout
 	$(MAKE) --no-print-directory -f flow/views.mk views-one VIEWS_NAME=eudora_sch_eco VIEWS_INPUT=$(ECO_FLOW) FLOW_THREADS=$(THREADS)
 
 clean:

@@ -45,6 +45,19 @@ Its fill is removed first and laid again by the fill stage.
 Each stage has a signature of its inputs' contents, as in the flow, so it runs again only
 when one of them changes.
 
+Synthesis
+---------
+
+The patched tree is synthesized with the frozen flow's script, except that three arrays keep
+word-wide flops (``record_key``, ``record_index`` and the miss queue's ``data``, in
+eco/flow/synth.tcl). Yosys merges read ports of an array into wider words where the logic
+around it allows, and in the patched netlist it merged those three and renamed 548 flops,
+which the frozen netlist keeps word by word. Flops that no wire names are numbered apart
+(``eco_flop_N``), since Yosys's own numbers can equal a frozen gate's name. With this the
+patched netlist's registers keep their frozen names, but for the new and the removed ones
+and four unnamed flops. Synthesizing the frozen design without any port merging would make
+the names stable by construction, but that netlist closed 35 ps short at global route.
+
 Cones
 -----
 
@@ -82,7 +95,11 @@ Database
 - The resizer works with the untouched frozen nets held. Frozen cells that it sizes get their
   own master back.
 - The nets to reroute are those whose pins changed and those with an M1 or M2 wire over a new
-  cell. ``flow/eco_route.tcl`` routes them and holds every other wire.
+  cell. ``flow/eco_route.tcl`` destroys their wires and routes them. The frozen wires stay
+  ordinary nets, which the router may rip up where a new wire needs the room, and the report
+  lists every net whose wires changed. Holding them as special nets, as the timing ECO of
+  the frozen flow does for a few nets, left 1,176 markers and 128 broken nets on run 07's
+  database with several thousand nets to route.
 
 Limits
 ------
