@@ -81,6 +81,11 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+# The routed wires left 4 pins up to 4 ps over sign-off's 320 ps slew limit at
+# SS (run 09) where the estimates before routing showed none, so slew is
+# repaired on the extracted database too.
+set eco_slew_margin 2                  ;# % under the limit
+repair_design -slew_margin $eco_slew_margin -max_utilization $max_utilization
 # Buffer removal crashed the resizer on the routed database (a segmentation
 # fault in its slew estimate), so setup repair only sizes and buffers here.
 repair_timing -setup -setup_margin $eco_repair_setup_margin -max_utilization $max_utilization \
