@@ -87,3 +87,25 @@ uncertainty, ideal clocks before the tree) and FF (hold). Cells are placed cells
      - 40 markers, one rule (70 of 350 windows)
      - 55,726
      - 29,860 core
+   * - :doc:`08_clean_rebuild`
+     - d11a2e2 (parked order)
+     - GDS, whole sign-off (FAIL on a VDD-VSS short, gatesim and a stale pending row, 23
+       checks pass); resumed twice
+     - +12.4
+     - 0
+     - +7.3
+     - 0
+     - 0 markers (70 of 350 windows)
+     - 62,882
+     - 29,860 core
+   * - :doc:`09_one_call`
+     - a7a3c43
+     - one clean ``make signoff``: GDS, whole sign-off (FAIL on drc M8.L.1 and slew at 4 pins,
+       gatesim open, 25 checks pass); ECO stage stopped
+     - +8.1
+     - 0
+     - +7.5
+     - 0
+     - 24 markers, one rule (70 of 350 windows)
+     - 62,882
+     - 29,860 core

@@ -111,12 +111,21 @@ Limits
 State
 -----
 
-The stages run end to end, but the ECO layout is not yet usable and has not been signed off.
-On run 07's final database with the first cone comparison, sign-off's equiv found 161
-differing points (85 registers and 76 macro inputs), setup was -179.9 ps at SS (a copied chain
-into the die-state macros' write data), hold -2.2 ps at FF, 128 frozen nets had lost their
-wires and the router's whole-die check found 1,176 markers. cones.py now shares each random
-draw across the bits of a bus and no longer reuses near-constant functions, and on the same
-netlists it flags all 161 points, but the layout has not been built again with it. Setup repair
-between the incremental global route and the detailed route, the 128 lost nets and the markers
-are open.
+The stages run end to end, but no ECO layout is usable yet and none has been signed off.
+
+- Run 07's database, first cone comparison: sign-off's equiv found 161 differing points,
+  setup -179.9 ps at SS, 128 frozen nets lost their wires and the router's check found 1,176
+  markers. cones.py has since shared each random draw across the bits of a bus, and flags
+  all 161 points on the same netlists.
+- Run 09's ``make signoff``: the stage stopped on a patched flop whose Yosys number equalled a
+  frozen gate's name. Unnamed flops are now named apart.
+- Run 08's database, with the frozen word widths kept: 188 new and 36 removed leaves (the
+  change's own flops), but 1,092 sinks whose function changed and 5,500 cone cells to copy,
+  mostly in the dispatch unit, since only 829 patched nets could be taken from frozen gates.
+  The patch added 6,043 cells and removed 4,282, left 9,266 nets to route, and stood at
+  setup -156 ps after repair at placement. The incremental global route of that many nets
+  ran an hour on one thread and then crashed (a segmentation fault in
+  ``GlobalRouter::updateDirtyRoutes``).
+
+The cone copy therefore needs to reuse far more of the frozen logic, so that the patch comes
+near the change's own size, before its placement and route can close.
