@@ -78,6 +78,19 @@ new and removed ones. A trial on run 08's database with those fixes copied 5,500
 (6,043 added and 4,282 removed, 9,266 nets to route) and was still at setup -156 ps after
 repair at placement, so the cone copy itself is open (eco/flow/README.rst).
 
+Resumed at the slew fix
+-----------------------
+
+A copy of this run's build, in a clone of commit 096dadc, was resumed with ``make signoff``
+and reran only the ECO stage and what follows it (not a clean call). The ECO stage repaired
+slew with 2 buffers and rerouted 3 nets (setup +8.1 ps, hold +7.5 ps, unchanged).
+``SIGNOFF FAIL eudora_sch (not signed off): 25 passed; failed: routing, drc; open:
+gatesim``. electrical passes, and routing fails on ``rules/Corner_Spacing/M3: 1 ...
+u_cmd_store/net13178 and u_dispatch/_00977_ at 140.427 13.661 um``. The ECO route holds
+every other net's wires as special shapes, and the router does not check corner spacing
+against them as it does between signal nets, so a held neighbour can end too close to a
+rerouted wire. Its record is not in runs/signoff.csv, which keeps the clean call's.
+
 What this run did not settle
 ----------------------------
 

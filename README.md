@@ -70,10 +70,12 @@ eco-function`). No ECO layout exists, so none of its layout targets is measured.
 - drc: the 20 nm overhang of the M8 straps over the macro pins (run 08's 100 nm shorted two
   abutting macros) leaves 24 M8.L.1 slivers. The strap ends need to follow the landings of
   their via stacks and stop short of a neighbour's strap.
-- electrical: the ECO stage now repairs slew on the extracted database (commit 096dadc). In a
-  copy of run 09's build resumed at that commit it added two buffers and rerouted three nets,
-  with setup and hold unchanged; that resumed run is not a clean call, and its sign-off result
-  is in runs/09_one_call.rst only if it finished.
+- electrical: the ECO stage now repairs slew on the extracted database (commit 096dadc). A
+  copy of run 09's build, resumed at that commit from the ECO stage (not a clean call), added
+  two buffers and rerouted three nets with setup and hold unchanged, and electrical passed.
+  Its sign-off failed routing on one M3 corner-spacing marker between a rerouted net and a
+  neighbour that the ECO route held as a special net, whose spacing the router does not
+  check the same way (runs/09_one_call.rst).
 - gatesim on the synthesized netlist (signoff/pending): cause not found.
 - Clock insertion: 396 ps against 300 (signoff/pending, clock_insertion). The designed trunk
   and spine bring the clock to the taps in 221 ps, and three levels of the builder's tree
@@ -91,7 +93,8 @@ Not released. Release 1.0 is the state of commit a7a3c43 and later, with the fig
 electrical with gatesim open, and `eudora_sch_eco` has no layout. `signoff run --release`
 was therefore run on neither. The integration notes (doc/integration.rst) give the pins,
 port budgets, clocks, resets, test modes, grid and views, and `make views` writes the
-frozen design's views from its final database.
+frozen design's views from its final database (run on run 09's build: GDS, netlist, LEF,
+Liberty and SPEF at SS, TT and FF, SDC for both modes, in 3 minutes).
 
 ## Layout of the repository
 
