@@ -5,6 +5,10 @@ FROZEN_SYNTH ?= $(FROZEN_BUILD)/1_synth.v
 OPENROAD ?= openroad
 YOSYS ?= yosys
 FLOW_THREADS ?= 4
+# The largest cone copy that the ECO layout takes on. Run 08's trial copied 5,500 cells (9,266
+# nets to route), and the incremental global route crashed after an hour; a patch that size
+# is a new layout of the units it touches, not an ECO.
+ECO_MAX_PATCH_CELLS ?= 1000
 
 T := $(ECO_BUILD)/tree
 E := $(ECO_BUILD)/flow
@@ -34,7 +38,8 @@ $(ECO_BUILD)/tree.sig: FORCE
 $(E)/1_synth.sig: $(ECO_BUILD)/tree.sig FORCE
 	@$(SIGN) $@ $<
 $(E)/eco_1_cones.sig: $(E)/1_synth.sig FORCE
-	@$(SIGN) $@ $< $(FROZEN_SYNTH) $(FROZEN_BUILD)/6_final.v eco/flow/cones.py eco/flow/flatten.tcl
+	@$(SIGN) $@ $< $(FROZEN_SYNTH) $(FROZEN_BUILD)/6_final.v eco/flow/cones.py eco/flow/flatten.tcl \
+	  ECO_MAX_PATCH_CELLS=$(ECO_MAX_PATCH_CELLS)
 $(E)/5_3_eco.sig: $(E)/eco_1_cones.sig FORCE
 	@$(SIGN) $@ $< $(FROZEN_ODB) eco/flow/patch.py eco/flow/legalize.tcl eco/flow/place_route.tcl \
 	  eco/flow/changes.tcl eco/flow/config.tcl flow/settings.py flow/eco_route.tcl flow/eco_wires.tcl \
@@ -74,7 +79,8 @@ $(E)/eco_1_cones.json: $(E)/eco_1_cones.sig | $(E)/1_synth.v
 	ECO_NETLIST=$(E)/1_synth.v $(YOSYS) -q -c eco/flow/flatten.tcl >> $(E)/eco_1_flatten.log 2>&1
 	python3 eco/flow/cones.py --frozen $(E)/frozen/1_synth.json --patched $(E)/1_synth.json \
 	  --units $(E)/frozen/1_synth.v $(E)/1_synth.v --layout $(FROZEN_BUILD)/6_final.v \
-	  --liberty $$(cat $(E)/1_synth_liberty.txt) --out $@ --report $(E)/eco_1_cones.rpt
+	  --liberty $$(cat $(E)/1_synth_liberty.txt) --out $@ --report $(E)/eco_1_cones.rpt \
+	  --max-cells $(ECO_MAX_PATCH_CELLS)
 
 # PATCH, PLACEMENT AND ROUTE
 # One session, since the incremental global route must see every edit.

@@ -41,10 +41,13 @@ if {[llength $unguided]} {
 # computes no pin access for its pins and crashes writing it back. One special
 # net for all shapes made the route six times slower. Square shapes are split
 # in two, to give every special shape a direction.
-# A large patch is routed without holding: the router may then rip up and
-# reroute the wires next to the new ones, and the report lists each net that
-# changed.
-if {![info exists eco_hold_other_nets]} { set eco_hold_other_nets 1 }
+# Held shapes are not judged by every rule the router knows: run 09's ECO
+# stage, two slew buffers routed so, left one M3 corner-spacing marker
+# against a held wire in sign-off's drc, where the router had reported none.
+# The route therefore holds nothing unless asked: the router may then rip up
+# and reroute the wires next to the new ones, every one judged by its rules,
+# and the report lists each net that changed.
+if {![info exists eco_hold_other_nets]} { set eco_hold_other_nets 0 }
 set tech [$block getTech]
 set held_nets {}
 set held_guides {}

@@ -36,6 +36,25 @@ set dbu [$block getDbUnitsPerMicron]
 set m8 [[$block getTech] findLayer M8]
 set half_width [expr {round($m8_width * $dbu / 2)}]
 set clearance [expr {round($m8_macro_clearance * $dbu)}]
+# pdngen's own M8 shapes, by net: via landings and minimum-area patches
+set pdngen_m8 [dict create VDD {} VSS {}]
+array set m8_straps {VDD {} VSS {}}
+foreach net {VDD VSS} {
+  foreach shape [[lindex [[$block findNet $net] getSWires] 0] getWires] {
+    if {[$shape isVia]} {
+      set via [$shape getBlockVia]
+      if {$via eq "NULL"} { set via [$shape getTechVia] }
+      lassign [$shape getViaXY] vx vy
+      foreach vbox [$via getBoxes] {
+        if {[$vbox getTechLayer] eq "NULL" || [[$vbox getTechLayer] getName] ne "M8"} continue
+        dict lappend pdngen_m8 $net [list [expr {$vx + [$vbox xMin]}] [expr {$vy + [$vbox yMin]}] \
+          [expr {$vx + [$vbox xMax]}] [expr {$vy + [$vbox yMax]}]]
+      }
+    } elseif {[[$shape getTechLayer] getName] eq "M8"} {
+      dict lappend pdngen_m8 $net [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+}
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -66,6 +85,7 @@ foreach net {VDD VSS} {
     foreach piece $pieces {
       lassign $piece x0 x1
       if {$x1 - $x0 >= round($m9_pitch * $dbu)} {
+        lappend m8_straps($net) [list $x0 $y0 $x1 $y1]
         odb::dbSBox_create $swire $m8 $x0 $y0 $x1 $y1 STRIPE
       }
     }
@@ -73,31 +93,105 @@ foreach net {VDD VSS} {
 }
 
 # M8 STRAPS OVER THE MACRO PINS
-# A strap ends past the pin, so that the M8 landing of a stack at the pin's
-# end lies inside it (run 07: a landing 7 nm past the strap left a sliver
-# that broke M8.L.1).
-set overhang [expr {round($m8_pin_overhang * $dbu)}]
+# A strap covers its pin and every M8 shape of its own net that pdngen left
+# on it: the landings of the via stacks, and the minimum-area patches around
+# them, which stand up to 31 nm past a pin's end. A strap that stopped short
+# of one left a sliver under 40 nm (M8.L.1: run 07 at 7 nm, run 09 at the
+# patches with a fixed overhang of 20 nm); one drawn longer than its shapes
+# reached the other net's strap of an abutting macro (run 08).
 foreach macro $macros {
   set box [$macro getBBox]
   set orient [$macro getOrient]
   set half_width [expr {round([dict get $m8_macro_width [[$macro getMaster] getName]] * $dbu / 2)}]
   foreach iterm [$macro getITerms] {
     if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+    set net [[$iterm getNet] getName]
     set swire [lindex [[$iterm getNet] getSWires] 0]
     foreach mpin [[$iterm getMTerm] getMPins] {
       foreach pin [$mpin getGeometry] {
         if {[[$pin getTechLayer] getName] ne $macro_pin_layer} continue
         set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
         set y [expr {$orient in {MX R180} ? [$box yMax] - $y : [$box yMin] + $y}]
+        set y0 [expr {$y - $half_width}]
+        set y1 [expr {$y + $half_width}]
         set x0 [expr {$orient in {MY R180} ? [$box xMax] - [$pin xMax] : [$box xMin] + [$pin xMin]}]
         set x1 [expr {$x0 + [$pin xMax] - [$pin xMin]}]
-        set x0 [expr {$x0 - $overhang}]
-        set x1 [expr {$x1 + $overhang}]
-        odb::dbSBox_create $swire $m8 $x0 [expr {$y - $half_width}] $x1 [expr {$y + $half_width}] STRIPE
+        foreach shape [dict get $pdngen_m8 $net] {
+          lassign $shape sx0 sy0 sx1 sy1
+          if {$sx1 < $x0 || $sx0 > $x1 || $sy1 <= $y0 || $sy0 >= $y1} continue
+          set x0 [expr {min($x0, $sx0)}]
+          set x1 [expr {max($x1, $sx1)}]
+        }
+        lappend m8_straps($net) [list $x0 $y0 $x1 $y1]
+        odb::dbSBox_create $swire $m8 $x0 $y0 $x1 $y1 STRIPE
       }
     }
   }
 }
+
+# M8 CHECKS
+# Every M8 shape of pdngen's that meets a strap of its net lies inside one,
+# and no strap comes nearer than the layer's spacing to the other net's M8.
+# Shapes are looked up in tiles of 2 um.
+set m8_spacing [$m8 getSpacing]
+set tile [expr {2 * $dbu}]
+proc tiles {box grow tile} {
+  lassign $box x0 y0 x1 y1
+  set keys {}
+  for {set i [expr {($x0 - $grow) / $tile}]} {$i <= ($x1 + $grow) / $tile} {incr i} {
+    for {set j [expr {($y0 - $grow) / $tile}]} {$j <= ($y1 + $grow) / $tile} {incr j} {
+      lappend keys $i,$j
+    }
+  }
+  return $keys
+}
+foreach net {VDD VSS} {
+  foreach kind {strap shape} list [list $m8_straps($net) [dict get $pdngen_m8 $net]] {
+    foreach box $list {
+      foreach key [tiles $box 0 $tile] { lappend m8_tiles($net,$kind,$key) $box }
+    }
+  }
+}
+proc near {net kind box grow tile} {
+  upvar m8_tiles m8_tiles
+  set found {}
+  foreach key [tiles $box $grow $tile] {
+    if {[info exists m8_tiles($net,$kind,$key)]} { lappend found {*}$m8_tiles($net,$kind,$key) }
+  }
+  return [lsort -unique $found]
+}
+set m8_faults 0
+foreach net {VDD VSS} other {VSS VDD} {
+  foreach shape [dict get $pdngen_m8 $net] {
+    lassign $shape sx0 sy0 sx1 sy1
+    set meets 0
+    set inside 0
+    foreach strap [near $net strap $shape 0 $tile] {
+      lassign $strap x0 y0 x1 y1
+      if {$sx1 < $x0 || $sx0 > $x1 || $sy1 < $y0 || $sy0 > $y1} continue
+      set meets 1
+      if {$sx0 >= $x0 && $sx1 <= $x1 && $sy0 >= $y0 && $sy1 <= $y1} { set inside 1; break }
+    }
+    if {$meets && !$inside} {
+      incr m8_faults
+      puts "M8 FAULT: $net shape $shape sticks out of its strap"
+    }
+  }
+  foreach strap $m8_straps($net) {
+    lassign $strap x0 y0 x1 y1
+    foreach shape [concat [near $other shape $strap $m8_spacing $tile] [near $other strap $strap $m8_spacing $tile]] {
+      lassign $shape sx0 sy0 sx1 sy1
+      if {$sx1 <= $x0 - $m8_spacing || $sx0 >= $x1 + $m8_spacing ||
+          $sy1 <= $y0 - $m8_spacing || $sy0 >= $y1 + $m8_spacing} continue
+      incr m8_faults
+      puts "M8 FAULT: $net strap $strap within $m8_spacing dbu of $other $shape"
+    }
+  }
+}
+if {$m8_faults > 0} {
+  error "$m8_faults M8 faults in the grid"
+}
+puts "M8 check: [llength $m8_straps(VDD)] VDD and [llength $m8_straps(VSS)] VSS straps, no fault"
 
 # CHECKS
 foreach net {VDD VSS} {

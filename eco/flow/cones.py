@@ -349,6 +349,8 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--max-cells", type=int, required=True,
+                        help="largest cone copy that the ECO layout takes on")
     options = parser.parse_args()
 
     library = read_liberty(options.liberty)
@@ -426,6 +428,9 @@ def main():
         for name in removed_leaves:
             print(f"  {name}", file=report)
     print(open(options.report).read().split("\nCHANGED")[0])
+    if len(cells) > options.max_cells:
+        sys.exit(f"ECO: the cone copy has {len(cells)} cells, over the {options.max_cells} that "
+                 "the ECO layout takes on; the layout is not attempted")
 
 
 if __name__ == "__main__":

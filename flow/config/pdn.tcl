@@ -15,10 +15,6 @@ set m9_offset 1.0
 set m8_width 0.22
 set m8_macro_width {fakeram_256x64 0.3 fakeregfile_128x64 0.3 fakeregfile_64x64 0.7}
 set m8_macro_clearance 0.2             ;# rail straps stop short of a macro
-set m8_pin_overhang 0.02               ;# um past each end of a macro pin
-# The landing of a macro pin's via stack ends 7 nm past the pin, and the
-# straps of two macros side by side end 116 nm apart at rows 96 nm apart, so
-# 0.1 um shorted VDD to VSS there.
 set macro_pin_layer M4
 
 # VIAS
