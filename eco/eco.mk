@@ -8,7 +8,7 @@ FLOW_THREADS ?= 4
 # The largest cone copy that the ECO layout takes on. Run 08's trial copied 5,500 cells (9,266
 # nets to route), and the incremental global route crashed after an hour; a patch that size
 # is a new layout of the units it touches, not an ECO.
-ECO_MAX_PATCH_CELLS ?= 1000
+ECO_MAX_PATCH_CELLS ?= 3000
 
 T := $(ECO_BUILD)/tree
 E := $(ECO_BUILD)/flow

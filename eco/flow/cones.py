@@ -85,6 +85,13 @@ class Netlist:
                 if cell["port_directions"][pin] == "output":
                     self.drivers[bit] = ("cell", name, label)
 
+    def rename(self, old, new):
+        cell = self.cells.pop(old)
+        self.cells[new] = cell
+        for label, (pin, bit) in cell["pins"].items():
+            if cell["directions"][pin] == "output":
+                self.drivers[bit] = ("cell", new, label)
+
     def inputs(self, name):
         cell = self.cells[name]
         return {label: bit for label, (pin, bit) in cell["pins"].items()
@@ -170,11 +177,21 @@ def leaf_value(key):
 
 
 class Simulator:
-    def __init__(self, netlist, library):
+    def __init__(self, netlist, library, unpaired=()):
         self.netlist = netlist
         self.library = library
         self.values = {}
         self.compiled = {}
+        self.unpaired = set(unpaired)
+
+    def leaf(self, key):
+        """A register still unpaired takes the pattern of its bit index only, so that a
+        renamed register and its frozen self (and their loops) draw alike."""
+        name, _, pin = key.partition(":")[2].rpartition("/")
+        if key.startswith("leaf:") and name in self.unpaired:
+            match = list(re.finditer(r"\[(\d+)\\?\]", name))
+            return leaf_value(f"unpaired {match[-1].group(1) if match else '-'}/{pin}")
+        return leaf_value(key)
 
     def function(self, master, pin):
         key = (master, pin)
@@ -191,7 +208,7 @@ class Simulator:
                 continue
             key = self.netlist.leaf_key(current)
             if key is not None:
-                self.values[current] = leaf_value(key)
+                self.values[current] = self.leaf(key)
                 stack.pop()
                 continue
             _, name, label = self.netlist.drivers[current]
@@ -220,6 +237,55 @@ def clock_source(netlist, bit):
         inverted ^= netlist.cells[name]["type"].startswith("INV")
         bit = inputs[0]
     return "loop"
+
+
+# RENAMED REGISTERS
+# Synthesis may name a register after another wire of the same bits (the
+# patched dispatch unit's held_data[31:0] became deadline), and the unnamed
+# flops are numbered apart. A new register whose inputs and clock equal a
+# removed one's, and no other's, is that register under a new name: it takes
+# the frozen name, so that its fan-out compares as unchanged. Registers not
+# yet paired draw by bit index alone, which lets a register that holds its
+# own value match. Pairs are sought again until none is found, since a
+# renamed register may feed another.
+def register_inputs(netlist, values, name):
+    cell = netlist.cells[name]
+    signature = []
+    for label, bit in sorted(netlist.inputs(name).items()):
+        if label in cell["clocks"]:
+            signature.append((label, clock_source(netlist, bit)))
+        else:
+            value = values.value(bit)
+            if not balanced(value) and value not in (0, MASK):
+                return None
+            signature.append((label, value))
+    return cell["type"], tuple(signature)
+
+
+def pair_renamed(frozen, patched, library):
+    pairs = {}
+    while True:
+        frozen_leaves = {name for name, cell in frozen.cells.items() if cell["leaf"]}
+        patched_leaves = {name for name, cell in patched.cells.items() if cell["leaf"]}
+        frozen_values = Simulator(frozen, library, frozen_leaves - patched_leaves)
+        patched_values = Simulator(patched, library, patched_leaves - frozen_leaves)
+        removed = {}
+        for name in sorted(frozen_leaves - patched_leaves):
+            if library.get(frozen.cells[name]["type"], {}).get("sequential"):
+                removed.setdefault(register_inputs(frozen, frozen_values, name), []).append(name)
+        found = {}
+        for name in sorted(patched_leaves - frozen_leaves):
+            if not library.get(patched.cells[name]["type"], {}).get("sequential"):
+                continue
+            signature = register_inputs(patched, patched_values, name)
+            if signature is not None and len(removed.get(signature, [])) == 1:
+                found.setdefault(removed[signature][0], []).append(name)
+        found = {old: news[0] for old, news in found.items() if len(news) == 1}
+        if not found:
+            return pairs
+        for old, new in found.items():
+            patched.rename(new, old)
+            pairs[new] = old
 
 
 # COMPARISON
@@ -356,6 +422,7 @@ def main():
     library = read_liberty(options.liberty)
     frozen = Netlist(options.frozen, library, netlist_units(options.units[0]))
     patched = Netlist(options.patched, library, netlist_units(options.units[1]))
+    renamed = pair_renamed(frozen, patched, library)
     frozen_values = Simulator(frozen, library)
     patched_values = Simulator(patched, library)
     changed, dropped = compare(frozen, patched, frozen_values, patched_values)
@@ -382,7 +449,8 @@ def main():
                 head, _, rest = name.rpartition("/")
                 net_names[bit] = f"{head}/eco_net_{bit}" if head else f"eco_net_{bit}"
 
-    patch = {"cells": [], "registers": [], "endpoints": [], "removed": removed_leaves}
+    patch = {"cells": [], "registers": [], "endpoints": [], "removed": removed_leaves,
+             "renamed": renamed}
     for name in cells:
         cell = patched.cells[name]
         patch["cells"].append({"name": name, "master": cell["type"],
@@ -414,6 +482,7 @@ def main():
         print(f"patched {len(patched.cells):7d} cells, {len(patched_registers):6d} leaves", file=report)
         print(f"new leaves      {len(new_leaves):6d}", file=report)
         print(f"removed leaves  {len(removed_leaves):6d}", file=report)
+        print(f"renamed leaves  {len(renamed):6d}", file=report)
         for reason in sorted(reasons):
             print(f"sinks {reason:<9} {reasons[reason]:6d}", file=report)
         print(f"sinks dropped   {len(dropped):6d}", file=report)
@@ -424,6 +493,9 @@ def main():
         print("\nCHANGED SINKS", file=report)
         for point, reason in changed:
             print(f"  {reason:<9} {point}", file=report)
+        print("\nRENAMED LEAVES (patched name, frozen name kept)", file=report)
+        for new, old in sorted(renamed.items()):
+            print(f"  {new} {old}", file=report)
         print("\nREMOVED LEAVES", file=report)
         for name in removed_leaves:
             print(f"  {name}", file=report)

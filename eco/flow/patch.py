@@ -301,6 +301,17 @@ while pending:
     odb.dbNet_destroy(net)
     pending.extend(inputs)
 
+# RENAMED REGISTERS
+# A frozen register that the patched synthesis names otherwise takes the
+# patched name, so that the layout's names follow the patched netlist that
+# equivalence reads. Frozen placement counts it as removed, and the except
+# list then names it.
+for patched_name, frozen_name in sorted(patch.get("renamed", {}).items()):
+    if not instance(frozen_name).rename(patched_name):
+        sys.exit(f"ECO: {frozen_name} cannot take the name {patched_name}")
+print(f"ECO registers: {len(added_registers)} added, {len(patch['removed'])} removed, "
+      f"{len(patch.get('renamed', {}))} renamed")
+
 # STARTING LOCATIONS
 # Each new cell starts at the mean of its neighbours: the drivers and sinks
 # already placed and the other new cells on its nets. A few rounds of this
