@@ -57,6 +57,21 @@ def center(inst):
     return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
 
 
+# RENAMED REGISTERS
+# A frozen register that the patched synthesis names otherwise takes the
+# patched name ahead of every edit, so that the layout's names follow the
+# patched netlist that equivalence reads, and the register stays a locked
+# frozen cell on unchanged nets. The patch names it by its frozen name.
+renamed = patch.get("renamed", {})
+frozen_to_patched = {old: new for new, old in renamed.items()}
+for patched_name, frozen_name in sorted(renamed.items()):
+    inst = block.findInst(frozen_name)
+    if inst is None or not inst.rename(patched_name):
+        sys.exit(f"ECO: {frozen_name} cannot take the name {patched_name}")
+tcl("set renamed_frozen {}")
+for frozen_name in sorted(frozen_to_patched):
+    tcl(f"lappend renamed_frozen {{{frozen_name}}}")
+
 # STATE BEFORE THE PATCH
 tcl("source eco/flow/changes.tcl")
 tcl("set block [ord::get_db_block]")
@@ -96,6 +111,7 @@ def master(name):
 
 
 def instance(name):
+    name = frozen_to_patched.get(name, name)
     inst = block.findInst(name)
     if inst is None:
         sys.exit(f"ECO: the layout has no instance {name}")
@@ -198,6 +214,7 @@ def sink_terms(point):
     kind, _, name = point.partition(":")
     if kind == "pin":
         cell, _, pin = name.rpartition("/")
+        cell = frozen_to_patched.get(cell, cell)
         inst = instance(cell)
         mux = block.findInst(f"{cell}_scan_mux")
         if pin == "D" and mux is not None:
@@ -301,16 +318,8 @@ while pending:
     odb.dbNet_destroy(net)
     pending.extend(inputs)
 
-# RENAMED REGISTERS
-# A frozen register that the patched synthesis names otherwise takes the
-# patched name, so that the layout's names follow the patched netlist that
-# equivalence reads. Frozen placement counts it as removed, and the except
-# list then names it.
-for patched_name, frozen_name in sorted(patch.get("renamed", {}).items()):
-    if not instance(frozen_name).rename(patched_name):
-        sys.exit(f"ECO: {frozen_name} cannot take the name {patched_name}")
 print(f"ECO registers: {len(added_registers)} added, {len(patch['removed'])} removed, "
-      f"{len(patch.get('renamed', {}))} renamed")
+      f"{len(renamed)} renamed")
 
 # STARTING LOCATIONS
 # Each new cell starts at the mean of its neighbours: the drivers and sinks

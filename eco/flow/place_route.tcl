@@ -72,11 +72,11 @@ foreach kind {added removed resized moved} {
   }
 }
 close $file
-# Sign-off's frozen placement counts a removed cell as a change, so the configuration
-# includes this list under except.
+# Sign-off's frozen placement counts a removed or renamed cell as a change, so the
+# configuration includes this list under except.
 set file [open $out/frozen_except.toml w]
-puts $file "# Frozen cells that the ECO removed (written by eco/flow/place_route.tcl)\n\[frozen\]\nexcept = \["
-foreach name [lsort [dict get $changes removed]] {
+puts $file "# Frozen cells that the ECO removed or renamed (written by eco/flow/place_route.tcl)\n\[frozen\]\nexcept = \["
+foreach name [lsort [concat [dict get $changes removed] $renamed_frozen]] {
   puts $file "  \"[string map {\\ \\\\ \" \\\"} $name]\","
 }
 puts $file "\]"
