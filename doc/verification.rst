@@ -73,6 +73,28 @@ exactly when fewer than two completions are held. A burst of eight completions t
 each die its own positive correction, and ``DIE_VT`` and ``DIE_BUSY`` must read exactly
 ``now`` plus that correction.
 
+Bench fault: latency writes in flight
+-------------------------------------
+
+Up to commit 2e89ebf the bench applied a ``LAT_DATA`` write to its model only when the AHB
+transfer had ended. The block writes both table copies before its response, and the
+interface (section Registers) lets a prediction in flight use either value. ``test=reset``
+writes latency entries while random traffic runs, so a dispatch that read the entry during
+the transfer was judged against the old value only. On the synthesized netlist, seed 6 wrote
+0x311 into die 78, class 5 at cycle 11,904 and expected 219 where the block correctly gave
+904 at cycle 11,924. The RTL failed the same way for seeds 8, 15, 31 and 36 of 1 to 40. Seed 6
+passed on the RTL and the final netlist only because the bench's processes draw their random
+words in another order in each build, so one seed gives each build different traffic.
+
+The model now keeps the entry's other value from the address phase until the transfer ends,
+and the dispatch, intake and completion checks accept the range between the two. The
+stimulus is unchanged. The failing run and ``test=reset`` for seeds 1 to 40 on the RTL and 11
+to 30 on the synthesized netlist passed with it, in a copy of sign-off's simulation outside
+sign-off. Sign-off's own bench and gatesim checks (``--only lock,design,bench,gatesim`` on the
+synthesis of the frozen RTL) then passed every run, ``synth/test=reset,seed=6`` from all four
+start states. The late change's bench had already handled the same case in its own way, and its
+patch now applies to the corrected bench with its result unchanged.
+
 Coverage and mutants
 --------------------
 

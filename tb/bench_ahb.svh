@@ -130,11 +130,27 @@
   task automatic reg_write(input bit [11:0] address, input bit [31:0] data);
     bit [31:0] unused;
     ahb_result_t result;
+    int die = int'(sb_lat_index[9:3]);
+    int latency_class = int'(sb_lat_index[2:0]);
+    bit [15:0] previous = sb_lat[die][latency_class];
+
+    // The block writes the table before the transfer ends, and a read made before the end
+    // may still return the old entry, so both values are accepted until then.
+    if (address == ADDR_LAT_DATA) begin
+      sb_lat_other[die][latency_class] = data[15:0];
+      sb_lat_other_until[die][latency_class] = 64'h7FFF_FFFF_FFFF_FFFF;
+    end
+
     ahb_transfer(1'b1, address, data, 3'd2, unused, result);
     if (result != AHB_OKAY)
       fail($sformatf("write 0x%08h to 0x%03h ended with %s", data, address, result.name()));
     else
       model_register_write(address, data);
+
+    if (address == ADDR_LAT_DATA) begin
+      sb_lat_other[die][latency_class] = previous;
+      sb_lat_other_until[die][latency_class] = ahb_end_cycle;
+    end
   endtask
 
   task automatic reg_read(input bit [11:0] address, output bit [31:0] data);

@@ -21,16 +21,34 @@
     return 32'(16'(field_size(d) * int'(sb_rate[field_channel(d)])));
   endfunction
 
-  function automatic bit [31:0] service_ticks(input bit [127:0] d);
-    return 32'(sb_lat[field_die(d)][field_class(d)]) + transfer_ticks(d);
+  // Latency entry of a read made in cycle read, as a range while a LAT_DATA write is in flight
+  function automatic void latency_range(input int die, input int latency_class,
+                                        input longint read, output bit [31:0] low,
+                                        output bit [31:0] high);
+    bit [31:0] other = 32'(sb_lat_other[die][latency_class]);
+    low = 32'(sb_lat[die][latency_class]);
+    high = low;
+    if (read <= sb_lat_other_until[die][latency_class]) begin
+      if (other < low)
+        low = other;
+      else
+        high = other;
+    end
+  endfunction
+
+  function automatic void service_range(input bit [127:0] d, input longint read,
+                                        output bit [31:0] low, output bit [31:0] high);
+    latency_range(field_die(d), field_class(d), read, low, high);
+    low += transfer_ticks(d);
+    high += transfer_ticks(d);
   endfunction
 
   // Die state
 
   function automatic void apply_completion(input completion_t c, inout bit [31:0] low,
                                            inout bit [31:0] high);
-    low = smax(c.now_low, low + c.correction);
-    high = smax(c.now_high, high + c.correction);
+    low = smax(c.now_low, low + c.correction_low);
+    high = smax(c.now_high, high + c.correction_high);
   endfunction
 
   // Applies the completions that are too old to follow a new operation, and merges the
@@ -128,13 +146,15 @@
   function automatic void check_prediction(input bit [127:0] d, input bit [31:0] prediction,
                                            input longint rise);
     int die = field_die(d);
-    bit [31:0] service = service_ticks(d);
     longint window_start = moving_cycles_before(rise, 7);
     bit [31:0] low_now = now_low(window_start);
     bit [31:0] high_now = now_high(rise);
     busy_candidate_t next [$];
     bit [31:0] shown_low;
     bit [31:0] shown_high;
+    bit [31:0] service;
+    bit [31:0] service_high;
+    service_range(d, window_start, service, service_high);
     die_normalize(die, window_start + 7);
     foreach (die_candidates[die][i]) begin
       bit [31:0] low = die_candidates[die][i].low;
@@ -142,7 +162,7 @@
       int applied = die_candidates[die][i].applied;
       forever begin
         bit [31:0] expect_low = smax(low_now, low) + service;
-        bit [31:0] expect_high = smax(high_now, high) + service;
+        bit [31:0] expect_high = smax(high_now, high) + service_high;
         if (i == 0) begin
           shown_low = expect_low;
           shown_high = expect_high;
@@ -286,7 +306,9 @@
     outstanding_t o;
     bit [31:0] low_now = now_low(accepted);
     bit [31:0] high_now = now_high(accepted + 6);
-    bit [31:0] service = service_ticks(d);
+    bit [31:0] service;
+    bit [31:0] service_high;
+    service_range(d, accepted, service, service_high);
     if (outstanding.exists(tag))
       fail($sformatf("bench reused tag %0d", tag));
     o.data = d;
@@ -301,7 +323,7 @@
       list_park(o.channel, tag);
     sb_count_accepted++;
     vt_low[die] = smax(low_now, vt_low[die]) + service;
-    vt_high[die] = smax(high_now, vt_high[die]) + service;
+    vt_high[die] = smax(high_now, vt_high[die]) + service_high;
     vt_touch(die, accepted + 3);
   endfunction
 
@@ -377,16 +399,20 @@
     int die = int'(data[31:25]);
     int latency_class = int'(data[24:22]);
     completion_t c;
-    c.correction = 32'(data[21:0]) - 32'(sb_lat[die][latency_class]);
+    bit [31:0] latency_low;
+    bit [31:0] latency_high;
+    latency_range(die, latency_class, seen, latency_low, latency_high);
+    c.correction_low = 32'(data[21:0]) - latency_high;
+    c.correction_high = 32'(data[21:0]) - latency_low;
     c.now_low = now_low(seen);
     c.now_high = now_high(seen + 10);
     c.seen = seen;
     die_completions[die].push_back(c);
     die_event(die, $sformatf("completion class %0d actual %0d, correction %0d, now %0d..%0d",
-                             latency_class, data[21:0], $signed(c.correction), c.now_low,
+                             latency_class, data[21:0], $signed(c.correction_low), c.now_low,
                              c.now_high));
-    vt_low[die] = smax(c.now_low, vt_low[die] + c.correction);
-    vt_high[die] = smax(c.now_high, vt_high[die] + c.correction);
+    vt_low[die] = smax(c.now_low, vt_low[die] + c.correction_low);
+    vt_high[die] = smax(c.now_high, vt_high[die] + c.correction_high);
     vt_touch(die, seen + 3);
     sb_count_completions++;
     last_completion_cycle = seen;
@@ -412,8 +438,10 @@
     sb_die_index = 0;
     tick_div_register = 80;
     for (int die = 0; die < 128; die++)
-      for (int k = 0; k < 8; k++)
+      for (int k = 0; k < 8; k++) begin
         sb_lat[die][k] = 100;
+        sb_lat_other_until[die][k] = -1;
+      end
     sb_count_accepted = 0;
     sb_count_dispatched = 0;
     sb_count_misses = 0;

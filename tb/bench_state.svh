@@ -21,6 +21,8 @@
   bit [9:0]  sb_lat_index = 0;
   bit [6:0]  sb_die_index = 0;
   bit [15:0] sb_lat [128][8];
+  bit [15:0] sb_lat_other [128][8];        // the entry's other value while a write is in flight
+  longint    sb_lat_other_until [128][8];  // last cycle of a read that may return it
   bit [7:0]  sb_rate [16];
   int        sb_credit [16];
 
@@ -37,7 +39,8 @@
   localparam int ORDER_WINDOW = 12;
 
   typedef struct {
-    bit [31:0] correction;
+    bit [31:0] correction_low;
+    bit [31:0] correction_high;
     bit [31:0] now_low;
     bit [31:0] now_high;
     longint    seen;
