@@ -86,6 +86,13 @@ class Netlist:
                     self.drivers[bit] = ("cell", name, label)
 
     def rename(self, old, new):
+        """A cell that already has the new name (a gate numbered like a frozen
+        flop) is renamed apart first."""
+        if new in self.cells:
+            spare = new + "_patched"
+            while spare in self.cells:
+                spare += "_"
+            self.rename(new, spare)
         cell = self.cells.pop(old)
         self.cells[new] = cell
         for label, (pin, bit) in cell["pins"].items():
