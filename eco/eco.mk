@@ -16,7 +16,9 @@ SIGN = python3 flow/signature.py
 RUN_TCL = FLOW_BUILD=$(E) $(OPENROAD) -no_init -exit -threads $(FLOW_THREADS)
 RUN_PYTHON = FLOW_BUILD=$(E) PYTHONPATH=flow $(OPENROAD) -python -no_init -threads $(FLOW_THREADS)
 ECO_PATCHES := $(wildcard eco/doc.patch eco/model.patch eco/rtl.patch eco/bench.patch)
-TREE_FILES = $(shell find . \( -path ./build -o -path ./.git -o -name __pycache__ -o -name .pytest_cache \) -prune \
+# runs/ is left out: sign-off's --record rewrites runs/signoff.csv, which would otherwise
+# rebuild the whole ECO after every frozen sign-off.
+TREE_FILES = $(shell find . \( -path ./build -o -path ./.git -o -path ./runs -o -name __pycache__ -o -name .pytest_cache \) -prune \
   -o -type f -print | LC_ALL=C sort)
 ROUTE_SETTINGS = flow/config/common.tcl flow/config/route.tcl flow/config/place.tcl flow/config/cts.tcl \
   flow/config/scan.tcl flow/config/scan_chains.tcl flow/config/floorplan.tcl
