@@ -56,8 +56,8 @@ height of the core. Each pin is a 0.024 um wide rectangle on a routing track, re
 0.3 um into the die. Within a bus, bit 0 is the westernmost pin on the north and south edges
 and the southernmost on the west edge, and the bits ascend from there.
 
-The positions below come from run 07's final database. The final databases of runs 08 and
-09 have the same pins at the same positions. The range is along the
+The positions below come from run 07's final database. The final databases of runs 08, 09
+and 10 have the same pins at the same positions. The range is along the
 edge, as x for the north and south edges and as y for the west edge.
 
 .. list-table::
@@ -463,37 +463,37 @@ crossing at the west end, so its tree is short.
      - FF (ps)
      - from
    * - ``clk``, latest clock pin
-     - 396.1
-     - 269.0
-     - run 09, flow
+     - 395.8
+     - 268.7
+     - run 10, flow
    * - ``clk``, earliest clock pin
      - 344.4
-     - 229.3
-     - run 09, flow
+     - 228.3
+     - run 10, flow
    * - ``clk``, spread of the port registers about their mean
-     - 17.5
+     - 16.7
      -
-     - run 09, flow
+     - run 10, flow
    * - ``hclk``, latest clock pin
-     - 112.6
-     - 65.9
-     - run 09, flow
+     - 112.4
+     - 66.2
+     - run 10, flow
    * - ``clk`` latency at sign-off
-     - 399.2
+     - 398.7
      -
-     - run 09, sign-off ``clocks``
+     - run 10, sign-off ``clocks``
    * - ``clk`` skew at sign-off
-     - 54.4
+     - 54.5
      -
-     - run 09, sign-off ``clocks``
+     - run 10, sign-off ``clocks``
    * - ``clk`` port skew at sign-off
-     - 29.1
+     - 29.9
      -
-     - run 09, sign-off ``clocks``
+     - run 10, sign-off ``clocks``
    * - ``clk``, worst clock-pin slew at TT
-     - 52.7
+     - 53.1
      -
-     - run 09, sign-off ``clocks``
+     - run 10, sign-off ``clocks``
 
 Test
 ----
@@ -503,7 +503,7 @@ by clock leaf once the tree is built. Each chain stays within one clock domain, 
 needs a lockup latch. Chain 6 (``scan_in[6]`` to ``scan_out[6]``) holds the ``hclk`` flops
 and shifts on ``hclk``. The other 15 shift on ``clk``.
 
-In run 09 the ``clk`` chains held 649 or 650 flops and the ``hclk`` chain 99, and
+In run 10 the ``clk`` chains held 649 or 650 flops and the ``hclk`` chain 99, and
 ``make scan-flush`` shifted all 16 on the final netlist at their traced length and polarity.
 The kit's scan flop has only an inverted output, so every element inverts and a chain of odd
 length returns its input inverted. The order and polarity of each chain are in the flow's
@@ -608,19 +608,19 @@ activity, and the bumps are the assumed array above.
      - from
    * - static drop at sign-off
      - 1.70% (11.9 mV)
-     - run 09, sign-off ``ir``
+     - run 10, sign-off ``ir``
    * - static drop, flow estimate, VDD and VSS
      - 1.86% and 1.80%
-     - run 09, flow
+     - run 10, flow
    * - power of the block
      - 94.9 mW
-     - run 09, sign-off ``power``
+     - run 10, sign-off ``power``
    * - of which macros, Liberty and locked power
      - 81.7 mW
-     - run 09, sign-off ``power``
+     - run 10, sign-off ``power``
    * - of which the clock network
      - 4.96 mW
-     - run 09, sign-off ``power``
+     - run 10, sign-off ``power``
 
 Hand-off views
 --------------
@@ -666,16 +666,14 @@ Open items
 
 The README gives the current state of each item below and the latest figures.
 
-* The block is not signed off. Run 09, one clean ``make signoff``, failed drc on 24 markers
-  of M8.L.1 at the M8 straps over the macro pins, and electrical on four loads of one
-  command-store net up to 4 ps over the 320 ps slew limit at SS. DRC ran in 70 of the die's
-  350 windows, and the kit has no antenna rules.
-* One gate-level run (``test=reset``, seed 6) misses on the synthesized netlist and passes on
-  the final netlist and in RTL. Its cause is not found.
-* The ``clk`` insertion delay (396 ps at SS) is over the plan's 300 ps.
-* The late change's layout (``eudora_sch_eco``) is not built and not signed off, so its views
-  cannot be written yet. Its ports, outline, pins and macro placement will be those of the
-  frozen block.
+* The frozen block gives SIGNOFF PASS in run 10, but the block is not signed off as a whole:
+  the own clock check fails on insertion, and no single clean call has produced the result.
+  DRC ran in 70 of the die's 350 windows, and the kit has no antenna rules.
+* The ``clk`` insertion delay (395.8 ps at SS) is over the plan's 300 ps.
+* The late change's layout (``eudora_sch_eco``) is built but fails its sign-off on function
+  (the new register's address decode) and on timing and slew, so its views describe a layout
+  that must not be used. Its ports, outline, pins and macro placement are those of the frozen
+  block, as sign-off's frozen check confirms.
 * The chip's bump positions are not known, so every drop figure rests on the assumed array.
 * After a channel's first release, a command accepted later with an earlier deadline than
   commands already parked leaves after them, as described in the Eudora-SCH interface,

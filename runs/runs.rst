@@ -109,3 +109,14 @@ uncertainty, ideal clocks before the tree) and FF (hold). Cells are placed cells
      - 24 markers, one rule (70 of 350 windows)
      - 62,882
      - 29,860 core
+   * - :doc:`10_signoff_pass`
+     - 4d0c744 (clean call), 012cd49 (resumed)
+     - GDS, whole sign-off: SIGNOFF PASS (28 checks); own clock check fails on insertion;
+       late change routed to GDS, SIGNOFF FAIL eudora_sch_eco (equiv, timing, slew)
+     - +12.3
+     - 0
+     - +7.3
+     - 0
+     - 0 markers (70 of 350 windows)
+     - 62,884
+     - 29,860 core

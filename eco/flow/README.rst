@@ -111,21 +111,31 @@ Limits
 State
 -----
 
-The stages run end to end, but no ECO layout is usable yet and none has been signed off.
+The stages run end to end and build a routed ECO layout, but its timing misses by far, so it
+is not signed off.
 
 - Run 07's database, first cone comparison: sign-off's equiv found 161 differing points,
   setup -179.9 ps at SS, 128 frozen nets lost their wires and the router's check found 1,176
-  markers. cones.py has since shared each random draw across the bits of a bus, and flags
-  all 161 points on the same netlists.
-- Run 09's ``make signoff``: the stage stopped on a patched flop whose Yosys number equalled a
-  frozen gate's name. Unnamed flops are now named apart.
-- Run 08's database, with the frozen word widths kept: 188 new and 36 removed leaves (the
-  change's own flops), but 1,092 sinks whose function changed and 5,500 cone cells to copy,
-  mostly in the dispatch unit, since only 829 patched nets could be taken from frozen gates.
-  The patch added 6,043 cells and removed 4,282, left 9,266 nets to route, and stood at
-  setup -156 ps after repair at placement. The incremental global route of that many nets
-  ran an hour on one thread and then crashed (a segmentation fault in
-  ``GlobalRouter::updateDirtyRoutes``).
+  markers.
+- Run 08's database, with the frozen word widths kept: 1,092 sinks whose function changed and
+  5,500 cone cells, since the patched synthesis had named 32 frozen registers otherwise
+  (``held_data[31:0]`` became ``deadline``) and everything behind them compared as changed.
+  The incremental global route of 9,266 nets crashed after an hour.
+- Run 10's database, with renamed registers paired by their inputs and clock (36 pairs): 389
+  changed sinks, 2,305 cone cells with 530 frozen nets reused. The patch added 2,629 cells
+  and removed 1,088, the incremental global route and the detailed route of 5,756 nets ended
+  with 0 markers, and no frozen cell moved or changed size. Timing after repair at placement
+  was -48.5 ps, but extracted it is setup -1,132.4 ps at SS (363 endpoints) and hold -130.9
+  ps at FF (14 endpoints). The worst paths run through nets of a single sink with 67 fF of
+  wire, many times their cells' distance, in the predictor and dispatch corner where the
+  copied cells sit. Why the routes detour so far was not traced. Slew is over its limit at
+  801 pins and the new flops' clock pins see 482 ps, since nothing repairs the ECO after its
+  route. Sign-off's equiv also found 5 AHB control registers changed that the comparison
+  had passed: the new register widens the address decode by one address, which random
+  patterns almost never hit, so every read of ``DIE_FLAG`` ends in an error on the ECO
+  netlist.
 
-The cone copy therefore needs to reuse far more of the frozen logic, so that the patch comes
-near the change's own size, before its placement and route can close.
+The next steps are patterns that hit every address constant of the decodes (or sign-off's
+points.txt fed back as sinks to copy), placement and buffering of the copied cones with the
+routed congestion in view, repair after the ECO route, and resizing of frozen cells where
+the width allows.

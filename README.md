@@ -7,15 +7,16 @@ first under per-channel credits, with a miss warning when the prediction at disp
 deadline. It is one flat ASAP7 block, `eudora_sch`, at 800 MHz, with 18 SRAM macros and about
 63,000 placed cells.
 
-![routed layout, run 09](runs/09_one_call.png)
+![routed layout, run 10](runs/10_signoff_pass.png)
 
-**Status: not signed off.** The figures below come from run 09 (runs/09_one_call.rst): one
-clean `make signoff` of commit a7a3c43 in a fresh clone, which built the frozen design to GDS
-in one call and ended `SIGNOFF FAIL eudora_sch (not signed off): 25 passed; failed: drc,
-electrical; open: gatesim`. drc finds 24 markers of M8.L.1 at the macro pins' M8 straps, and
-four loads of one net are up to 4 ps over the 320 ps slew limit at SS. The gate-level miss on
-the synthesized netlist is listed in signoff/pending. The late change's ECO stage stopped in
-the same call, and `eudora_sch_eco` has no layout and no sign-off.
+**Status: `eudora_sch` gives SIGNOFF PASS; the block is not signed off as a whole.** The
+figures below come from run 10 (runs/10_signoff_pass.rst). A clean `make signoff` of commit
+4d0c744 in a fresh clone built the frozen design to its ECO stage, whose check then stopped
+the call. The same clone, brought to commit 012cd49 and resumed by `make signoff`, reran
+only the stages whose inputs had changed and ended `SIGNOFF PASS eudora_sch: 28 passed`.
+The project's own clock check still fails on insertion delay (395.8 ps against 300 ps), and
+no single clean call has given this result. The late change has a routed ECO layout that fails
+its sign-off on function and timing (Open, below).
 
 ## RTL freeze and outline
 
@@ -33,68 +34,73 @@ after freeze), came from the failing run `test=parked_deadline` and a review fin
 
 ## Targets and results
 
-Frozen design, run 09 (commit a7a3c43) unless marked.
+Frozen design, run 10 (stages to detailed routing from the clean call of 4d0c744, sign-off
+and own checks from the call of 012cd49) unless marked.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| main clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.25 ns, WNS >= 0 | +8.1 ps routed and extracted (sign-off `slack` passes) | run 09 |
-| fabric clock | 2.5 ns | met (sign-off `slack`) | run 09 |
-| hold, every corner, 8 ps | >= 0 | +7.5 ps at FF (sign-off `slack` passes) | run 09 |
-| sustained rate | <= 4.0 cycles per insert and per dispatch | 4.0 and 4.0 (8,000 cycles, 2,000 each) | bench `test=workload`, run 09 |
-| accept to eligible, pop to dispatch | 5 and 6 cycles | accept to `disp_valid` at most 10 cycles at the ports (bound 12); RTL assertions for each | bench `test=latency`, run 09 |
-| parked order | earliest deadline leaves first on a credit | `test=parked_deadline`, `release_worst`, `random_starved` pass | sign-off `bench`, run 09 |
-| SLVT share | <= 32% of cells | 1.8% | `check_layout_figures.py`, run 09 |
-| starting utilization | 52% | 52.0% at the floorplan, 61.1% final | run 09 |
-| size | about 50,000 cells | 62,882 placed cells and 3,987 taps (56,316 synthesized) | run 09 |
-| clock insertion | under 300 ps | 396.1 ps at SS (latest pin), 269.0 ps at FF; run 07's stock tree 417.5 ps | `check_clock_spread.py`, run 09, open |
-| port registers | within 30 ps of the mean | 17.5 ps (flow), 29.1 ps port skew at sign-off, which passes | run 09 |
-| clock-pin slew | 60 ps at TT | 52.7 ps (run 07: 65.2) | sign-off `clocks`, run 09 |
-| hold buffers | | 311 (256 at repair, 55 at global route; run 07: 2,909) | flow logs, run 09 |
-| static IR drop | <= 2% per rail | 1.70% at sign-off at the assumed bump sources (94.9 mW, 81.7 mW of it macros); flow estimate 1.86% | run 09 |
-| routing, antennas | clean, signals M1-M7 | 0 router markers; the kit has no antenna rules | run 09 |
-| LVS | clean | clean | run 09 |
-| DRC | clean | 24 markers of M8.L.1 in the 70 windows checked | run 09, open |
-| electrical | every limit | slew 324.1 ps at 4 pins against 320 at SS | run 09, open |
-| scan | 16 chains, flushed | 15 of 649-650 flops on `clk`, 1 of 99 on `hclk`; all 16 shift on the final netlist | `scan_flush.py`, run 09 |
-| reset | no control output unknown after reset | none (four-state Icarus) | `check_reset_x.py`, run 09 |
-| coverage | 90% of lines and branches | 99.8% and 99.4% | sign-off, run 09 |
-| mutants | 26 of 30, 14 of 20 | 100% and 90% of control | sign-off draw, run 09 |
-| gate-level simulation | every run on both netlists | 23 of 24; `test=reset,seed=6` misses on the synthesized netlist only | sign-off `gatesim`, run 09, listed |
+| main clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.25 ns, WNS >= 0 | +12.3 ps routed and extracted (sign-off `slack` passes) | run 10 |
+| fabric clock | 2.5 ns | met (sign-off `slack`) | run 10 |
+| hold, every corner, 8 ps | >= 0 | +7.3 ps at FF (sign-off `slack` passes) | run 10 |
+| sustained rate | <= 4.0 cycles per insert and per dispatch | 4.0 and 4.0 (8,000 cycles, 2,000 each) | bench `test=workload`, run 10 |
+| accept to eligible, pop to dispatch | 5 and 6 cycles | accept to `disp_valid` at most 10 cycles at the ports (bound 12); RTL assertions for each | bench `test=latency`, run 10 |
+| parked order | earliest deadline leaves first on a credit | `test=parked_deadline`, `release_worst`, `random_starved` pass | sign-off `bench`, run 10 |
+| SLVT share | <= 32% of cells | 1.8% | `check_layout_figures.py`, run 10 |
+| starting utilization | 52% | 52.0% at the floorplan, 61.1% final | run 10 |
+| size | about 50,000 cells | 62,884 placed cells and 3,987 taps (56,316 synthesized) | run 10 |
+| clock insertion | under 300 ps | 395.8 ps at SS (latest pin), 268.7 ps at FF; run 07's stock tree 417.5 ps | `check_clock_spread.py`, run 10, open |
+| port registers | within 30 ps of the mean | 16.7 ps (flow), 29.9 ps port skew at sign-off, which passes | run 10 |
+| clock-pin slew | 60 ps at TT | 53.1 ps (run 07: 65.2) | sign-off `clocks`, run 10 |
+| hold buffers | | 311 (256 at repair, 55 at global route; run 07: 2,909) | flow logs, run 10 |
+| static IR drop | <= 2% per rail | 1.70% at sign-off at the assumed bump sources (94.9 mW, 81.7 mW of it macros) | run 10 |
+| routing, antennas | clean, signals M1-M7 | 0 router markers; the kit has no antenna rules | run 10 |
+| LVS | clean | clean | run 10 |
+| DRC | clean | 0 markers in the 70 windows checked (run 09: 24 of M8.L.1) | run 10 |
+| electrical | every limit | worst slew 295.8 ps against 320 at SS | run 10 |
+| scan | 16 chains, flushed | 15 of 649-650 flops on `clk`, 1 of 99 on `hclk`; all 16 shift on the final netlist | `scan_flush.py`, run 10 |
+| reset | no control output unknown after reset | none (four-state Icarus) | `check_reset_x.py`, run 10 |
+| coverage | 90% of lines and branches | 99.8% and 99.4% | sign-off, run 10 |
+| mutants | 26 of 30, 14 of 20 | 100% and 75% of control (survivors 102 and 106, argued equivalent) | sign-off draw, run 10 |
+| gate-level simulation | every run on both netlists | 24 of 24 (run 09's miss was a bench fault, doc/verification.rst) | sign-off `gatesim`, run 10 |
 
 Late change (`eudora_sch_eco`): the patched specification, model, RTL and bench pass lock,
 design, bench, coverage (99.8% and 99.4%) and mutants (100% and 80% of control) in CI (`make
-eco-function`). No ECO layout exists, so none of its layout targets is measured.
+eco-function`). In run 10 the ECO stage built a routed layout from the frozen final database:
+2,305 cone cells copied, 2,629 cells added and 1,088 removed, 5,756 nets rerouted, 0 router
+markers, no frozen cell moved or resized. Its extracted timing misses by far (setup -1,132.4
+ps at SS, hold -130.9 ps at FF), and its sign-off ends `SIGNOFF FAIL eudora_sch_eco: 23
+passed; failed: gatesim, equiv, rtl, slack, clocks, electrical` (runs/10_signoff_pass.rst,
+section Late change).
 
 ## Open
 
-- drc: the 20 nm overhang of the M8 straps over the macro pins (run 08's 100 nm shorted two
-  abutting macros) leaves 24 M8.L.1 slivers. The strap ends need to follow the landings of
-  their via stacks and stop short of a neighbour's strap.
-- electrical: the ECO stage now repairs slew on the extracted database (commit 096dadc). A
-  copy of run 09's build, resumed at that commit from the ECO stage (not a clean call), added
-  two buffers and rerouted three nets with setup and hold unchanged, and electrical passed.
-  Its sign-off failed routing on one M3 corner-spacing marker between a rerouted net and a
-  neighbour that the ECO route held as a special net, whose spacing the router does not
-  check the same way (runs/09_one_call.rst).
-- gatesim on the synthesized netlist (signoff/pending): cause not found.
-- Clock insertion: 396 ps against 300 (signoff/pending, clock_insertion). The designed trunk
-  and spine bring the clock to the taps in 221 ps, and three levels of the builder's tree
-  below each tap of about 1,200 sinks add 129 ps.
-- Late change: the cone copy is the open part. With the ECO synthesis keeping the frozen word
-  widths (e1de09d), the registers match, but the copy still takes 5,500 cells of the patched
-  netlist for a change of about 150 flops, and was at -156 ps after repair on run 08's
-  database. `eudora_sch_eco` is not signed off, and its views cannot be built.
+- Clock insertion: 395.8 ps against 300 (signoff/pending, clock_insertion). The designed
+  trunk and spine bring the clock to the taps in about 220 ps, and three levels of the
+  builder's tree below each tap of about 1,200 sinks add about 130 ps. Two designs were
+  tried (the stock tree, 417.5 ps in run 07, and the trunk and spine since run 08).
+- One clean call: run 10's figures come from a clean call of 4d0c744 that stopped at the
+  frozen ECO stage's check, resumed by `make signoff` at 99a29e4 and 012cd49, and by `make
+  eco-signoff` for the late change. No single clean call has produced them.
+- Late change: the ECO layout exists but misses setup by 1.1 ns and hold by 131 ps after
+  routing, where the estimate at placement was -48.5 ps, and slew fails at 801 pins. The
+  worst path has a net of 67 fF for a single sink about 40 um away. The cone comparison also
+  missed the one-address change of the AHB decode, so equiv, rtl and gatesim fail on the
+  new register (eco/flow/README.rst, State). `eudora_sch_eco` is not signed off, and it is
+  listed in signoff/pending.
 - No document gives the chip's bump positions. The IR figures rest on an assumed array.
 
 ## Release 1.0
 
-Not released. Release 1.0 is the state of commit a7a3c43 and later, with the figures of run
-09 above. Neither configuration is signed off: `eudora_sch` ends SIGNOFF FAIL on drc and
-electrical with gatesim open, and `eudora_sch_eco` has no layout. `signoff run --release`
-was therefore run on neither. The integration notes (doc/integration.rst) give the pins,
-port budgets, clocks, resets, test modes, grid and views, and `make views` writes the
-frozen design's views from its final database (run on run 09's build: GDS, netlist, LEF,
-Liberty and SPEF at SS, TT and FF, SDC for both modes, in 3 minutes).
+Not released. Release 1.0 would be the state of commit 012cd49 and later, with the figures
+of run 10 above. `eudora_sch` gives SIGNOFF PASS, but its own clock check fails, and
+`eudora_sch_eco` is not signed off, so `signoff run --release` was run on neither. The
+integration notes (doc/integration.rst) give the pins, port budgets, clocks, resets, test
+modes, grid and views. `make views` wrote the frozen design's views from run 10's final
+database (GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, SDC for both modes). It then
+began the ECO layout again, because sign-off's record had changed the patched tree's
+signature (fixed in c775c4f), and was stopped. The ECO's views were written from its failing
+layout with `make -f flow/views.mk views-one VIEWS_NAME=eudora_sch_eco
+VIEWS_INPUT=build/eco/flow` and describe a layout that must not be used.
 
 ## Layout of the repository
 
@@ -129,8 +135,8 @@ verdict, and only SIGNOFF PASS counts as signed off. The project's own checks
   placement, the floorplan check with its failing case, and `signoff run --early` on the
   placed database, and the same function checks on the late change's patched copy (`make
   eco-function`). `.ci/run` installs what it needs and calls it (about 15 minutes).
-- `make signoff` builds the design from a clean checkout to GDS in `build/flow/` (about 100
-  minutes on 12 threads), runs the whole `signoff run --record`, the own checks on the final
+- `make signoff` builds the design from a clean checkout to GDS in `build/flow/` (in run 10,
+  90 minutes on 12 threads to the ECO stage, and about 2 hours in all with sign-off), runs the whole `signoff run --record`, the own checks on the final
   database, the scan flush on the final netlist and every bad input, and then the late change
   (`make eco-signoff`): the ECO layout from the frozen final database in `build/eco/flow/`,
   `signoff run signoff/eudora_sch_eco.toml --record`, the reset check on the patched RTL, the
