@@ -31,8 +31,8 @@ Calls
        Y``.
    * - 3
      - 012cd49
-     - sign-off again with ``--record`` (runs/signoff.csv, eudora_sch rows): ``SIGNOFF PASS eudora_sch: 28
-       passed``, the own checks as in call 2, then the late change's layout to GDS. Its report
+     - sign-off again with ``--record`` (runs/signoff.csv, eudora_sch rows): ``SIGNOFF PASS
+       eudora_sch: 28 passed``, the own checks as in call 2, then the late change's layout to GDS. Its report
        stage was killed out of memory in the router's whole-die checker (54.0 minutes).
    * - 4
      - 012cd49
