@@ -24,11 +24,12 @@ ROUTE_SETTINGS = flow/config/common.tcl flow/config/route.tcl flow/config/place.
   flow/config/scan.tcl flow/config/scan_chains.tcl flow/config/floorplan.tcl
 export FLOW_THREADS
 
-.PHONY: eco-tree eco-synth eco-cones eco-route eco-final eco-report eco-clock eco-clean FORCE
+.PHONY: eco-tree eco-synth eco-cones eco-patch eco-route eco-final eco-report eco-clock eco-clean FORCE
 
 eco-tree: $(T)/.patched
 eco-synth: $(E)/1_synth.v
 eco-cones: $(E)/eco_1_cones.json
+eco-patch: $(E)/5_3_patch.odb
 eco-route: $(E)/5_3_eco.odb
 eco-final: $(E)/6_final.gds
 eco-report: $(E)/eco_report.rpt
@@ -42,10 +43,13 @@ $(E)/1_synth.sig: $(ECO_BUILD)/tree.sig FORCE
 $(E)/eco_1_cones.sig: $(E)/1_synth.sig FORCE
 	@$(SIGN) $@ $< $(FROZEN_SYNTH) $(FROZEN_BUILD)/6_final.v eco/flow/cones.py eco/flow/flatten.tcl \
 	  ECO_MAX_PATCH_CELLS=$(ECO_MAX_PATCH_CELLS)
-$(E)/5_3_eco.sig: $(E)/eco_1_cones.sig FORCE
+$(E)/5_3_patch.sig: $(E)/eco_1_cones.sig FORCE
 	@$(SIGN) $@ $< $(FROZEN_ODB) eco/flow/patch.py eco/flow/legalize.tcl eco/flow/place_route.tcl \
 	  eco/flow/changes.tcl eco/flow/config.tcl flow/settings.py flow/eco_route.tcl flow/eco_wires.tcl \
 	  $(ROUTE_SETTINGS) constraints/eudora_sch_func.sdc
+$(E)/5_3_eco.sig: $(E)/5_3_patch.sig FORCE
+	@$(SIGN) $@ $< eco/flow/repair_route.tcl eco/flow/changes.tcl eco/flow/config.tcl flow/eco_route.tcl \
+	  flow/eco_wires.tcl flow/load.tcl $(ROUTE_SETTINGS) constraints/eudora_sch_func.sdc
 $(E)/5_4_fill.sig: $(E)/5_3_eco.sig FORCE
 	@$(SIGN) $@ $< flow/fill.tcl
 $(E)/6_final.sig: $(E)/5_4_fill.sig FORCE
@@ -86,8 +90,15 @@ $(E)/eco_1_cones.json: $(E)/eco_1_cones.sig | $(E)/1_synth.v
 
 # PATCH, PLACEMENT AND ROUTE
 # One session, since the incremental global route must see every edit.
-$(E)/5_3_eco.odb: $(E)/5_3_eco.sig | $(E)/eco_1_cones.json
-	ECO_FROZEN=$(FROZEN_ODB) $(RUN_PYTHON) eco/flow/patch.py > $(E)/5_3_eco.log 2>&1 || (tail -20 $(E)/5_3_eco.log; exit 1)
+$(E)/5_3_patch.odb: $(E)/5_3_patch.sig | $(E)/eco_1_cones.json
+	ECO_FROZEN=$(FROZEN_ODB) $(RUN_PYTHON) eco/flow/patch.py > $(E)/5_3_patch.log 2>&1 || (tail -20 $(E)/5_3_patch.log; exit 1)
+	cp $(E)/eco_cells.txt $(E)/eco_patch_cells.txt
+	cp $(E)/eco_nets.txt $(E)/eco_patch_nets.txt
+
+# REPAIR ON THE ROUTED PATCH
+# Extracted, repaired, and the touched nets routed again
+$(E)/5_3_eco.odb: $(E)/5_3_eco.sig | $(E)/5_3_patch.odb
+	$(RUN_TCL) eco/flow/repair_route.tcl > $(E)/5_3_eco.log 2>&1 || (tail -20 $(E)/5_3_eco.log; exit 1)
 
 # FILL, FINAL DATABASE AND GDS
 $(E)/5_4_fill.odb: $(E)/5_4_fill.sig | $(E)/5_3_eco.odb

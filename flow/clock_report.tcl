@@ -73,25 +73,33 @@ foreach corner $corners {
 }
 
 # INSERTION DELAY
-# The latest clock pin of each clock, read at the checks it clocks. The
+# The clock pins of each clock, read at the checks they clock. A setup check
+# takes its capture clock early and a hold check late, so the earliest pin
+# comes from the setup checks and the latest from the hold checks. The
 # macros are no registers to the timer, so their inputs are added.
 puts $file "\nINSERTION DELAY"
 set macro_inputs [get_pins -of_objects [get_cells -filter "is_macro"] -filter "direction == input"]
 set worst_insertion 0.0
+proc capture_latencies {ends corner clock side} {
+  set latencies {}
+  foreach end [find_timing_paths -to $ends -corner $corner -path_delay $side \
+                 -group_path_count 1000000 -endpoint_path_count 1] {
+    if {![$end is_check] || [$end is_path_delay]} continue
+    if {[get_name [$end target_clk]] ne [get_name $clock]} continue
+    lappend latencies [ps [$end target_clk_delay]]
+  }
+  return $latencies
+}
 foreach corner $corners {
   foreach clock [all_clocks] {
-    set latest 0.0
-    set earliest ""
     set ends [concat [all_registers -clock [get_name $clock] -data_pins] $macro_inputs]
-    foreach end [find_timing_paths -to $ends -corner $corner -path_delay max \
-                   -group_path_count 1000000 -endpoint_path_count 1] {
-      if {![$end is_check] || [$end is_path_delay]} continue
-      if {[get_name [$end target_clk]] ne [get_name $clock]} continue
-      set latency [ps [$end target_clk_delay]]
-      set latest [expr {max($latest, $latency)}]
-      set earliest [expr {$earliest eq "" ? $latency : min($earliest, $latency)}]
+    set early [capture_latencies $ends $corner $clock max]
+    set late [capture_latencies $ends $corner $clock min]
+    if {![llength $early] || ![llength $late]} {
+      error "no checks clocked by [get_name $clock] at $corner"
     }
-    if {$earliest eq ""} { set earliest 0.0 }
+    set earliest [tcl::mathfunc::min {*}$early]
+    set latest [tcl::mathfunc::max {*}$late]
     set worst_insertion [expr {max($worst_insertion, $latest)}]
     puts $file [format "%-6s %-6s earliest %8.1f ps  latest %8.1f ps" [get_name $clock] $corner $earliest $latest]
   }

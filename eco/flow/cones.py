@@ -7,8 +7,11 @@ import re
 import sys
 from pathlib import Path
 
+from pysat.solvers import Solver
+
 WIDTH = 8192                           # patterns per simulation
 MASK = (1 << WIDTH) - 1
+PROOF_CONFLICTS = 20000                # solver budget for one side of one proof
 
 
 # LIBERTY
@@ -230,6 +233,112 @@ class Simulator:
         return self.values[bit]
 
 
+# PROOF
+# Equal patterns do not prove an equal function: a decode widened by one
+# address differs in one pattern in 2^n, and run 10's layout missed exactly
+# that. Both netlists are put into one SAT problem, where leaves of one name
+# share a variable and a gate whose function and input literals equal another
+# gate's shares its output. Equal cones then meet in one literal, and only
+# sinks whose cones differ take a proof. A proof that runs out of its budget
+# counts as a change, so that cone is copied.
+class Prover:
+    def __init__(self, library):
+        self.library = library
+        self.solver = Solver(name="glucose4")
+        self.solver.add_clause([1])
+        self.count = 1
+        self.leaves = {}
+        self.gates = {}
+        self.tables = {}
+        self.known = {}
+        self.proofs = {"shared": 0, "equal": 0, "different": 0, "undecided": 0}
+
+    def variable(self):
+        self.count += 1
+        return self.count
+
+    def table(self, function):
+        if function not in self.tables:
+            names, compiled = compile_function(function)
+            rows = [compiled(*(MASK if row >> index & 1 else 0 for index in range(len(names)))) & 1
+                    for row in range(1 << len(names))]
+            self.tables[function] = (names, rows)
+        return self.tables[function]
+
+    def leaf(self, key):
+        if key == "const:0":
+            return -1
+        if key == "const:1":
+            return 1
+        if key not in self.leaves:
+            self.leaves[key] = self.variable()
+        return self.leaves[key]
+
+    def gate(self, function, inputs):
+        names, rows = self.table(function)
+        if all(abs(literal) == 1 for literal in inputs):
+            row = sum(1 << index for index, literal in enumerate(inputs) if literal == 1)
+            return 1 if rows[row] else -1
+        if len(inputs) == 1 and rows in ([0, 1], [1, 0]):
+            return inputs[0] if rows == [0, 1] else -inputs[0]
+        key = (function, tuple(inputs))
+        if key in self.gates:
+            return self.gates[key]
+        output = self.variable()
+        for row, value in enumerate(rows):
+            clause = {-literal if row >> index & 1 else literal for index, literal in enumerate(inputs)}
+            if any(-literal in clause for literal in clause):
+                continue
+            self.solver.add_clause(sorted(clause) + [output if value else -output])
+        self.gates[key] = output
+        return output
+
+    def literal(self, netlist, bit):
+        known = self.known.setdefault(id(netlist), {})
+        stack = [bit]
+        while stack:
+            current = stack[-1]
+            if current in known:
+                stack.pop()
+                continue
+            key = netlist.leaf_key(current)
+            if key is not None:
+                known[current] = self.leaf(key)
+                stack.pop()
+                continue
+            _, name, label = netlist.drivers[current]
+            inputs = netlist.inputs(name)
+            function = self.library[netlist.cells[name]["type"]]["functions"][label]
+            names, _ = self.table(function)
+            missing = [inputs[pin] for pin in names if inputs[pin] not in known]
+            if missing:
+                stack.extend(missing)
+                continue
+            known[current] = self.gate(function, [known[inputs[pin]] for pin in names])
+            stack.pop()
+        return known[bit]
+
+    def equal(self, first, second):
+        """True when proved equal, False when shown to differ, None when undecided."""
+        if first == second:
+            self.proofs["shared"] += 1
+            return True
+        if first == -second:
+            self.proofs["different"] += 1
+            return False
+        for assumptions in ([first, -second], [-first, second]):
+            self.solver.conf_budget(PROOF_CONFLICTS)
+            result = self.solver.solve_limited(assumptions=assumptions)
+            if result is None:
+                self.proofs["undecided"] += 1
+                return None
+            if result:
+                self.proofs["different"] += 1
+                return False
+        self.proofs["equal"] += 1
+        return True
+
+
 def clock_source(netlist, bit):
     """The leaf or port behind a clock pin, through buffers and inverters."""
     inverted = False
@@ -296,7 +405,7 @@ def pair_renamed(frozen, patched, library):
 
 
 # COMPARISON
-def compare(frozen, patched, frozen_values, patched_values):
+def compare(frozen, patched, frozen_values, patched_values, prover):
     frozen_points = frozen.endpoints()
     patched_points = patched.endpoints()
     changed = []
@@ -310,25 +419,14 @@ def compare(frozen, patched, frozen_values, patched_values):
                 changed.append((point, "clock"))
         elif patched_values.value(bit) != frozen_values.value(old_bit):
             changed.append((point, "function"))
-        elif not balanced(patched_values.value(bit)) and \
-                patched.leaf_key(bit) != frozen.leaf_key(old_bit) and \
-                structure(patched, bit) != structure(frozen, old_bit):
-            changed.append((point, "unproved"))
+        else:
+            proof = prover.equal(prover.literal(patched, bit), prover.literal(frozen, old_bit))
+            if proof is False:
+                changed.append((point, "proof"))
+            elif proof is None:
+                changed.append((point, "unproved"))
     dropped = sorted(point for point in frozen_points if point not in patched_points)
     return changed, dropped
-
-
-def structure(netlist, bit, depth=12):
-    """A cone's shape by cell type and leaf names, to a limited depth."""
-    key = netlist.leaf_key(bit)
-    if key is not None:
-        return key
-    if depth == 0:
-        return "deep"
-    _, name, label = netlist.drivers[bit]
-    inputs = netlist.inputs(name)
-    return (netlist.cells[name]["type"].split("_")[0], label,
-            tuple(structure(netlist, inputs[pin], depth - 1) for pin in sorted(inputs)))
 
 
 def cone_cells(netlist, bits, reused):
@@ -358,7 +456,8 @@ def reference(netlist, bit, net_names, reused):
 # A frozen gate that the layout still holds under its own name, with a master
 # of the same function, still computes its frozen function: repair only
 # sizes, buffers, clones and swaps like pins. A patched net whose patterns
-# equal such a gate's output is taken from the layout instead of copied.
+# equal such a gate's output, and which the prover shows equal to it, is
+# taken from the layout instead of copied.
 def layout_cells(verilog):
     cells = {}
     for line in open(verilog):
@@ -369,7 +468,7 @@ def layout_cells(verilog):
 
 
 def reusable_nets(frozen, frozen_values, library, layout):
-    table = {0: "const:0", MASK: "const:1"}
+    table = {0: ("const:0", "0"), MASK: ("const:1", "1")}
     for name, cell in frozen.cells.items():
         master = layout.get(name)
         if master is None or master not in library:
@@ -379,22 +478,22 @@ def reusable_nets(frozen, frozen_values, library, layout):
                 continue
             if cell["leaf"]:
                 if master == cell["type"] or master.split("_")[0].startswith("SDFH"):
-                    table.setdefault(frozen_values.value(bit), f"leaf:{name}/{label}")
+                    table.setdefault(frozen_values.value(bit), (f"leaf:{name}/{label}", bit))
                 continue
             function = library[cell["type"]]["functions"].get(label)
             if function is not None and library[master]["functions"].get(label) == function:
-                table.setdefault(frozen_values.value(bit), f"old:{name}/{label}")
+                table.setdefault(frozen_values.value(bit), (f"old:{name}/{label}", bit))
     return table
 
 
-# A function that the patterns leave almost constant (an equality, a tie)
-# is not matched by its patterns: it is compared as changed and copied.
+# A net that the patterns leave almost constant (an equality, a tie) is not
+# matched by its patterns.
 def balanced(value):
     ones = bin(value).count("1")
     return WIDTH // 64 <= ones <= WIDTH - WIDTH // 64
 
 
-def reused_bits(patched, patched_values, table, roots):
+def reused_bits(patched, patched_values, table, roots, frozen, prover):
     reused = {}
     stack = list(roots)
     seen = set()
@@ -405,8 +504,9 @@ def reused_bits(patched, patched_values, table, roots):
         seen.add(bit)
         value = patched_values.value(bit)
         found = table.get(value) if balanced(value) else None
-        if found is not None:
-            reused[bit] = found
+        if found is not None and prover.equal(prover.literal(patched, bit),
+                                              prover.literal(frozen, found[1])) is True:
+            reused[bit] = found[0]
             continue
         _, name, _ = patched.drivers[bit]
         stack.extend(patched.inputs(name).values())
@@ -432,7 +532,8 @@ def main():
     renamed = pair_renamed(frozen, patched, library)
     frozen_values = Simulator(frozen, library)
     patched_values = Simulator(patched, library)
-    changed, dropped = compare(frozen, patched, frozen_values, patched_values)
+    prover = Prover(library)
+    changed, dropped = compare(frozen, patched, frozen_values, patched_values, prover)
 
     frozen_registers = {name for name, cell in frozen.cells.items() if cell["leaf"]}
     patched_registers = {name for name, cell in patched.cells.items() if cell["leaf"]}
@@ -447,7 +548,7 @@ def main():
     points = patched.endpoints()
     roots = [points[point][1] for point, reason in changed if points[point][0] == "data"]
     table = reusable_nets(frozen, frozen_values, library, layout_cells(options.layout))
-    reused = reused_bits(patched, patched_values, table, roots)
+    reused = reused_bits(patched, patched_values, table, roots, frozen, prover)
     cells = sorted(cone_cells(patched, roots, reused))
     net_names = {}
     for name in cells:
@@ -493,6 +594,8 @@ def main():
         for reason in sorted(reasons):
             print(f"sinks {reason:<9} {reasons[reason]:6d}", file=report)
         print(f"sinks dropped   {len(dropped):6d}", file=report)
+        for kind, count in prover.proofs.items():
+            print(f"proofs {kind:<9} {count:6d}", file=report)
         print(f"cone cells      {len(cells):6d}", file=report)
         print(f"nets reused     {len(set(reused.values())):6d}", file=report)
         for unit in sorted(units):

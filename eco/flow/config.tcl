@@ -15,3 +15,18 @@ set eco_hold_repair_margin 10          ;# ps
 # special net the router left 1,176 markers against them and lost 128 nets
 # on run 07. The frozen wires stay ordinary nets, which the router may mend.
 set eco_hold_other_nets 0
+
+# INCREMENTAL GLOBAL ROUTE
+# The frozen route's guides fill the held-back capacity of the flow's
+# adjustments around the patch. With them, run 10 routed a 30 um net of the
+# predictor corner over 344 um of wire, through guides that spanned 85 um by
+# the whole core height. The detailed router sees the real tracks and may rip
+# up frozen wires in its way, so the ECO's global route holds back less.
+set eco_layer_adjustments {M2 0.2 M3 0.1 M4 0 M5 0 M6 0 M7 0}
+
+# REPAIR AFTER THE ROUTE
+# On extracted parasitics, at SS (setup) and FF (hold), with the slew kept
+# under sign-off's limit as in the frozen flow's own ECO.
+set eco_route_slew_margin 2            ;# % under the limit
+set eco_route_setup_margin 5           ;# ps
+set eco_route_hold_margin 3            ;# ps

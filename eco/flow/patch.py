@@ -82,7 +82,7 @@ nets_before = {net.getName() for net in block.getNets()}
 # INCREMENTAL GLOBAL ROUTE
 # Opened ahead of every edit, so that it sees each net the patch changes.
 tcl("set_routing_layers -signal $signal_route_layers -clock $clock_route_layers")
-tcl("foreach {layer adjustment} $layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }")
+tcl("foreach {layer adjustment} $eco_layer_adjustments { set_global_routing_layer_adjustment $layer $adjustment }")
 tcl("global_route -start_incremental")
 
 
@@ -712,4 +712,4 @@ close $file""")
 
 # ROUTE
 tcl("source flow/eco_route.tcl")
-tcl("write_db $out/5_3_eco.odb")
+tcl("write_db $out/5_3_patch.odb")

@@ -1,0 +1,137 @@
+source flow/config/common.tcl
+source flow/config/place.tcl
+source flow/config/cts.tcl
+source flow/config/route.tcl
+source eco/flow/config.tcl
+source eco/flow/changes.tcl
+set out $::env(FLOW_BUILD)
+set stage_input $out/5_3_patch.odb
+source flow/load.tcl
+set ::clock_tree_built 1
+read_sdc constraints/eudora_sch_func.sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+set block [ord::get_db_block]
+
+# PARASITICS OF THE ROUTED PATCH
+# Placement estimates missed the routed patch by far in run 10 (setup -48.5 ps
+# estimated, -1,132 ps extracted), so this round repairs on extracted wires.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $out/5_3_patch.spef
+foreach corner $corners {
+  read_spef -corner $corner $out/5_3_patch.spef
+}
+proc report_slack {label} {
+  puts [format "%s: setup %.1f ps, hold %.1f ps" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+report_slack "Routed patch, extracted"
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1
+report_check_types -max_slew -max_capacitance -violators
+
+# FROZEN CELLS AND NETS
+# Cells that the patch did not add are the frozen layout's. Nets that the
+# patch did not touch are held, so that the resizer buffers only the ECO's
+# own nets. Frozen cells that it sizes get their master back.
+set file [open $out/eco_patch_cells.txt]
+set patch_cells [string trimright [read $file] \n]
+close $file
+set added {}
+foreach line [split $patch_cells \n] {
+  if {[lindex $line 0] eq "added"} { dict set added [lindex $line 1] 1 }
+}
+set file [open $out/eco_patch_nets.txt]
+set patch_nets {}
+foreach name [split [read $file] \n] {
+  if {$name ne ""} { dict set patch_nets $name 1 }
+}
+close $file
+set cells_before [cell_state $block]
+set nets_before [net_state $block]
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $patch_nets [$net getName]]} continue
+  if {[$net getSigType] eq "CLOCK"} continue
+  $net setDoNotTouch 1
+  lappend held $net
+}
+puts "Nets held from repair: [llength $held]"
+
+# REPAIR
+set_routing_layers -signal $signal_route_layers -clock $clock_route_layers
+foreach {layer adjustment} $eco_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+proc repair {args} {
+  if {[catch {{*}$args} message]} { puts "ECO repair stopped: [lindex $args 0]: $message" }
+}
+set moves {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
+repair repair_design -slew_margin $eco_route_slew_margin -max_utilization $max_utilization
+repair repair_timing -setup -setup_margin $eco_route_setup_margin -max_utilization $max_utilization {*}$moves
+unset_dont_use [get_lib_cells $hold_cells]
+repair repair_timing -hold -hold_margin $eco_route_hold_margin -max_utilization $max_utilization {*}$moves
+set_dont_use [get_lib_cells $hold_cells]
+report_slack "After repair, as the resizer estimates"
+foreach net $held {
+  $net setDoNotTouch 0
+}
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $added $name] || ![dict exists $cells_before $name]} continue
+  set master [lindex [dict get $cells_before $name] 0]
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr restored
+  }
+}
+puts "Frozen cells given their master back: $restored"
+global_connect
+
+# LEGALIZATION
+# Every cell placed before this round is locked, so that only the new
+# buffers move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
+      [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global -left $place_pad -right $place_pad
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# CHANGES
+set changes [cell_changes $cells_before [cell_state $block]]
+lassign [touched_nets $block $nets_before [net_state $block] $changes] eco_nets removed_nets
+puts [format "ECO repair: %d cells added, %d resized, %d moved; %d nets to reroute" \
+  [llength [dict get $changes added]] [llength [dict get $changes resized]] \
+  [llength [dict get $changes moved]] [llength $eco_nets]]
+set file [open $out/eco_cells.txt w]
+puts $file $patch_cells
+foreach name [lsort [dict get $changes added]] {
+  puts $file [list added $name [[[$block findInst $name] getMaster] getName]]
+}
+close $file
+set file [open $out/eco_nets.txt w]
+puts $file [join [lsort [concat [dict keys $patch_nets] $eco_nets]] \n]
+close $file
+
+# ROUTE
+if {[llength $eco_nets]} {
+  source flow/eco_route.tcl
+} else {
+  puts "ECO route: no touched nets"
+}
+write_db $out/5_3_eco.odb
