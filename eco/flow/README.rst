@@ -34,9 +34,11 @@ Its fill is removed first and laid again by the fill stage.
      - ``build/eco/flow/1_synth.v``
    * - ``eco-cones``
      - ``eco_1_cones.json`` and ``.rpt``, the changed sinks and the cells to copy
+   * - ``eco-patch``
+     - ``5_3_patch.odb``, patched, placed, repaired on placement estimates and routed
    * - ``eco-route``
-     - ``5_3_eco.odb``, patched, placed, repaired and routed, with ``eco_cells.txt`` and
-       ``eco_nets.txt`` (the touched nets)
+     - ``5_3_eco.odb``, repaired again on extracted parasitics and routed, with
+       ``eco_cells.txt`` and ``eco_nets.txt`` (the touched nets of both rounds)
    * - ``eco-final``
      - ``6_final.odb``, ``.def``, ``.v``, ``.spef`` and ``.gds``
    * - ``eco-report``
@@ -73,8 +75,8 @@ unless its cone is the same in both netlists. Equal patterns are taken as an equ
 and the equivalence check of sign-off proves the result.
 
 A patched net whose patterns equal the output of a frozen gate, and are not almost constant,
-is taken from the layout, provided the layout still holds that gate under its name with a
-master of the same function.
+is taken from the layout, provided the prover shows the two equal and the layout still holds
+that gate under its name with a master of the same function.
 Repair only sizes, buffers, clones and swaps like pins, so such a gate still computes its
 frozen function. The copy stops there, which keeps the patch to the new logic.
 
@@ -94,12 +96,26 @@ Database
   each other, and each flop goes to the gap of its nearest chain that adds the least wire.
 - The resizer works with the untouched frozen nets held. Frozen cells that it sizes get their
   own master back.
+- The incremental global route holds back less capacity than the frozen flow (M2 0.2, M3 0.1,
+  none above). The frozen guides already fill the flow's held-back capacity around the patch,
+  and with the flow's adjustments run 10 routed a net of 30 um bounding box over 344 um of
+  wire, through guides that spanned the whole core height.
 - The nets to reroute are those whose pins changed and those with an M1 or M2 wire over a new
   cell. ``flow/eco_route.tcl`` destroys their wires and routes them. The frozen wires stay
   ordinary nets, which the router may rip up where a new wire needs the room, and the report
   lists every net whose wires changed. Holding them as special nets, as the timing ECO of
   the frozen flow does for a few nets, left 1,176 markers and 128 broken nets on run 07's
   database with several thousand nets to route.
+
+Repair on the routed patch
+--------------------------
+
+``eco/flow/repair_route.tcl`` extracts the routed patch and repairs it as the frozen flow's own
+ECO does: slew and capacitance, then setup at SS and hold at FF, with every net that the patch
+did not touch held and any frozen cell that the resizer sizes given its master back. Cells
+placed before this round are locked, and only the nets that the repair touched are routed
+again. Run 10 had no such round, and its routed patch read setup -1,132 ps at SS where the
+placement estimate had said -48.5 ps.
 
 Limits
 ------

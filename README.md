@@ -121,7 +121,7 @@ VIEWS_INPUT=build/eco/flow` and describe a layout that must not be used.
 ## Tools
 
 The project needs the `signoff` command (sign-off 1.6d), OpenROAD, Yosys with `read_slang`,
-Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform of
+Verilator, Icarus Verilog, KLayout, Python 3 with pytest and python-sat (the ECO's cone proofs), and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. Only `signoff` gives a sign-off
 verdict, and only SIGNOFF PASS counts as signed off. The project's own checks
 (doc/verification.rst) cover only what sign-off does not measure.
