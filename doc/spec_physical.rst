@@ -94,11 +94,16 @@ allows 60 ps at TT. Clock gates sit behind ``sch_clock_gate``, one for each heap
 path and register group, with ``scan_en`` as their test enable.
 
 The plan's targets are an insertion delay under 300 ps and port registers within 30 ps of
-their mean arrival. The port registers meet it, and the insertion delay does not. At SS the
-port buffer takes about 69 ps, the trunk to the middle about 77 ps and the spine about
-117 ps, and the tap with the builder's three levels below it another 105 ps. A tree fed from
-the west pin must reach flops 325 um away, which we estimate sets a floor of 330 to 350 ps at
-placement estimates. The pin position is frozen. The figures of each run are in runs/.
+their mean arrival. The port registers meet it, and the insertion delay does not. Insertion is
+the latest clock pin's late arrival at SS. Early and late arrivals at one corner differ by
+about 12% on this tree, and until run 11 the clock report read the early one, so runs 07 to
+10 give insertion about 55 ps too low. On run 10's final database the latest pin arrives at
+450.9 ps late (395.8 ps early). Along that path the clock input and port buffer take 67 ps,
+the trunk to the middle 69 ps, the spine 115 ps, the balance pads 51 ps (up to 95 ps on other taps), and the tap
+with the builder's three levels below it 149 ps. A straight trunk with repeaters and feeds cut
+by sink count (run 11, third design) came out no faster, since the depth below a tap or gate
+stays at two or three builder levels for 250 sinks as for 1,400 and the east end lies 340 um
+from the west pin. The pin position is frozen. The figures of each run are in runs/.
 
 Once the tree is built, the chains are stitched again by clock leaf (flow/scan_reorder.py), so
 that a shift path joins two flops of one leaf and does not cross the skew between leaves.

@@ -158,7 +158,8 @@ Own checks
      - SLVT cells over 32%, or utilization over 70%
      - ``tests/cases/slvt_heavy``, ``tests/cases/utilization_over``
    * - ``scripts/check_clock_spread.py``
-     - insertion delay over 300 ps, or a section or line of the clock report not understood
+     - insertion delay over 300 ps (the latest clock pin's late arrival, read from the hold
+       checks), or a section or line of the clock report not understood
      - ``tests/cases/clock_insertion_over``, ``tests/cases/clock_report_truncated``
    * - ``scripts/check_floorplan.tcl``
      - a pin, macro row, layer or scan flop breaks the floorplan rules

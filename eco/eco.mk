@@ -48,7 +48,7 @@ $(E)/5_3_patch.sig: $(E)/eco_1_cones.sig FORCE
 	  eco/flow/changes.tcl eco/flow/config.tcl flow/settings.py flow/eco_route.tcl flow/eco_wires.tcl \
 	  $(ROUTE_SETTINGS) constraints/eudora_sch_func.sdc
 $(E)/5_3_eco.sig: $(E)/5_3_patch.sig FORCE
-	@$(SIGN) $@ $< eco/flow/repair_route.tcl eco/flow/changes.tcl eco/flow/config.tcl flow/eco_route.tcl \
+	@$(SIGN) $@ $< eco/flow/extract.tcl eco/flow/repair_route.tcl eco/flow/changes.tcl eco/flow/config.tcl flow/eco_route.tcl \
 	  flow/eco_wires.tcl flow/load.tcl $(ROUTE_SETTINGS) constraints/eudora_sch_func.sdc
 $(E)/5_4_fill.sig: $(E)/5_3_eco.sig FORCE
 	@$(SIGN) $@ $< flow/fill.tcl
@@ -98,6 +98,7 @@ $(E)/5_3_patch.odb: $(E)/5_3_patch.sig | $(E)/eco_1_cones.json
 # REPAIR ON THE ROUTED PATCH
 # Extracted, repaired, and the touched nets routed again
 $(E)/5_3_eco.odb: $(E)/5_3_eco.sig | $(E)/5_3_patch.odb
+	$(RUN_TCL) eco/flow/extract.tcl > $(E)/5_3_patch_extract.log 2>&1 || (tail -20 $(E)/5_3_patch_extract.log; exit 1)
 	$(RUN_TCL) eco/flow/repair_route.tcl > $(E)/5_3_eco.log 2>&1 || (tail -20 $(E)/5_3_eco.log; exit 1)
 
 # FILL, FINAL DATABASE AND GDS

@@ -1,12 +1,12 @@
-# Cells of the frozen layout are locked, so that only new cells move and
-# every other net keeps its pins. Needs $block and $cells_before.
+# Cells of the frozen layout are locked, those resized in place too, so that
+# only new cells move and every other net keeps its pins. Needs $block and
+# $cells_before.
 proc legalize_new_cells {} {
   global block cells_before place_pad
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
-        [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }

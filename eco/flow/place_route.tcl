@@ -6,8 +6,7 @@
 # Frozen nets that the patch left alone are held with dont_touch, so that
 # the resizer buffers only new nets and those that are rerouted anyway. The
 # frozen cells cannot be held the same way, since the resizer then refuses to
-# buffer a net in front of their pins. A frozen cell that the resizer sizes
-# is given its own master back.
+# buffer a net in front of their pins.
 set nets_patched [net_state $block]
 set held {}
 foreach net [$block getNets] {
@@ -44,17 +43,23 @@ set_dont_use [get_lib_cells $hold_cells]
 foreach net $held {
   $net setDoNotTouch 0
 }
+# A frozen cell keeps a new size only where its width, and so its place,
+# stays the same, which sign-off's frozen placement allows.
 set restored 0
+set resized_frozen 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cells_before $name]} continue
-  set master [lindex [dict get $cells_before $name] 0]
-  if {[[$inst getMaster] getName] ne $master} {
-    $inst swapMaster [[ord::get_db] findMaster $master]
+  set master [[ord::get_db] findMaster [lindex [dict get $cells_before $name] 0]]
+  if {[$inst getMaster] eq $master} continue
+  if {[[$inst getMaster] getWidth] == [$master getWidth]} {
+    incr resized_frozen
+  } else {
+    $inst swapMaster $master
     incr restored
   }
 }
-puts "Frozen cells given their master back: $restored"
+puts "Frozen cells resized in place: $resized_frozen, given their master back: $restored"
 global_connect
 legalize_new_cells
 estimate_parasitics -placement

@@ -17,11 +17,11 @@ set block [ord::get_db_block]
 # PARASITICS OF THE ROUTED PATCH
 # Placement estimates missed the routed patch by far in run 10 (setup -48.5 ps
 # estimated, -1,132 ps extracted), so this round repairs on extracted wires.
+# eco/flow/extract.tcl extracts them in a session of its own, since
+# extraction drops the router's patches from the database it works on, and
+# the route below would then start from a million markers.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $out/5_3_patch.spef
 foreach corner $corners {
   read_spef -corner $corner $out/5_3_patch.spef
 }
@@ -36,7 +36,7 @@ report_check_types -max_slew -max_capacitance -violators
 # FROZEN CELLS AND NETS
 # Cells that the patch did not add are the frozen layout's. Nets that the
 # patch did not touch are held, so that the resizer buffers only the ECO's
-# own nets. Frozen cells that it sizes get their master back.
+# own nets.
 set file [open $out/eco_patch_cells.txt]
 set patch_cells [string trimright [read $file] \n]
 close $file
@@ -80,30 +80,36 @@ report_slack "After repair, as the resizer estimates"
 foreach net $held {
   $net setDoNotTouch 0
 }
+# A frozen cell may change size where it keeps its width and place, which
+# sign-off's frozen placement allows. Any other size goes back.
 set restored 0
+set resized_frozen 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $added $name] || ![dict exists $cells_before $name]} continue
-  set master [lindex [dict get $cells_before $name] 0]
-  if {[[$inst getMaster] getName] ne $master} {
-    $inst swapMaster [[ord::get_db] findMaster $master]
+  set master [[ord::get_db] findMaster [lindex [dict get $cells_before $name] 0]]
+  if {[$inst getMaster] eq $master} continue
+  if {[[$inst getMaster] getWidth] == [$master getWidth]} {
+    incr resized_frozen
+  } else {
+    $inst swapMaster $master
     incr restored
   }
 }
-puts "Frozen cells given their master back: $restored"
+puts "Frozen cells resized in place: $resized_frozen, given their master back: $restored"
 global_connect
 
 # LEGALIZATION
-# Every cell placed before this round is locked, so that only the new
-# buffers move.
+# Every cell placed before this round is locked, frozen cells resized in
+# place too, so that only the new buffers and resized ECO cells move.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
-      [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+  if {[dict exists $added $name] &&
+      [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
 }
 set_placement_padding -global -left $place_pad -right $place_pad
 detailed_placement
