@@ -454,7 +454,7 @@ balanced spine ends in eight taps along the centre line, as described in the Eud
 specification, section Clocks. ``hclk`` feeds only the slave and the fabric half of the
 crossing at the west end, so its tree is short.
 
-.. list-table:: Clock insertion
+.. list-table:: Clock insertion (latest and earliest clock pin, late and early arrival)
    :header-rows: 1
    :widths: 46 14 14 26
 
@@ -463,37 +463,21 @@ crossing at the west end, so its tree is short.
      - FF (ps)
      - from
    * - ``clk``, latest clock pin
-     - 395.8
-     - 268.7
-     - run 10, flow
+     - 452.1
+     - 307.0
+     - run 11, flow
    * - ``clk``, earliest clock pin
-     - 344.4
-     - 228.3
-     - run 10, flow
+     - 344.6
+     - 229.3
+     - run 11, flow
    * - ``clk``, spread of the port registers about their mean
-     - 16.7
+     - 17.5
      -
-     - run 10, flow
+     - run 11, flow
    * - ``hclk``, latest clock pin
-     - 112.4
-     - 66.2
-     - run 10, flow
-   * - ``clk`` latency at sign-off
-     - 398.7
-     -
-     - run 10, sign-off ``clocks``
-   * - ``clk`` skew at sign-off
-     - 54.5
-     -
-     - run 10, sign-off ``clocks``
-   * - ``clk`` port skew at sign-off
-     - 29.9
-     -
-     - run 10, sign-off ``clocks``
-   * - ``clk``, worst clock-pin slew at TT
-     - 53.1
-     -
-     - run 10, sign-off ``clocks``
+     - 128.7
+     - 75.5
+     - run 11, flow
 
 Test
 ----
@@ -503,7 +487,7 @@ by clock leaf once the tree is built. Each chain stays within one clock domain, 
 needs a lockup latch. Chain 6 (``scan_in[6]`` to ``scan_out[6]``) holds the ``hclk`` flops
 and shifts on ``hclk``. The other 15 shift on ``clk``.
 
-In run 10 the ``clk`` chains held 649 or 650 flops and the ``hclk`` chain 99, and
+In run 11 the ``clk`` chains held 649 or 650 flops and the ``hclk`` chain 99, and
 ``make scan-flush`` shifted all 16 on the final netlist at their traced length and polarity.
 The kit's scan flop has only an inverted output, so every element inverts and a chain of odd
 length returns its input inverted. The order and polarity of each chain are in the flow's
@@ -608,19 +592,19 @@ activity, and the bumps are the assumed array above.
      - from
    * - static drop at sign-off
      - 1.70% (11.9 mV)
-     - run 10, sign-off ``ir``
+     - run 11, sign-off ``ir``
    * - static drop, flow estimate, VDD and VSS
      - 1.86% and 1.80%
-     - run 10, flow
+     - run 11, flow
    * - power of the block
      - 94.9 mW
-     - run 10, sign-off ``power``
+     - run 11, sign-off ``power``
    * - of which macros, Liberty and locked power
      - 81.7 mW
-     - run 10, sign-off ``power``
+     - run 11, sign-off ``power``
    * - of which the clock network
      - 4.96 mW
-     - run 10, sign-off ``power``
+     - run 11, sign-off ``power``
 
 Hand-off views
 --------------

@@ -120,3 +120,15 @@ uncertainty, ideal clocks before the tree) and FF (hold). Cells are placed cells
      - 0 markers (70 of 350 windows)
      - 62,884
      - 29,860 core
+   * - :doc:`11_clean_call`
+     - 452ae7d (clean call), a4cda75 (late change)
+     - one clean ``make signoff``: GDS, whole sign-off SIGNOFF PASS (28 checks); own clock
+       check fails on insertion (452.1 ps, late arrival); third clock design not adopted;
+       RUNS_ECO
+     - +7.9
+     - 0
+     - +7.3
+     - 0
+     - 0 markers (70 of 350 windows)
+     - 62,884
+     - 29,860 core

@@ -13,7 +13,17 @@ patch = json.load(open(f"{out}/eco_1_cones.json"))
 tech = openroad.Tech()
 design = openroad.Design(tech)
 design.readDb(frozen)
-tcl = design.evalTclString
+
+
+# evalTclString hands a Tcl error back as its result text and goes on, so
+# run 11's patch went on past a router error (DRT-1231) and wrote a half
+# routed database. Every command is caught, and an error stops the stage.
+def tcl(command):
+    if design.evalTclString(f"catch {{{command}}} ::eco_result") != "0":
+        sys.exit(f"ECO: Tcl error: {design.evalTclString('set ::eco_result')}\n  in: {command[:200]}")
+    return design.evalTclString("set ::eco_result")
+
+
 for name in ("common", "floorplan", "place", "cts", "route", "scan", "scan_chains"):
     tcl(f"source flow/config/{name}.tcl")
 tcl("source eco/flow/config.tcl")

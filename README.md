@@ -7,16 +7,15 @@ first under per-channel credits, with a miss warning when the prediction at disp
 deadline. It is one flat ASAP7 block, `eudora_sch`, at 800 MHz, with 18 SRAM macros and about
 63,000 placed cells.
 
-![routed layout, run 10](runs/10_signoff_pass.png)
+![routed layout, run 11](runs/11_clean_call.png)
 
-**Status: `eudora_sch` gives SIGNOFF PASS; the block is not signed off as a whole.** The
-figures below come from run 10 (runs/10_signoff_pass.rst). A clean `make signoff` of commit
-4d0c744 in a fresh clone built the frozen design to its ECO stage, whose check then stopped
-the call. The same clone, brought to commit 012cd49 and resumed by `make signoff`, reran
-only the stages whose inputs had changed and ended `SIGNOFF PASS eudora_sch: 28 passed`.
-The project's own clock check still fails on insertion delay (395.8 ps against 300 ps), and
-no single clean call has given this result. The late change has a routed ECO layout that fails
-its sign-off on function and timing (Open, below).
+**Status: `eudora_sch` gives SIGNOFF PASS from one clean `make signoff`; the block is not
+signed off as a whole.** The figures below come from run 11 (runs/11_clean_call.rst). One call
+of `make signoff` in a fresh clone of commit 452ae7d built the frozen design to GDS and ended
+`SIGNOFF PASS eudora_sch: 28 passed`, with every own check passing except the clock check,
+which fails on insertion delay (452.1 ps at SS against 300 ps, listed after three clock
+designs). That call's late-change half was stopped, since its scripts carried a fault found
+in a trial. STATUS_ECO
 
 ## RTL freeze and outline
 
@@ -34,34 +33,36 @@ after freeze), came from the failing run `test=parked_deadline` and a review fin
 
 ## Targets and results
 
-Frozen design, run 10 (stages to detailed routing from the clean call of 4d0c744, sign-off
-and own checks from the call of 012cd49) unless marked.
+Frozen design, run 11 (one clean call of 452ae7d) unless marked.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| main clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.25 ns, WNS >= 0 | +12.3 ps routed and extracted (sign-off `slack` passes) | run 10 |
-| fabric clock | 2.5 ns | met (sign-off `slack`) | run 10 |
-| hold, every corner, 8 ps | >= 0 | +7.3 ps at FF (sign-off `slack` passes) | run 10 |
-| sustained rate | <= 4.0 cycles per insert and per dispatch | 4.0 and 4.0 (8,000 cycles, 2,000 each) | bench `test=workload`, run 10 |
-| accept to eligible, pop to dispatch | 5 and 6 cycles | accept to `disp_valid` at most 10 cycles at the ports (bound 12); RTL assertions for each | bench `test=latency`, run 10 |
-| parked order | earliest deadline leaves first on a credit | `test=parked_deadline`, `release_worst`, `random_starved` pass | sign-off `bench`, run 10 |
-| SLVT share | <= 32% of cells | 1.8% | `check_layout_figures.py`, run 10 |
-| starting utilization | 52% | 52.0% at the floorplan, 61.1% final | run 10 |
-| size | about 50,000 cells | 62,884 placed cells and 3,987 taps (56,316 synthesized) | run 10 |
-| clock insertion | under 300 ps | 395.8 ps at SS (latest pin), 268.7 ps at FF; run 07's stock tree 417.5 ps | `check_clock_spread.py`, run 10, open |
-| port registers | within 30 ps of the mean | 16.7 ps (flow), 29.9 ps port skew at sign-off, which passes | run 10 |
-| clock-pin slew | 60 ps at TT | 53.1 ps (run 07: 65.2) | sign-off `clocks`, run 10 |
-| hold buffers | | 311 (256 at repair, 55 at global route; run 07: 2,909) | flow logs, run 10 |
-| static IR drop | <= 2% per rail | 1.70% at sign-off at the assumed bump sources (94.9 mW, 81.7 mW of it macros) | run 10 |
-| routing, antennas | clean, signals M1-M7 | 0 router markers; the kit has no antenna rules | run 10 |
-| LVS | clean | clean | run 10 |
-| DRC | clean | 0 markers in the 70 windows checked (run 09: 24 of M8.L.1) | run 10 |
-| electrical | every limit | worst slew 295.8 ps against 320 at SS | run 10 |
-| scan | 16 chains, flushed | 15 of 649-650 flops on `clk`, 1 of 99 on `hclk`; all 16 shift on the final netlist | `scan_flush.py`, run 10 |
-| reset | no control output unknown after reset | none (four-state Icarus) | `check_reset_x.py`, run 10 |
-| coverage | 90% of lines and branches | 99.8% and 99.4% | sign-off, run 10 |
-| mutants | 26 of 30, 14 of 20 | 100% and 75% of control (survivors 102 and 106, argued equivalent) | sign-off draw, run 10 |
-| gate-level simulation | every run on both netlists | 24 of 24 (run 09's miss was a bench fault, doc/verification.rst) | sign-off `gatesim`, run 10 |
+| main clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.25 ns, WNS >= 0 | +7.9 ps routed and extracted (sign-off `slack` passes) | run 11 |
+| fabric clock | 2.5 ns | met (sign-off `slack`) | run 11 |
+| hold, every corner, 8 ps | >= 0 | +7.3 ps at FF (sign-off `slack` passes) | run 11 |
+| sustained rate | <= 4.0 cycles per insert and per dispatch | 4.0 and 4.0 (8,000 cycles, 2,000 each) | bench `test=workload`, run 11 |
+| accept to eligible, pop to dispatch | 5 and 6 cycles | accept to `disp_valid` at most 10 cycles at the ports (bound 12); RTL assertions for each | bench `test=latency`, run 11 |
+| parked order | earliest deadline leaves first on a credit | `test=parked_deadline`, `release_worst`, `random_starved` pass | sign-off `bench`, run 11 |
+| SLVT share | <= 32% of cells | 1.8% | `check_layout_figures.py`, run 11 |
+| starting utilization | 52% | 52.0% at the floorplan, 61.1% final | run 11 |
+| size | about 50,000 cells | 62,884 placed cells and 3,987 taps (56,316 synthesized) | run 11 |
+| clock insertion | under 300 ps | 452.1 ps at SS and 307.0 ps at FF (latest pin, late arrival); fails | `check_clock_spread.py`, run 11, open |
+| port registers | within 30 ps of the mean | 17.5 ps (flow), 29.4 ps port skew at sign-off, which passes | run 11 |
+| clock-pin slew | 60 ps at TT | 52.7 ps | sign-off `clocks`, run 11 |
+| hold buffers | | 311 (256 at repair, 55 at global route; run 07: 2,909) | flow logs, run 11 |
+| static IR drop | <= 2% per rail | 1.70% at sign-off at the assumed bump sources (94.9 mW, 81.7 mW of it macros) | run 11 |
+| routing, antennas | clean, signals M1-M7 | 0 router markers; the kit has no antenna rules | run 11 |
+| LVS | clean | clean | run 11 |
+| DRC | clean | 0 markers in the 70 windows checked | run 11 |
+| electrical | every limit | worst slew 294.6 ps against 320 at SS | run 11 |
+| scan | 16 chains, flushed | 15 of 649-650 flops on `clk`, 1 of 99 on `hclk`; all 16 shift on the final netlist | `scan_flush.py`, run 11 |
+| reset | no control output unknown after reset | none (four-state Icarus) | `check_reset_x.py`, run 11 |
+| coverage | 90% of lines and branches | 99.8% and 99.4% | sign-off, run 11 |
+| mutants | 26 of 30, 14 of 20 | 100% and 90% of control | sign-off draw, run 11 |
+| gate-level simulation | every run on both netlists | 24 of 24 | sign-off `gatesim`, run 11 |
+
+Until run 11 the clock check read each pin's early arrival, so runs 07 to 10 give insertion
+about 55 ps low (run 10: 395.8 ps read so, 450.9 ps late on the same database).
 
 Late change (`eudora_sch_eco`): the patched specification, model, RTL and bench pass lock,
 design, bench, coverage (99.8% and 99.4%) and mutants (100% and 80% of control) in CI (`make
