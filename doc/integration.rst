@@ -650,14 +650,13 @@ Open items
 
 The README gives the current state of each item below and the latest figures.
 
-* The frozen block gives SIGNOFF PASS in run 10, but the block is not signed off as a whole:
-  the own clock check fails on insertion, and no single clean call has produced the result.
-  DRC ran in 70 of the die's 350 windows, and the kit has no antenna rules.
-* The ``clk`` insertion delay (395.8 ps at SS) is over the plan's 300 ps.
-* The late change's layout (``eudora_sch_eco``) is built but fails its sign-off on function
-  (the new register's address decode) and on timing and slew, so its views describe a layout
-  that must not be used. Its ports, outline, pins and macro placement are those of the frozen
-  block, as sign-off's frozen check confirms.
+* The frozen block gives SIGNOFF PASS from one clean call (run 11), but the block is not
+  signed off as a whole: the own clock check fails on insertion. DRC ran in 70 of the die's
+  350 windows, and the kit has no antenna rules.
+* The ``clk`` insertion delay (452.1 ps at SS, late arrival) is over the plan's 300 ps.
+* The late change (``eudora_sch_eco``) has no passing layout. Run 11's ECO route stopped on a
+  router error, and run 10's layout failed its sign-off, so no ECO views should be used.
+  Its ports, outline, pins and macro placement are those of the frozen block.
 * The chip's bump positions are not known, so every drop figure rests on the assumed array.
 * After a channel's first release, a command accepted later with an earlier deadline than
   commands already parked leaves after them, as described in the Eudora-SCH interface,

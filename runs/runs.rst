@@ -124,7 +124,7 @@ uncertainty, ideal clocks before the tree) and FF (hold). Cells are placed cells
      - 452ae7d (clean call), a4cda75 (late change)
      - one clean ``make signoff``: GDS, whole sign-off SIGNOFF PASS (28 checks); own clock
        check fails on insertion (452.1 ps, late arrival); third clock design not adopted;
-       RUNS_ECO
+       late change's route stopped on DRT-1231, no ECO sign-off
      - +7.9
      - 0
      - +7.3

@@ -151,7 +151,13 @@ is not signed off.
   patterns almost never hit, so every read of ``DIE_FLAG`` ends in an error on the ECO
   netlist.
 
-The next steps are patterns that hit every address constant of the decodes (or sign-off's
-points.txt fed back as sinks to copy), placement and buffering of the copied cones with the
-routed congestion in view, repair after the ECO route, and resizing of frozen cells where
-the width allows.
+- Run 11, with the cones proved, the ECO global route's capacity opened and a repair round
+  after the route: from run 10's database (8 threads) the patch routed clean, and extracted
+  it read setup -99.4 ps and hold +7.3 ps before the repair round. From the clean call's
+  frozen database (12 threads) the detailed route stopped on ``DRT-1231`` at
+  ``u_control/credit_write_data[4]_reg/SE``, a frozen pin with no access point beside the
+  new cells. ``patch.py`` went on past the error, since ``evalTclString`` returns an error
+  as text, and the repair round's route stopped on the same pin.
+
+The next steps are to destroy the wires of a pin's net when the router finds no access point
+and to route again, and to run the stage end to end with the checked Tcl calls.

@@ -15,7 +15,9 @@ of `make signoff` in a fresh clone of commit 452ae7d built the frozen design to 
 `SIGNOFF PASS eudora_sch: 28 passed`, with every own check passing except the clock check,
 which fails on insertion delay (452.1 ps at SS against 300 ps, listed after three clock
 designs). That call's late-change half was stopped, since its scripts carried a fault found
-in a trial. STATUS_ECO
+in a trial. Built again at commit a4cda75 by `make eco-signoff` from that call's frozen
+database, the late change's route stopped on a router error (DRT-1231), so `eudora_sch_eco`
+has no sign-off verdict from run 11 (Open, below).
 
 ## RTL freeze and outline
 
@@ -66,42 +68,46 @@ about 55 ps low (run 10: 395.8 ps read so, 450.9 ps late on the same database).
 
 Late change (`eudora_sch_eco`): the patched specification, model, RTL and bench pass lock,
 design, bench, coverage (99.8% and 99.4%) and mutants (100% and 80% of control) in CI (`make
-eco-function`). In run 10 the ECO stage built a routed layout from the frozen final database:
-2,305 cone cells copied, 2,629 cells added and 1,088 removed, 5,756 nets rerouted, 0 router
-markers, no frozen cell moved or resized. Its extracted timing misses by far (setup -1,132.4
-ps at SS, hold -130.9 ps at FF), and its sign-off ends `SIGNOFF FAIL eudora_sch_eco: 23
-passed; failed: gatesim, equiv, rtl, slack, clocks, electrical` (runs/10_signoff_pass.rst,
-section Late change).
+eco-function`). Run 10's ECO layout failed its sign-off on equiv and timing (setup -1,132.4 ps
+at SS). Run 11 found and fixed three causes (runs/11_clean_call.rst, section Late change):
+
+| ECO figure | run 10 | run 11 |
+|---|---|---|
+| changed sinks found | 389 by patterns; 5 AHB registers missed | 389 by patterns, 5 more by SAT proof, 2 undecided and copied |
+| rerouted wire against half-perimeter | 1.70 | 1.26 (ECO global route holds back less capacity) |
+| routed patch, extracted, before repair after the route | setup -1,132.4 ps, hold -130.9 ps | setup -99.4 ps, hold +7.3 ps (trial from run 10's database) |
+| repair on placement estimates | setup -48.5 ps, every resized frozen cell put back | setup +4.8 ps, 82 frozen cells resized at their width and place, 17 put back |
+| routed layout | 0 markers, sign-off FAIL (6 checks) | route stopped on DRT-1231, no sign-off |
 
 ## Open
 
-- Clock insertion: 395.8 ps against 300 (signoff/pending, clock_insertion). The designed
-  trunk and spine bring the clock to the taps in about 220 ps, and three levels of the
-  builder's tree below each tap of about 1,200 sinks add about 130 ps. Two designs were
-  tried (the stock tree, 417.5 ps in run 07, and the trunk and spine since run 08).
-- One clean call: run 10's figures come from a clean call of 4d0c744 that stopped at the
-  frozen ECO stage's check, resumed by `make signoff` at 99a29e4 and 012cd49, and by `make
-  eco-signoff` for the late change. No single clean call has produced them.
-- Late change: the ECO layout exists but misses setup by 1.1 ns and hold by 131 ps after
-  routing, where the estimate at placement was -48.5 ps, and slew fails at 801 pins. The
-  worst path has a net of 67 fF for a single sink about 40 um away. The cone comparison also
-  missed the one-address change of the AHB decode, so equiv, rtl and gatesim fail on the
-  new register (eco/flow/README.rst, State). `eudora_sch_eco` is not signed off, and it is
-  listed in signoff/pending.
+- Clock insertion: 452.1 ps at SS and 307.0 ps at FF against 300 (late arrival of the
+  latest pin, run 11; signoff/pending, clock_insertion). Three designs missed: the stock tree
+  (run 07), the trunk, spine and taps (runs 08 to 11), and a straight trunk with feeds and
+  taps cut by sink count (run 11, not adopted, 489.0 ps against 472.4 at global route). The
+  trunk from the west pin to the east end costs about 240 ps, and the builder puts two or
+  three levels below every tap or gate.
+- One clean call: run 11 is one clean `make signoff` of 452ae7d for the frozen design. Its
+  late-change half was stopped by hand, and the call ended `Terminated` (exit 2); it would
+  have exited 1 on the clock check.
+- Late change: the ECO route of run 11 stopped on `DRT-1231` (a frozen flop's scan-enable
+  pin with no access point beside the new cells). Destroying that net's wires and routing
+  again, as the router's notes advise, is not yet in the ECO route. The patch script had
+  gone on past the error and written a half-routed database; it now stops on any Tcl error,
+  which has not run end to end yet. `eudora_sch_eco` is not signed off, and it is listed in
+  signoff/pending.
 - No document gives the chip's bump positions. The IR figures rest on an assumed array.
 
 ## Release 1.0
 
-Not released. Release 1.0 would be the state of commit 012cd49 and later, with the figures
-of run 10 above. `eudora_sch` gives SIGNOFF PASS, but its own clock check fails, and
-`eudora_sch_eco` is not signed off, so `signoff run --release` was run on neither. The
-integration notes (doc/integration.rst) give the pins, port budgets, clocks, resets, test
-modes, grid and views. `make views` wrote the frozen design's views from run 10's final
-database (GDS, netlist, LEF, Liberty and SPEF at SS, TT and FF, SDC for both modes). It then
-began the ECO layout again, because sign-off's record had changed the patched tree's
-signature (fixed in c775c4f), and was stopped. The ECO's views were written from its failing
-layout with `make -f flow/views.mk views-one VIEWS_NAME=eudora_sch_eco
-VIEWS_INPUT=build/eco/flow` and describe a layout that must not be used.
+Not released. `eudora_sch` gives SIGNOFF PASS from one clean call (run 11, commit 452ae7d),
+but its own clock check fails, and `eudora_sch_eco` has no passing layout, so `signoff run
+--release` was run on neither. The integration notes (doc/integration.rst) give the pins,
+port budgets, clocks, resets, test modes, grid and views. The frozen design's views were
+written from run 11's final database with `make -f flow/views.mk views-one
+VIEWS_NAME=eudora_sch VIEWS_INPUT=build/flow` (GDS, netlist, LEF, Liberty and SPEF at SS, TT
+and FF, SDC for both modes). `make views` as a whole was not run in run 11, since its ECO half
+needs the ECO layout, and no ECO views were written from run 11.
 
 ## Layout of the repository
 
