@@ -42,8 +42,9 @@ Calls
        TT and FF, SDC for both modes)
    * - 4
      - a4cda75
-     - the ECO stages after the patch run by hand on an earlier routed patch (section Late
-       change, Hand run)
+     - the ECO stages after the patch run by hand on the trial's routed patch, then sign-off
+       without ``--record``: ``SIGNOFF FAIL eudora_sch_eco (not signed off): 27 passed;
+       failed: slack, electrical, record`` (section Late change, Hand run)
 
 Frozen design
 -------------
@@ -250,3 +251,57 @@ on 8 threads had routed clean with no such error. The router's own advice for th
 an ECO is to destroy the wires of the pin's net too and route again, which the ECO route does
 not do yet. The patch script now catches every Tcl command and stops on an error (commit
 after a4cda75), which has not yet run end to end.
+
+**Hand run.** To see what the repair round gives on a clean route, the stages after the patch
+were run by hand with commit a4cda75's scripts (extraction, repair round, fill, final
+database, GDS, ECO report, clock report) on the patch that the trial had routed clean from
+run 10's frozen database with commit 55cf370 (8 threads, every resized frozen cell put back).
+Sign-off ran on it without ``--record``. None of this was built by ``make``, and it does not
+start from run 11's frozen database, so it signs nothing off.
+
+.. code-block:: text
+
+   Routed patch, extracted: setup -99.4 ps, hold 7.3 ps
+   After repair, as the resizer estimates: setup -16.3 ps, hold 7.3 ps
+   Frozen cells resized in place: 28, given their master back: 19
+   ECO route: 365 nets rerouted (342 wires destroyed), 0 unrouted, ... 0 violations
+   SIGNOFF FAIL eudora_sch_eco (not signed off): 27 passed; failed: slack, electrical, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - check or figure
+     - run 10
+     - run 11, hand run
+   * - equiv, rtl, gatesim
+     - fail (5 AHB registers)
+     - pass (24 of 24 runs in gatesim)
+   * - setup, SS
+     - -1,132.4 ps, 391 endpoints
+     - -79.1 ps, 90 endpoints
+   * - hold, FF
+     - -130.9 ps
+     - +7.3 ps
+   * - slew at SS
+     - 801 pins over, worst 1,354 ps
+     - 16 pins over, worst 355.3 ps against 320
+   * - clock-pin slew at TT
+     - 482.3 ps at 16 new flops
+     - 53.1 ps (clocks passes)
+   * - drc, lvs, routing, frozen
+     - pass
+     - pass (0 markers, outline, pins, order and placement kept)
+   * - cells added, removed, resized, nets rerouted
+     - 2,629, 1,088, 0, 5,756
+     - 2,671, 1,114, 28, 6,140 (sign-off's own count: 7,232)
+
+``record`` fails because runs/signoff.csv still holds run 10's ECO figures, which this run
+was compared with and did not replace. The worst setup path runs from
+``u_predictor/u_update.write_word[33]_reg`` through 26 levels of copied logic, a carry of
+OR3 gates already in SLVT, into ``u_state_b``'s write data, and the macro's clock arrives
+59 ps before the launching flop's. The ECO can only size and buffer there. A faster adder
+in the patched RTL or clock skew at the state macros would be the next step; neither was
+tried.
+
+Not run: ``make views`` for the ECO, ``signoff run --release`` on either design.

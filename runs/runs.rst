@@ -124,7 +124,8 @@ uncertainty, ideal clocks before the tree) and FF (hold). Cells are placed cells
      - 452ae7d (clean call), a4cda75 (late change)
      - one clean ``make signoff``: GDS, whole sign-off SIGNOFF PASS (28 checks); own clock
        check fails on insertion (452.1 ps, late arrival); third clock design not adopted;
-       late change's route stopped on DRT-1231, no ECO sign-off
+       late change's route stopped on DRT-1231; hand run after a clean route: SIGNOFF FAIL
+       eudora_sch_eco, 27 passed (setup -79.1 ps, slew at 16 pins)
      - +7.9
      - 0
      - +7.3

@@ -157,7 +157,12 @@ is not signed off.
   frozen database (12 threads) the detailed route stopped on ``DRT-1231`` at
   ``u_control/credit_write_data[4]_reg/SE``, a frozen pin with no access point beside the
   new cells. ``patch.py`` went on past the error, since ``evalTclString`` returns an error
-  as text, and the repair round's route stopped on the same pin.
+  as text, and the repair round's route stopped on the same pin. The stages after the patch,
+  run by hand on the clean route from run 10's database, gave a layout that passes equiv,
+  rtl, gatesim, clocks, drc and frozen but misses setup by 79.1 ps (a 26-level carry of the
+  suspend addition into ``u_state_b``) and slew at 16 pins.
 
 The next steps are to destroy the wires of a pin's net when the router finds no access point
-and to route again, and to run the stage end to end with the checked Tcl calls.
+and to route again, to run the stage end to end with the checked Tcl calls, and to shorten
+the suspend addition's carry (a faster adder in the patched RTL, or later clocks at the state
+macros).

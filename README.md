@@ -17,7 +17,9 @@ which fails on insertion delay (452.1 ps at SS against 300 ps, listed after thre
 designs). That call's late-change half was stopped, since its scripts carried a fault found
 in a trial. Built again at commit a4cda75 by `make eco-signoff` from that call's frozen
 database, the late change's route stopped on a router error (DRT-1231), so `eudora_sch_eco`
-has no sign-off verdict from run 11 (Open, below).
+has no sign-off verdict from a make run. The same scripts, run by hand after an earlier
+routed patch, gave `SIGNOFF FAIL eudora_sch_eco: 27 passed; failed: slack, electrical,
+record` (Open, below).
 
 ## RTL freeze and outline
 
@@ -77,7 +79,8 @@ at SS). Run 11 found and fixed three causes (runs/11_clean_call.rst, section Lat
 | rerouted wire against half-perimeter | 1.70 | 1.26 (ECO global route holds back less capacity) |
 | routed patch, extracted, before repair after the route | setup -1,132.4 ps, hold -130.9 ps | setup -99.4 ps, hold +7.3 ps (trial from run 10's database) |
 | repair on placement estimates | setup -48.5 ps, every resized frozen cell put back | setup +4.8 ps, 82 frozen cells resized at their width and place, 17 put back |
-| routed layout | 0 markers, sign-off FAIL (6 checks) | route stopped on DRT-1231, no sign-off |
+| routed layout, `make eco-signoff` | 0 markers, sign-off FAIL (6 checks) | route stopped on DRT-1231, no sign-off |
+| hand run of the stages after the patch (not by make, from run 10's frozen database) | | 0 markers; equiv, rtl, gatesim, clocks, drc, lvs and frozen pass; setup -79.1 ps at SS (90 endpoints), slew 355.3 ps at 16 pins, hold +7.3 ps |
 
 ## Open
 
@@ -94,8 +97,10 @@ at SS). Run 11 found and fixed three causes (runs/11_clean_call.rst, section Lat
   pin with no access point beside the new cells). Destroying that net's wires and routing
   again, as the router's notes advise, is not yet in the ECO route. The patch script had
   gone on past the error and written a half-routed database; it now stops on any Tcl error,
-  which has not run end to end yet. `eudora_sch_eco` is not signed off, and it is listed in
-  signoff/pending.
+  which has not run end to end yet. On a clean route (hand run) the ECO still misses setup
+  by 79.1 ps: the suspend addition in the predictor is a 26-level carry into `u_state_b`,
+  whose clock arrives 59 ps before the launching flop's, and 16 pins miss the slew limit.
+  `eudora_sch_eco` is not signed off, and it is listed in signoff/pending.
 - No document gives the chip's bump positions. The IR figures rest on an assumed array.
 
 ## Release 1.0
