@@ -1,5 +1,5 @@
-Run 11: one clean call, third clock design, ECO repaired after its route
-=========================================================================
+Run 11: one clean call, a third clock design, the late change's repair round
+============================================================================
 
 ``make signoff THREADS=12 FLOW_THREADS=12`` in a fresh clone of commit 452ae7d, with an empty
 build folder, built the frozen design from RTL to GDS, ran the whole sign-off with

@@ -147,8 +147,9 @@ verdict, and only SIGNOFF PASS counts as signed off. The project's own checks
   placement, the floorplan check with its failing case, and `signoff run --early` on the
   placed database, and the same function checks on the late change's patched copy (`make
   eco-function`). `.ci/run` installs what it needs and calls it (about 15 minutes).
-- `make signoff` builds the design from a clean checkout to GDS in `build/flow/` (in run 10,
-  90 minutes on 12 threads to the ECO stage, and about 2 hours in all with sign-off), runs the whole `signoff run --record`, the own checks on the final
+- `make signoff` builds the design from a clean checkout to GDS in `build/flow/` (in run 11,
+  2 hours 4 minutes on 12 threads to the end of the frozen design's sign-off and own checks,
+  with other runs beside it), runs the whole `signoff run --record`, the own checks on the final
   database, the scan flush on the final netlist and every bad input, and then the late change
   (`make eco-signoff`): the ECO layout from the frozen final database in `build/eco/flow/`,
   `signoff run signoff/eudora_sch_eco.toml --record`, the reset check on the patched RTL, the
