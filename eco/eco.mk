@@ -45,10 +45,10 @@ $(E)/eco_1_cones.sig: $(E)/1_synth.sig FORCE
 	  ECO_MAX_PATCH_CELLS=$(ECO_MAX_PATCH_CELLS)
 $(E)/5_3_patch.sig: $(E)/eco_1_cones.sig FORCE
 	@$(SIGN) $@ $< $(FROZEN_ODB) eco/flow/patch.py eco/flow/legalize.tcl eco/flow/place_route.tcl \
-	  eco/flow/changes.tcl eco/flow/config.tcl flow/settings.py flow/eco_route.tcl flow/eco_wires.tcl \
+	  eco/flow/changes.tcl eco/flow/config.tcl eco/flow/route.tcl flow/settings.py flow/eco_route.tcl flow/eco_wires.tcl \
 	  $(ROUTE_SETTINGS) constraints/eudora_sch_func.sdc
 $(E)/5_3_eco.sig: $(E)/5_3_patch.sig FORCE
-	@$(SIGN) $@ $< eco/flow/extract.tcl eco/flow/repair_route.tcl eco/flow/changes.tcl eco/flow/config.tcl flow/eco_route.tcl \
+	@$(SIGN) $@ $< eco/flow/extract.tcl eco/flow/repair_route.tcl eco/flow/changes.tcl eco/flow/config.tcl eco/flow/route.tcl flow/eco_route.tcl \
 	  flow/eco_wires.tcl flow/load.tcl $(ROUTE_SETTINGS) constraints/eudora_sch_func.sdc
 $(E)/5_4_fill.sig: $(E)/5_3_eco.sig FORCE
 	@$(SIGN) $@ $< flow/fill.tcl

@@ -9,6 +9,7 @@ set eco_leaf_extra_sinks 3
 # gap to extraction.
 set eco_setup_repair_margin 20         ;# ps
 set eco_hold_repair_margin 10          ;# ps
+set eco_slew_repair_margin 15          ;# % under the limit
 
 # ROUTE
 # Several thousand nets are rerouted, and with every other wire held as a
@@ -25,8 +26,16 @@ set eco_hold_other_nets 0
 set eco_layer_adjustments {M2 0.2 M3 0.1 M4 0 M5 0 M6 0 M7 0}
 
 # REPAIR AFTER THE ROUTE
-# On extracted parasitics, at SS (setup) and FF (hold), with the slew kept
-# under sign-off's limit as in the frozen flow's own ECO.
-set eco_route_slew_margin 2            ;# % under the limit
+# On extracted parasitics, at SS (setup) and FF (hold). repair_design judges
+# slew on its own wire estimate, which run 11's hand run found short of the
+# routed wires: with a margin of 2% sign-off read up to 355.3 ps at 16 pins
+# against the limit of 320 (the program flags' outputs and new gates of the
+# predictor), so the margin covers that gap.
+set eco_route_slew_margin 15           ;# % under the limit
 set eco_route_setup_margin 5           ;# ps
 set eco_route_hold_margin 3            ;# ps
+
+# ROUTE ATTEMPTS
+# Routes of the ECO that may stop on a pin without access point (DRT-1231)
+# before the stage fails (eco/flow/route.tcl)
+set eco_route_attempts 3

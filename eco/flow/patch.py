@@ -716,10 +716,12 @@ tcl("source eco/flow/crossing.tcl")
 tcl("set eco_crossing_nets [nets_over_cells $block [dict get $changes added]]")
 print(f"Nets with M1 or M2 wires over new cells, rerouted too: {tcl('llength $eco_crossing_nets')}")
 tcl("set eco_nets [lsort -unique [concat $eco_nets $eco_crossing_nets]]")
+
+# ROUTE
+tcl("set eco_added {}")
+tcl("foreach name [dict get $changes added] { dict set eco_added $name 1 }")
+tcl("source eco/flow/route.tcl")
 tcl("""set file [open $out/eco_nets.txt w]
 puts $file [join [lsort [concat $eco_nets $removed_nets]] \\n]
 close $file""")
-
-# ROUTE
-tcl("source flow/eco_route.tcl")
 tcl("write_db $out/5_3_patch.odb")

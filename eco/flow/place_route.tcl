@@ -35,7 +35,7 @@ proc repair {args} {
   if {[catch {{*}$args} message]} { puts "ECO repair stopped: [lindex $args 0]: $message" }
 }
 set moves {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
-repair repair_design -max_utilization $max_utilization
+repair repair_design -slew_margin $eco_slew_repair_margin -max_utilization $max_utilization
 repair repair_timing -setup -setup_margin $eco_setup_repair_margin -max_utilization $max_utilization {*}$moves
 unset_dont_use [get_lib_cells $hold_cells]
 repair repair_timing -hold -hold_margin $eco_hold_repair_margin -max_utilization $max_utilization {*}$moves

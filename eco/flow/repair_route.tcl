@@ -130,14 +130,16 @@ foreach name [lsort [dict get $changes added]] {
   puts $file [list added $name [[[$block findInst $name] getMaster] getName]]
 }
 close $file
-set file [open $out/eco_nets.txt w]
-puts $file [join [lsort [concat [dict keys $patch_nets] $eco_nets]] \n]
-close $file
 
 # ROUTE
 if {[llength $eco_nets]} {
-  source flow/eco_route.tcl
+  set eco_added $added
+  foreach name [dict get $changes added] { dict set eco_added $name 1 }
+  source eco/flow/route.tcl
 } else {
   puts "ECO route: no touched nets"
 }
+set file [open $out/eco_nets.txt w]
+puts $file [join [lsort -unique [concat [dict keys $patch_nets] $eco_nets]] \n]
+close $file
 write_db $out/5_3_eco.odb
