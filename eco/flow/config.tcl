@@ -39,3 +39,11 @@ set eco_route_hold_margin 3            ;# ps
 # Routes of the ECO that may stop on a pin without access point (DRT-1231)
 # before the stage fails (eco/flow/route.tcl)
 set eco_route_attempts 3
+
+# LAST SETUP MISSES (eco/flow/vt_swap.tcl)
+# LVT gates on paths under the margin at SS take their SLVT twin, round by
+# round, where their pins keep the guard of hold slack.
+set eco_vt_setup_margin 10             ;# ps
+set eco_vt_hold_guard 20               ;# ps
+set eco_vt_paths 1000                  ;# paths a round, one an endpoint
+set eco_vt_rounds 8

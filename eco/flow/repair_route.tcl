@@ -142,4 +142,4 @@ if {[llength $eco_nets]} {
 set file [open $out/eco_nets.txt w]
 puts $file [join [lsort -unique [concat [dict keys $patch_nets] $eco_nets]] \n]
 close $file
-write_db $out/5_3_eco.odb
+write_db $out/5_3_repair.odb

@@ -1,0 +1,102 @@
+# LAST SETUP MISSES BY THRESHOLD VOLTAGE
+# The routed, repaired ECO database with its own extraction. Each round takes
+# the paths that miss setup at SS by less than the margin, and swaps every
+# LVT gate on them for its SLVT twin. The twins have the same footprint and
+# pins, so no wire changes and the extraction stays valid: this timing is
+# the routed timing, not an estimate. A gate whose pins have less hold slack
+# than the guard keeps its flavour, since the swap makes it faster at FF too.
+# Flops, clock gates, clock buffers and macros are left alone.
+#
+# Run 11's hand run showed why the step is needed: the repair round judged
+# setup on estimates at -16.3 ps and sign-off read -79.1 ps on the rerouted
+# wires, in paths of 20 to 30 gates (the suspend addition into u_state_b,
+# and the update stage's paths from the latency table, which the ECO's new
+# loads slowed by some 50 ps). Cells are never resized or moved here.
+source flow/config/common.tcl
+source eco/flow/config.tcl
+set out $::env(FLOW_BUILD)
+set stage_input $::env(ECO_VT_INPUT)
+source flow/load.tcl
+set ::clock_tree_built 1
+read_sdc constraints/eudora_sch_func.sdc
+set_propagated_clock [all_clocks]
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+foreach corner $corners {
+  read_spef -corner $corner $::env(ECO_VT_SPEF)
+}
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc report_slack {label} {
+  puts [format "%s, extracted: setup %.1f ps, hold %.1f ps" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+report_slack "Before the swaps"
+
+# The SLVT twin of an LVT gate, or "" where there is none of the same width
+proc twin {inst} {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {![regexp {^(.*)_ASAP7_75t_L$} $name -> base]} { return "" }
+  if {[$master isSequential] || [$master isBlock] || [string match ICG* $base]} { return "" }
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"} { return "" }
+  set other [$::db findMaster ${base}_ASAP7_75t_SL]
+  if {$other eq "NULL" || [$other getWidth] != [$master getWidth]} { return "" }
+  return $other
+}
+
+# The least hold slack on a gate's pins, in ps
+proc hold_slack {cell} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+set swaps {}
+set refused {}
+for {set round 1} {$round <= $eco_vt_rounds} {incr round} {
+  set ends [find_timing_paths -path_delay max -corner ss -group_path_count $eco_vt_paths -endpoint_path_count 1 \
+    -slack_max $eco_vt_setup_margin]
+  set candidates {}
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq ""} continue
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst eq "NULL"} { error "ECO Vt swap: no instance [get_full_name $cell] in the database" }
+      dict set candidates [$inst getName] [list $inst $cell]
+    }
+  }
+  set count 0
+  dict for {name found} $candidates {
+    lassign $found inst cell
+    set other [twin $inst]
+    if {$other eq ""} continue
+    if {[hold_slack $cell] < $eco_vt_hold_guard} {
+      dict set refused $name 1
+      continue
+    }
+    lappend swaps [list $name [[$inst getMaster] getName] [$other getName]]
+    $inst swapMaster $other
+    incr count
+  }
+  puts [format "Vt round %d: %d paths under %.1f ps, %d gates swapped" $round [llength $ends] $eco_vt_setup_margin $count]
+  if {$count == 0} break
+}
+report_slack "After the swaps"
+report_checks -path_delay max -corner ss -group_path_count 3 -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -corner ff -group_path_count 3 -digits 1
+
+set file [open $::env(ECO_VT_REPORT) w]
+puts $file "# Gates swapped from LVT to SLVT on the ECO's routed database (eco/flow/vt_swap.tcl)"
+foreach swap $swaps {
+  puts $file $swap
+}
+close $file
+puts "Vt swaps: [llength $swaps] gates, [dict size $refused] refused for hold"
+write_db $::env(ECO_VT_OUTPUT)
