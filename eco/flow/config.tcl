@@ -47,3 +47,9 @@ set eco_vt_setup_margin 10             ;# ps
 set eco_vt_hold_guard 20               ;# ps
 set eco_vt_paths 1000                  ;# paths a round, one an endpoint
 set eco_vt_rounds 8
+
+# WRITE CLOCK PADS (eco/flow/patch.py)
+# Pad buffers on the write clock of each die-state copy, against run 11's
+# setup misses at SS into its write pins (u_state_a 53.8 ps, u_state_b 79.1
+# ps) at about 23 ps a pad, with some 35 ps to spare.
+set eco_write_clock_pads {u_predictor/u_state_a.u_macro 4 u_predictor/u_state_b.u_macro 5}

@@ -669,6 +669,60 @@ if leaf_buffers:
     for name in sorted(clock_joins) + leaf_buffers:
         print(f"Clock leaf {name} after the new leaf buffers: {float(tcl(f'clock_pin_slew {{{name}}}')):.1f} ps")
 
+# WRITE CLOCK OF THE DIE-STATE MACROS
+# The suspend addition runs in W, from the W registers west of the latency
+# macros to the write pins of both die-state copies, 45 to 80 um east of them.
+# ABC maps it as a carry chain of some 22 gates whatever its delay target, and
+# the gates are SLVT already: run 11's hand run missed setup at SS by 79.1 ps
+# into u_state_b and 53.8 ps into u_state_a, where the macros' clocks arrive
+# some 60 ps before the registers'. Each copy's write clock therefore takes
+# pad buffers of the tree's own kind (flow/config/cts.tcl, about 23 ps each
+# at SS) between its macro clock buffer and wclk; the read clock, which
+# starts the update stage's paths, stays as it is. The write pins lose as
+# much hold, so their nets are not held from the hold repair.
+pad_master = master(setting("clock_pad_buffer"))
+write_clock_pads = items("$eco_write_clock_pads")
+write_pin_nets = set()
+padded = []
+for macro_name, count in zip(write_clock_pads[0::2], write_clock_pads[1::2]):
+    macro = block.findInst(macro_name)
+    if macro is None or not macro.getMaster().isBlock():
+        sys.exit(f"ECO: no macro {macro_name} for write clock pads")
+    clock_pin = macro.findITerm("wclk")
+    feed = clock_pin.getNet()
+    if feed is None or feed.getSigType() != "CLOCK":
+        sys.exit(f"ECO: {macro_name}/wclk is not on a clock net")
+    box = clock_pin.getBBox()
+    x = box.xMin() - 2 * pad_master.getWidth()
+    y = (box.yMin() + box.yMax()) // 2
+    clock_pin.disconnect()
+    net = feed
+    for index in range(int(count)):
+        pad = odb.dbInst_create(block, pad_master, unique(f"{macro_name}_write_clock_pad_{index}", block.findInst))
+        pad.findITerm("A").connect(net)
+        net = odb.dbNet_create(block, unique(f"{macro_name}_write_clock_{index}", block.findNet))
+        net.setSigType("CLOCK")
+        pad.findITerm("Y").connect(net)
+        pad.setLocation(x - index * pad_master.getWidth(), y)
+        pad.setPlacementStatus("PLACED")
+        padded.append(pad)
+    clock_pin.connect(net)
+    for iterm in macro.getITerms():
+        pin = iterm.getMTerm().getName()
+        if pin.startswith(("wdata_in", "waddr_in", "wen_in", "wmask_in")) and iterm.getNet() is not None:
+            write_pin_nets.add(iterm.getNet().getName())
+if padded:
+    tcl("global_connect")
+    tcl("legalize_new_cells")
+    tcl("estimate_parasitics -placement")
+    for macro_name in write_clock_pads[0::2]:
+        read = float(tcl(f"get_property [get_pins {{{macro_name}/rclk}}] arrival_max_rise"))
+        write = float(tcl(f"get_property [get_pins {{{macro_name}/wclk}}] arrival_max_rise"))
+        print(f"Write clock of {macro_name}: {write - read:.1f} ps after its read clock at SS (placement estimate)")
+tcl("set eco_write_pin_nets {}")
+for name in sorted(write_pin_nets):
+    tcl(f"lappend eco_write_pin_nets {{{name}}}")
+
 # REPORT OF THE PATCH
 with open(f"{out}/eco_2_patch.rpt", "w") as report:
     print(f"registers added  {len(added_registers)}", file=report)
@@ -678,6 +732,7 @@ with open(f"{out}/eco_2_patch.rpt", "w") as report:
     print(f"clock leaves     {len(clock_joins)} take "
           f"{sum(len(terms) for _, terms in clock_joins.values())} flops", file=report)
     print(f"leaf buffers     {len(leaf_buffers)}", file=report)
+    print(f"write clock pads {len(padded)}", file=report)
     print("\nSCAN CHAINS (flops before, after)", file=report)
     for chain in chains:
         print(f"  {chain['index']:3d} {chain['domain']:>5} {lengths_before[chain['index']]:5d} "

@@ -6,13 +6,14 @@
 # Frozen nets that the patch left alone are held with dont_touch, so that
 # the resizer buffers only new nets and those that are rerouted anyway. The
 # frozen cells cannot be held the same way, since the resizer then refuses to
-# buffer a net in front of their pins.
+# buffer a net in front of their pins. The nets on the write pins of macros
+# whose write clock took pads are not held either (eco/flow/patch.py).
 set nets_patched [net_state $block]
 set held {}
 foreach net [$block getNets] {
   set name [$net getName]
   if {![$net isSpecial] && [dict exists $nets_before $name] && ![$net isDoNotTouch] &&
-      [dict get $nets_before $name] eq [dict get $nets_patched $name]} {
+      [dict get $nets_before $name] eq [dict get $nets_patched $name] && $name ni $eco_write_pin_nets} {
     $net setDoNotTouch 1
     lappend held $net
   }

@@ -52,9 +52,20 @@ foreach name [split [read $file] \n] {
 close $file
 set cells_before [cell_state $block]
 set nets_before [net_state $block]
+# The nets on the write pins of macros whose write clock took pads lost hold
+# slack to the pads, and stay open to the hold repair too.
+set write_pin_nets {}
+foreach {name count} $eco_write_clock_pads {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[regexp {^(wdata_in|waddr_in|wen_in|wmask_in)} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      dict set write_pin_nets [[$iterm getNet] getName] 1
+    }
+  }
+}
 set held {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $patch_nets [$net getName]]} continue
+  if {[dict exists $write_pin_nets [$net getName]]} continue
   if {[$net getSigType] eq "CLOCK"} continue
   $net setDoNotTouch 1
   lappend held $net
