@@ -37,8 +37,10 @@ Its fill is removed first and laid again by the fill stage.
    * - ``eco-patch``
      - ``5_3_patch.odb``, patched, placed, repaired on placement estimates and routed
    * - ``eco-route``
-     - ``5_3_eco.odb``, repaired again on extracted parasitics and routed, with
-       ``eco_cells.txt`` and ``eco_nets.txt`` (the touched nets of both rounds)
+     - ``5_3_repair.odb``, repaired again on extracted parasitics and routed, with
+       ``eco_cells.txt`` and ``eco_nets.txt`` (the touched nets of both rounds); then
+       ``5_3_eco.odb``, the same layout extracted again with LVT gates on the last failing
+       paths swapped for SLVT (``eco_vt_swaps.txt``)
    * - ``eco-final``
      - ``6_final.odb``, ``.def``, ``.v``, ``.spef`` and ``.gds``
    * - ``eco-report``
@@ -100,8 +102,23 @@ Database
   none above). The frozen guides already fill the flow's held-back capacity around the patch,
   and with the flow's adjustments run 10 routed a net of 30 um bounding box over 344 um of
   wire, through guides that spanned the whole core height.
-- The nets to reroute are those whose pins changed and those with an M1 or M2 wire over a new
-  cell. ``flow/eco_route.tcl`` destroys their wires and routes them. The frozen wires stay
+- Each die-state copy's write clock takes pad buffers (4 on ``u_state_a``, 5 on
+  ``u_state_b``, ``eco_write_clock_pads``), of the kind that the clock tree balances its
+  branches with, between the macro's clock buffer and ``wclk``. The suspend addition runs in
+  W from the W registers, west of the latency macros, to the write pins 45 to 80 um east of
+  them, and ABC maps it as a carry chain of some 22 gates whatever its delay target (targets
+  from 40 to 1,250 gave the same netlist). In run 11's hand run it missed setup at SS by
+  79.1 ps into ``u_state_b`` and 53.8 ps into ``u_state_a`` with every gate SLVT already. The
+  read clock, which starts the update stage's paths, keeps its arrival. The write pins lose
+  as much hold (32 to 58 ps of slack at FF before), so their nets stay open to both hold
+  repairs.
+- The nets to reroute are those whose pins changed, those with an M1 or M2 wire over a new
+  cell, and every other signal net on a frozen cell that has a pin on one of them (clock nets
+  left out). The last were added after run 11's route stopped with ``DRT-1231``: the router
+  had ripped up the scan-enable net of a frozen flop whose scan input and clock it was
+  rerouting, and found no access point for that pin. Should the router still stop so, the
+  named pins' nets lose their wires, keep their guides, and the route runs again, up to
+  three times (``eco/flow/route.tcl``). ``flow/eco_route.tcl`` destroys their wires and routes them. The frozen wires stay
   ordinary nets, which the router may rip up where a new wire needs the room, and the report
   lists every net whose wires changed. Holding them as special nets, as the timing ECO of
   the frozen flow does for a few nets, left 1,176 markers and 128 broken nets on run 07's
@@ -116,6 +133,19 @@ did not touch held and any frozen cell that the resizer sizes given its master b
 placed before this round are locked, and only the nets that the repair touched are routed
 again. Run 10 had no such round, and its routed patch read setup -1,132 ps at SS where the
 placement estimate had said -48.5 ps.
+
+Last setup misses
+-----------------
+
+``eco/flow/vt_swap.tcl`` reads the repaired, routed database with its own extraction. Each
+round takes the paths that miss setup at SS by less than 10 ps and swaps every LVT gate on
+them for its SLVT twin, which has the same footprint and pins, so no wire changes and the
+extraction stays valid. A gate whose pins have under 20 ps of hold slack keeps its flavour.
+Flops, clock gates, clock buffers and macros are left alone. On run 11's hand-run database
+one round swapped 376 gates and took the update stage's paths from the latency table
+(-48.5 ps, slowed by the ECO's new loads on frozen nets and a macro clock 20 ps later) and
+the dispatch unit's (-24.7 ps) over the margin; the paths into the die-state macros, whose
+gates were SLVT already, stayed at -79.4 ps.
 
 Limits
 ------
