@@ -5,7 +5,9 @@
 # pins, so no wire changes and the extraction stays valid: this timing is
 # the routed timing, not an estimate. A gate whose pins have less hold slack
 # than the guard keeps its flavour, since the swap makes it faster at FF too.
-# Flops, clock gates, clock buffers and macros are left alone.
+# Flops count as gates here: a launching flop's clock-to-output is part of
+# the path (run 12's worst path started at an LVT flop after 22 SLVT gates).
+# Clock gates, clock buffers and macros are left alone.
 #
 # Run 11's hand run showed why the step is needed: the repair round judged
 # setup on estimates at -16.3 ps and sign-off read -79.1 ps on the rerouted
@@ -39,7 +41,7 @@ proc twin {inst} {
   set master [$inst getMaster]
   set name [$master getName]
   if {![regexp {^(.*)_ASAP7_75t_L$} $name -> base]} { return "" }
-  if {[$master isSequential] || [$master isBlock] || [string match ICG* $base]} { return "" }
+  if {[$master isBlock] || [string match ICG* $base]} { return "" }
   set output [$inst getFirstOutput]
   if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"} { return "" }
   set other [$::db findMaster ${base}_ASAP7_75t_SL]
@@ -89,6 +91,7 @@ for {set round 1} {$round <= $eco_vt_rounds} {incr round} {
   if {$count == 0} break
 }
 report_slack "After the swaps"
+report_checks -path_delay max -sort_by_slack -group_path_count 1 -endpoint_path_count 1 -digits 1
 report_checks -path_delay max -corner ss -group_path_count 3 -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -corner ff -group_path_count 3 -digits 1
 
