@@ -133,3 +133,15 @@ uncertainty, ideal clocks before the tree) and FF (hold). Cells are placed cells
      - 0 markers (70 of 350 windows)
      - 62,884
      - 29,860 core
+   * - :doc:`12_eco_make`
+     - ad41bcd (``make signoff``), 9792bd1 (``make eco-signoff``)
+     - frozen SIGNOFF PASS (28) again from run 11's build; late change from make to GDS:
+       SIGNOFF FAIL eudora_sch_eco, 28 passed, failed slack only (setup -10.1 ps at one
+       endpoint, hold -3.7 ps at one)
+     - -10.1 (ECO)
+     - -10.1
+     - -3.7
+     - 0
+     - 0 markers (70 of 350 windows)
+     - 64,695 (ECO)
+     - 29,860 core

@@ -157,8 +157,8 @@ Limits
 State
 -----
 
-The stages run end to end and build a routed ECO layout, but its timing misses by far, so it
-is not signed off.
+The stages run end to end from make and build a routed ECO layout. Its timing misses by 10.1
+ps of setup and 3.7 ps of hold at one endpoint each (run 12), so it is not signed off.
 
 - Run 07's database, first cone comparison: sign-off's equiv found 161 differing points,
   setup -179.9 ps at SS, 128 frozen nets lost their wires and the router's check found 1,176
@@ -192,7 +192,12 @@ is not signed off.
   rtl, gatesim, clocks, drc and frozen but misses setup by 79.1 ps (a 26-level carry of the
   suspend addition into ``u_state_b``) and slew at 16 pins.
 
-The next steps are to destroy the wires of a pin's net when the router finds no access point
-and to route again, to run the stage end to end with the checked Tcl calls, and to shorten
-the suspend addition's carry (a faster adder in the patched RTL, or later clocks at the state
-macros).
+- Run 12, with the nets on rerouted cells, write clock pads, Vt swaps and (call 2) repair
+  margins of 30 ps and 15 ps: built by ``make`` from the frozen database to GDS, the patch
+  route clean at 14,966 nets with no ``DRT-1231``. Sign-off fails only on slack: setup
+  -10.1 ps at ``u_state_b`` ``wdata_in[31]`` and hold -3.7 ps at one new flop's scan input
+  (runs/12_eco_make.rst).
+
+The next steps are to keep the placement round's hold repair off the write pins' cones, whose
+buffers land in the suspend addition's carry, and to stitch new flops to neighbours on the
+same clock leaf.

@@ -10,16 +10,15 @@ deadline. It is one flat ASAP7 block, `eudora_sch`, at 800 MHz, with 18 SRAM mac
 ![routed layout, run 11](runs/11_clean_call.png)
 
 **Status: `eudora_sch` gives SIGNOFF PASS from one clean `make signoff`; the block is not
-signed off as a whole.** The figures below come from run 11 (runs/11_clean_call.rst). One call
-of `make signoff` in a fresh clone of commit 452ae7d built the frozen design to GDS and ended
-`SIGNOFF PASS eudora_sch: 28 passed`, with every own check passing except the clock check,
-which fails on insertion delay (452.1 ps at SS against 300 ps, listed after three clock
-designs). That call's late-change half was stopped, since its scripts carried a fault found
-in a trial. Built again at commit a4cda75 by `make eco-signoff` from that call's frozen
-database, the late change's route stopped on a router error (DRT-1231), so `eudora_sch_eco`
-has no sign-off verdict from a make run. The same scripts, run by hand after an earlier
-routed patch, gave `SIGNOFF FAIL eudora_sch_eco: 27 passed; failed: slack, electrical,
-record` (Open, below).
+signed off as a whole.** The frozen figures below come from run 11 (runs/11_clean_call.rst):
+one call of `make signoff` in a fresh clone of commit 452ae7d built the frozen design to GDS
+and ended `SIGNOFF PASS eudora_sch: 28 passed`, with every own check passing except the clock
+check (insertion 452.1 ps at SS against 300 ps, listed after three clock designs). Run 12
+(runs/12_eco_make.rst) ran `make signoff` at ad41bcd on that build (frozen stages up to date,
+frozen sign-off PASS again) and built the late change from the frozen database to GDS by make
+for the first time; with commit 9792bd1, `make eco-signoff` gave `SIGNOFF FAIL eudora_sch_eco:
+28 passed; failed: slack` (setup -10.1 ps at one endpoint, hold -3.7 ps at one). The late
+change is not signed off (Open, below).
 
 ## RTL freeze and outline
 
@@ -82,6 +81,21 @@ at SS). Run 11 found and fixed three causes (runs/11_clean_call.rst, section Lat
 | routed layout, `make eco-signoff` | 0 markers, sign-off FAIL (6 checks) | route stopped on DRT-1231, no sign-off |
 | hand run of the stages after the patch (not by make, from run 10's frozen database) | | 0 markers; equiv, rtl, gatesim, clocks, drc, lvs and frozen pass; setup -79.1 ps at SS (90 endpoints), slew 355.3 ps at 16 pins, hold +7.3 ps |
 
+Run 12 (runs/12_eco_make.rst) added nets on frozen cells with a rerouted pin to the ECO route
+(no DRT-1231; 14,966 nets routed to 0 markers), pad buffers on the die-state macros' write
+clocks, LVT to SLVT swaps on the routed database, and wider repair margins:
+
+| ECO figure, run 12 call 2 (`make eco-signoff`, 9792bd1) | measured |
+|---|---|
+| sign-off | FAIL, 28 passed; failed: slack |
+| setup, SS | -10.1 ps, 1 endpoint (`u_state_b` `wdata_in[31]`) |
+| hold, FF | -3.7 ps, 1 endpoint (scan input of a new flop) |
+| cells added, removed, resized; nets rerouted | 2,925, 1,114, 327; 14,252 |
+| placed cells, utilization, SLVT | 64,695, 61.9%, 2.7% |
+| clock-pin slew, port skew | 52.8 ps, 24.0 ps (sign-off `clocks` passes) |
+| own clock check | 567.5 ps at SS (the padded write clock); fails |
+| scan flush, reset, coverage, mutants | 16 of 16; no X; 99.8% and 99.4%; 100% and 90% of control |
+
 ## Open
 
 - Clock insertion: 452.1 ps at SS and 307.0 ps at FF against 300 (late arrival of the
@@ -93,26 +107,26 @@ at SS). Run 11 found and fixed three causes (runs/11_clean_call.rst, section Lat
 - One clean call: run 11 is one clean `make signoff` of 452ae7d for the frozen design. Its
   late-change half was stopped by hand, and the call ended `Terminated` (exit 2); it would
   have exited 1 on the clock check.
-- Late change: the ECO route of run 11 stopped on `DRT-1231` (a frozen flop's scan-enable
-  pin with no access point beside the new cells). Destroying that net's wires and routing
-  again, as the router's notes advise, is not yet in the ECO route. The patch script had
-  gone on past the error and written a half-routed database; it now stops on any Tcl error,
-  which has not run end to end yet. On a clean route (hand run) the ECO still misses setup
-  by 79.1 ps: the suspend addition in the predictor is a 26-level carry into `u_state_b`,
-  whose clock arrives 59 ps before the launching flop's, and 16 pins miss the slew limit.
-  `eudora_sch_eco` is not signed off, and it is listed in signoff/pending.
+- Late change: `eudora_sch_eco` misses setup by 10.1 ps at one write pin of `u_state_b`
+  (the suspend addition, a 22-gate carry, through a hold buffer that the placement-estimate
+  hold repair put into it) and hold by 3.7 ps at one scan input between two new flops (run
+  12, call 2). It is not signed off and is listed in signoff/pending, after five attempts.
+  The ECO's own clock check reads 567.5 ps at SS, since the pads delay the die-state macros'
+  write clocks on purpose (useful skew, estimate on the typical-only macro views).
+- `make signoff` for both designs in one clean call was last run whole in run 11 for the
+  frozen half; run 12's call 1 ran it on run 11's build at ad41bcd, and call 2 ran only `make
+  eco-signoff`. runs/signoff.csv holds call 1's record (call 2's rows were lost, see the run).
 - No document gives the chip's bump positions. The IR figures rest on an assumed array.
 
 ## Release 1.0
 
-Not released. `eudora_sch` gives SIGNOFF PASS from one clean call (run 11, commit 452ae7d),
-but its own clock check fails, and `eudora_sch_eco` has no passing layout, so `signoff run
---release` was run on neither. The integration notes (doc/integration.rst) give the pins,
+Not released. `eudora_sch` gives SIGNOFF PASS (run 11, commit 452ae7d; again in run 12 call
+1), but its own clock check fails, and `eudora_sch_eco` fails on slack (run 12), so `signoff
+run --release` was run on neither. The integration notes (doc/integration.rst) give the pins,
 port budgets, clocks, resets, test modes, grid and views. The frozen design's views were
-written from run 11's final database with `make -f flow/views.mk views-one
-VIEWS_NAME=eudora_sch VIEWS_INPUT=build/flow` (GDS, netlist, LEF, Liberty and SPEF at SS, TT
-and FF, SDC for both modes). `make views` as a whole was not run in run 11, since its ECO half
-needs the ECO layout, and no ECO views were written from run 11.
+written from run 11's final database (`make -f flow/views.mk views-one VIEWS_NAME=eudora_sch
+VIEWS_INPUT=build/flow`). The ECO's views were started from run 12 call 2's layout and had
+not finished when this README was written; `make views` as a whole has not run.
 
 ## Layout of the repository
 
