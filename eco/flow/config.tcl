@@ -10,6 +10,11 @@ set eco_leaf_extra_sinks 3
 set eco_setup_repair_margin 20         ;# ps
 set eco_hold_repair_margin 10          ;# ps
 set eco_slew_repair_margin 15          ;# % under the limit
+# The hold repair leaves alone every net on a path within this much of
+# missing setup at SS, and keeps the setup margin above on the rest. Run 12
+# put a 129 ps hold buffer into the suspend addition's carry at this round,
+# which later rounds could shrink but not remove (sign-off setup -10.1 ps).
+set eco_hold_setup_guard 60            ;# ps
 
 # ROUTE
 # Several thousand nets are rerouted, and with every other wire held as a
@@ -38,6 +43,17 @@ set eco_route_slew_margin 15           ;# % under the limit
 # margins cover that gap.
 set eco_route_setup_margin 30          ;# ps
 set eco_route_hold_margin 15           ;# ps
+# The same guard for this round's hold repair, on extracted wires
+set eco_route_hold_setup_guard 40      ;# ps
+# Scan shift paths between new flops get a hold cell at the scan input
+# ahead of the resizer while their hold slack at FF lies under this target.
+# Run 12's last hold miss (-3.7 ps, program_flag[109] QN to program_flag[121]
+# SI) read at least +0.3 ps before this round: the round's own changes made
+# the launch 45 ps faster (its clock leaf was rerouted 15 ps shorter, and a
+# setup buffer took the flop's functional loads off QN), which the resizer's
+# estimate did not see. A shift path has the whole cycle of setup slack, so
+# the cell costs nothing.
+set eco_si_hold_target 35              ;# ps
 
 # ROUTE ATTEMPTS
 # Routes of the ECO that may stop on a pin without access point (DRT-1231)

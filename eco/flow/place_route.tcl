@@ -38,9 +38,16 @@ proc repair {args} {
 set moves {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
 repair repair_design -slew_margin $eco_slew_repair_margin -max_utilization $max_utilization
 repair repair_timing -setup -setup_margin $eco_setup_repair_margin -max_utilization $max_utilization {*}$moves
+# The hold repair keeps the setup margin, and stays off nets on paths that
+# are near to missing setup on these estimates (eco/flow/changes.tcl).
+set guarded [hold_setup_guard $eco_hold_setup_guard]
 unset_dont_use [get_lib_cells $hold_cells]
-repair repair_timing -hold -hold_margin $eco_hold_repair_margin -max_utilization $max_utilization {*}$moves
+repair repair_timing -hold -hold_margin $eco_hold_repair_margin -setup_margin $eco_setup_repair_margin \
+  -max_utilization $max_utilization {*}$moves
 set_dont_use [get_lib_cells $hold_cells]
+foreach net $guarded {
+  $net setDoNotTouch 0
+}
 foreach net $held {
   $net setDoNotTouch 0
 }

@@ -25,6 +25,10 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 foreach corner $corners {
   read_spef -corner $corner $out/5_3_patch.spef
 }
+# Nets that the resizer changes get placement estimates, the others keep
+# their extracted wires. Without a source the resizer timed its own nets on
+# wire load models (EST-0027 in run 12), with no wire at all.
+est::set_parasitics_src placement
 proc report_slack {label} {
   puts [format "%s: setup %.1f ps, hold %.1f ps" $label \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
@@ -85,8 +89,14 @@ set moves {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
 repair repair_design -slew_margin $eco_route_slew_margin -max_utilization $max_utilization
 repair repair_timing -setup -setup_margin $eco_route_setup_margin -max_utilization $max_utilization {*}$moves
 unset_dont_use [get_lib_cells $hold_cells]
-repair repair_timing -hold -hold_margin $eco_route_hold_margin -max_utilization $max_utilization {*}$moves
+puts "ECO scan hold cells: [si_hold_cells $eco_si_hold_target]"
+set guarded [hold_setup_guard $eco_route_hold_setup_guard]
+repair repair_timing -hold -hold_margin $eco_route_hold_margin -setup_margin $eco_route_setup_margin \
+  -max_utilization $max_utilization {*}$moves
 set_dont_use [get_lib_cells $hold_cells]
+foreach net $guarded {
+  $net setDoNotTouch 0
+}
 report_slack "After repair, as the resizer estimates"
 foreach net $held {
   $net setDoNotTouch 0
