@@ -98,6 +98,13 @@ Database
   each other, and each flop goes to the gap of its nearest chain that adds the least wire.
 - The resizer works with the untouched frozen nets held. Frozen cells that it sizes get their
   own master back.
+- Its hold repair keeps the setup margin, and holds every net on a path within
+  ``eco_hold_setup_guard`` (60 ps) of missing setup on the placement estimates, so that a hold
+  buffer goes on a branch with room or waits for the repair round on extracted wires. In run
+  12 this round put a hold buffer of 129 ps at SS on the net that starts the suspend
+  addition's carry, for the hold of the low bits of ``u_state_b``'s write data; later rounds
+  could resize it but not remove it (their moves may not remove buffers, since that rewires
+  frozen cells on held nets), and sign-off read setup -10.1 ps through it.
 - The incremental global route holds back less capacity than the frozen flow (M2 0.2, M3 0.1,
   none above). The frozen guides already fill the flow's held-back capacity around the patch,
   and with the flow's adjustments run 10 routed a net of 30 um bounding box over 344 um of
@@ -133,6 +140,19 @@ did not touch held and any frozen cell that the resizer sizes given its master b
 placed before this round are locked, and only the nets that the repair touched are routed
 again. Run 10 had no such round, and its routed patch read setup -1,132 ps at SS where the
 placement estimate had said -48.5 ps.
+
+- Nets that the resizer changes get placement estimates, the rest keep their extracted wires
+  (``est::set_parasitics_src placement`` after the SPEF). Without a source, run 12's round
+  timed its own nets on wire load models (``EST-0027``), that is with no wire.
+- Scan inputs on the patch's nets whose hold slack at FF lies under ``eco_si_hold_target``
+  (35 ps) get a hold cell in front of the pin, from HB1 up to HB4 until the target is met,
+  before the resizer's hold repair. A shift path has a whole cycle of setup slack. Run 12's
+  last hold miss (-3.7 ps from ``program_flag[109]`` QN to ``program_flag[121]`` SI) read
+  +0.3 ps before the round: the round's route took 15 ps off the launching flop's clock leaf,
+  and a setup buffer took the flop's functional loads off QN (30 ps faster), neither of
+  which the resizer's estimate saw.
+- The hold repair keeps off nets within ``eco_route_hold_setup_guard`` (40 ps) of missing
+  setup, as in the placement round.
 
 Last setup misses
 -----------------

@@ -89,7 +89,30 @@ set moves {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal}
 repair repair_design -slew_margin $eco_route_slew_margin -max_utilization $max_utilization
 repair repair_timing -setup -setup_margin $eco_route_setup_margin -max_utilization $max_utilization {*}$moves
 unset_dont_use [get_lib_cells $hold_cells]
+# Only scan inputs that a new flop has or that a new flop drives take these
+# cells: the other scan nets on the patch's list only lost their wires to the
+# route. Unfiltered, run 13 gave over 1,700 cells, mostly to frozen flops with 14 to
+# 15 ps of shift hold that the frozen flow had left them. The others are held
+# for the moment, which si_hold_cells passes over.
+set si_held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $added [$inst getName]]} continue
+  set iterm [$inst findITerm SI]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  set net [$iterm getNet]
+  if {[$net isDoNotTouch]} continue
+  set from_new 0
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [dict exists $added [[$other getInst] getName]]} { set from_new 1 }
+  }
+  if {$from_new} continue
+  $net setDoNotTouch 1
+  lappend si_held $net
+}
 puts "ECO scan hold cells: [si_hold_cells $eco_si_hold_target]"
+foreach net $si_held {
+  $net setDoNotTouch 0
+}
 set guarded [hold_setup_guard $eco_route_hold_setup_guard]
 repair repair_timing -hold -hold_margin $eco_route_hold_margin -setup_margin $eco_route_setup_margin \
   -max_utilization $max_utilization {*}$moves
