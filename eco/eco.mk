@@ -40,11 +40,15 @@ $(ECO_BUILD)/tree.sig: FORCE
 	@$(SIGN) $@ $(TREE_FILES)
 $(E)/1_synth.sig: $(ECO_BUILD)/tree.sig FORCE
 	@$(SIGN) $@ $<
-$(E)/eco_1_cones.sig: $(E)/1_synth.sig FORCE
+# From the cones on, a stage's signature takes the contents of the stage before's
+# results, not its signature, so that a change of a file that synthesis reads but
+# that leaves its netlist as it was (a note, a script of a later stage) reruns
+# synthesis and the cones only, and not the patch.
+$(E)/eco_1_cones.sig: $(E)/1_synth.v FORCE
 	@$(SIGN) $@ $< $(FROZEN_SYNTH) $(FROZEN_BUILD)/6_final.v eco/flow/cones.py eco/flow/flatten.tcl \
 	  ECO_MAX_PATCH_CELLS=$(ECO_MAX_PATCH_CELLS)
-$(E)/5_3_patch.sig: $(E)/eco_1_cones.sig FORCE
-	@$(SIGN) $@ $< $(FROZEN_ODB) eco/flow/patch.py eco/flow/legalize.tcl eco/flow/place_route.tcl \
+$(E)/5_3_patch.sig: $(E)/eco_1_cones.json FORCE
+	@$(SIGN) $@ $< $(E)/1_synth.v $(FROZEN_ODB) eco/flow/patch.py eco/flow/legalize.tcl eco/flow/place_route.tcl \
 	  eco/flow/changes.tcl eco/flow/config.tcl eco/flow/route.tcl flow/settings.py flow/eco_route.tcl flow/eco_wires.tcl \
 	  $(ROUTE_SETTINGS) constraints/eudora_sch_func.sdc
 $(E)/5_3_eco.sig: $(E)/5_3_patch.sig FORCE
