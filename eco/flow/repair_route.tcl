@@ -126,7 +126,7 @@ foreach net $held {
 }
 # A frozen cell may change size where it keeps its width and place, which
 # sign-off's frozen placement allows. Any other size goes back.
-set restored 0
+set restored {}
 set resized_frozen 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -137,10 +137,51 @@ foreach inst [$block getInsts] {
     incr resized_frozen
   } else {
     $inst swapMaster $master
-    incr restored
+    lappend restored $inst
   }
 }
-puts "Frozen cells resized in place: $resized_frozen, given their master back: $restored"
+puts "Frozen cells resized in place: $resized_frozen, given their master back: [llength $restored]"
+# A cell given its master back loses what the resizer had done with it. Run 13
+# call 2 read slew 347 ps at SS (limit 320) on the net of a frozen flop's QN that
+# drives four loads, one of them an ECO gate. A second slew and capacitance pass
+# keeps those cells and the untouched nets as they are, so that it can only
+# buffer. The cause is inferred from the restore, not traced.
+foreach net $held {
+  $net setDoNotTouch 1
+}
+foreach inst $restored {
+  $inst setDoNotTouch 1
+}
+repair repair_design -slew_margin $eco_route_slew_margin -max_utilization $max_utilization
+foreach inst $restored {
+  $inst setDoNotTouch 0
+}
+foreach net $held {
+  $net setDoNotTouch 0
+}
+set restored_again 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $added $name] || ![dict exists $cells_before $name]} continue
+  set master [[ord::get_db] findMaster [lindex [dict get $cells_before $name] 0]]
+  if {[$inst getMaster] ne $master && [[$inst getMaster] getWidth] != [$master getWidth]} {
+    $inst swapMaster $master
+    incr restored_again
+  }
+}
+puts "Second slew pass: frozen cells given their master back: $restored_again"
+# insert_buffer gave each scan hold cell's net the cell's own name, which the
+# Verilog netlist cannot hold for both (run 13 call 2: sign-off found no
+# parasitics for 120 such nets). The nets take a suffix.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[regexp {^eco_si_hold[0-9]+$} $name] && [$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "Scan hold nets renamed: $renamed"
 global_connect
 
 # LEGALIZATION
