@@ -654,12 +654,13 @@ The README gives the current state of each item below and the latest figures.
   signed off as a whole: the own clock check fails on insertion. DRC ran in 70 of the die's
   350 windows, and the kit has no antenna rules.
 * The ``clk`` insertion delay (452.1 ps at SS, late arrival) is over the plan's 300 ps.
-* The late change (``eudora_sch_eco``) has no passing layout: run 12's misses setup by 10.1
-  ps at one write pin and hold by 3.7 ps at one scan input, so its views should not be used
-  for sign-off at the top. Its ports, outline, pins and macro placement are those of the
-  frozen block. Its die-state macros' write clocks are delayed by pad buffers (127 and 147
-  ps at SS after the read clocks, run 12, extracted), which the top sees only inside the
-  block.
+* The late change (``eudora_sch_eco``) has no signed-off layout. Run 13 call 2's layout met
+  setup and hold, but its netlist named 120 nets as their cells and slew missed at 5 pins;
+  a run with both fixed had not finished when these notes were written. Its views should not be used for sign-off at the top. Its ports,
+  outline, pins and macro placement are those of the frozen block. Its die-state macros'
+  write clocks are delayed by pad buffers (127 and 147 ps at SS after the read clocks, run
+  12, extracted), which the top sees only inside the block.
+* The frozen block passed ``signoff run --release`` (run 13 call 1, commit 8568524).
 * The chip's bump positions are not known, so every drop figure rests on the assumed array.
 * After a channel's first release, a command accepted later with an earlier deadline than
   commands already parked leaves after them, as described in the Eudora-SCH interface,

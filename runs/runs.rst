@@ -145,3 +145,15 @@ uncertainty, ideal clocks before the tree) and FF (hold). Cells are placed cells
      - 0 markers (70 of 350 windows)
      - 64,695 (ECO)
      - 29,860 core
+   * - :doc:`13_eco_guard`
+     - 8568524 (frozen ``--release``, ECO call 2), f60ee57 (ECO call 3)
+     - frozen ``signoff run --release``: SIGNOFF PASS (29); late change with hold repairs
+       kept off setup-critical nets: setup and hold met, SIGNOFF FAIL eudora_sch_eco, 19
+       passed (netlist names, slew at 5 pins); call 3 not finished
+     - +9.1 (ECO)
+     - 0
+     - +7.8
+     - 0
+     - 0 markers (70 of 350 windows)
+     - 64,816 (ECO)
+     - 29,860 core

@@ -47,7 +47,10 @@ Its fill is removed first and laid again by the fill stage.
      - ``eco_report.rpt``: cells, wires, router markers and extracted timing, in a fresh session
 
 Each stage has a signature of its inputs' contents, as in the flow, so it runs again only
-when one of them changes.
+when one of them changes. The patched tree holds the whole repository, so any edit reruns
+synthesis and the cones (about 10 minutes); from the cones on, a signature takes the
+previous stage's results rather than its signature, so the patch (over an hour) runs again
+only when the netlist, the cones or its own scripts change.
 
 Synthesis
 ---------
@@ -177,8 +180,9 @@ Limits
 State
 -----
 
-The stages run end to end from make and build a routed ECO layout. Its timing misses by 10.1
-ps of setup and 3.7 ps of hold at one endpoint each (run 12), so it is not signed off.
+The stages run end to end from make and build a routed ECO layout. Run 13 call 2 met setup
+(+9.1 ps) and hold (+7.8 ps), but its netlist could not be read by sign-off and slew missed at
+5 pins, so it is not signed off.
 
 - Run 07's database, first cone comparison: sign-off's equiv found 161 differing points,
   setup -179.9 ps at SS, 128 frozen nets lost their wires and the router's check found 1,176
@@ -218,6 +222,10 @@ ps of setup and 3.7 ps of hold at one endpoint each (run 12), so it is not signe
   -10.1 ps at ``u_state_b`` ``wdata_in[31]`` and hold -3.7 ps at one new flop's scan input
   (runs/12_eco_make.rst).
 
-The next steps are to keep the placement round's hold repair off the write pins' cones, whose
-buffers land in the suspend addition's carry, and to stitch new flops to neighbours on the
-same clock leaf.
+- Run 13, with both hold repairs kept off setup-critical nets, scan hold cells and placement
+  estimates in the repair round (call 2, 8568524): setup +9.1 ps and hold +7.8 ps extracted,
+  sign-off ``slack`` passes. The scan hold cells' nets had their cells' names, so the
+  Verilog netlist was invalid and ten sign-off checks failed with it; slew missed by 26.9 ps
+  at 5 pins of a frozen flop's net, probably after the restore of its master (not traced).
+  Call 3 (f60ee57) renames the nets and adds a second slew pass that may only buffer
+  (runs/13_eco_guard.rst).

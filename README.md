@@ -9,16 +9,18 @@ deadline. It is one flat ASAP7 block, `eudora_sch`, at 800 MHz, with 18 SRAM mac
 
 ![routed layout, run 11](runs/11_clean_call.png)
 
-**Status: `eudora_sch` gives SIGNOFF PASS from one clean `make signoff`; the block is not
-signed off as a whole.** The frozen figures below come from run 11 (runs/11_clean_call.rst):
-one call of `make signoff` in a fresh clone of commit 452ae7d built the frozen design to GDS
-and ended `SIGNOFF PASS eudora_sch: 28 passed`, with every own check passing except the clock
-check (insertion 452.1 ps at SS against 300 ps, listed after three clock designs). Run 12
-(runs/12_eco_make.rst) ran `make signoff` at ad41bcd on that build (frozen stages up to date,
-frozen sign-off PASS again) and built the late change from the frozen database to GDS by make
-for the first time; with commit 9792bd1, `make eco-signoff` gave `SIGNOFF FAIL eudora_sch_eco:
-28 passed; failed: slack` (setup -10.1 ps at one endpoint, hold -3.7 ps at one). The late
-change is not signed off (Open, below).
+**Status: `eudora_sch` gives SIGNOFF PASS from one clean `make signoff` and passes `signoff run
+--release`; the block is not signed off as a whole.** The frozen figures below come from run 11
+(runs/11_clean_call.rst): one call of `make signoff` in a fresh clone of commit 452ae7d built
+the frozen design to GDS and ended `SIGNOFF PASS eudora_sch: 28 passed`, with every own check
+passing except the clock check (insertion 452.1 ps at SS against 300 ps, listed after three
+clock designs). Run 13 (runs/13_eco_guard.rst) ran `signoff run --release` on that build at
+commit 8568524: `SIGNOFF PASS eudora_sch: 29 passed`. The late change, built by `make
+eco-signoff` from the frozen database, met setup and hold in run 13 call 2 (8568524: +9.1 ps
+at SS, +7.8 ps at FF, sign-off `slack` passes), but its netlist gave 120 scan hold cells' nets
+the names of their cells, which ten sign-off checks could not read, and slew missed at 5 pins:
+`SIGNOFF FAIL eudora_sch_eco`. Call 3 with both fixed (f60ee57) had not finished when this
+README was written. The late change is not signed off (Open, below).
 
 ## RTL freeze and outline
 
@@ -96,6 +98,22 @@ clocks, LVT to SLVT swaps on the routed database, and wider repair margins:
 | own clock check | 567.5 ps at SS (the padded write clock); fails |
 | scan flush, reset, coverage, mutants | 16 of 16; no X; 99.8% and 99.4%; 100% and 90% of control |
 
+Run 13 (runs/13_eco_guard.rst) kept both hold repairs off nets within 60 ps (estimates) and
+40 ps (extracted) of missing setup, gave the new flops' scan inputs hold cells to a 35 ps
+target, and timed the repair round's own nets on placement estimates instead of wire load
+models:
+
+| ECO figure, run 13 call 2 (`make eco-signoff`, 8568524) | measured |
+|---|---|
+| sign-off | FAIL, 19 passed; failed: gatesim, equiv, rtl, structure, crossings, frozen, power, ir (netlist unreadable), parasitics (120 nets), electrical (slew at 5 pins) |
+| setup, SS | +9.1 ps (sign-off `slack` passes) |
+| hold, FF | +7.8 ps |
+| cells added, removed, resized; nets rerouted (ECO report) | 3,046, 1,114, 276; 13,389 |
+| placed cells, utilization | 64,816, 62.0% |
+| clock-pin slew, port skew | 58.8 ps, 23.7 ps (sign-off `clocks` passes) |
+| own clock check | 570.0 ps at SS (the padded write clocks); fails |
+| slew | 346.9 ps at SS at 5 pins of one frozen flop's net (limit 320) |
+
 ## Open
 
 - Clock insertion: 452.1 ps at SS and 307.0 ps at FF against 300 (late arrival of the
@@ -107,26 +125,31 @@ clocks, LVT to SLVT swaps on the routed database, and wider repair margins:
 - One clean call: run 11 is one clean `make signoff` of 452ae7d for the frozen design. Its
   late-change half was stopped by hand, and the call ended `Terminated` (exit 2); it would
   have exited 1 on the clock check.
-- Late change: `eudora_sch_eco` misses setup by 10.1 ps at one write pin of `u_state_b`
-  (the suspend addition, a 22-gate carry, through a hold buffer that the placement-estimate
-  hold repair put into it) and hold by 3.7 ps at one scan input between two new flops (run
-  12, call 2). It is not signed off and is listed in signoff/pending, after five attempts.
-  The ECO's own clock check reads 567.5 ps at SS, since the pads delay the die-state macros'
+- Late change: `eudora_sch_eco` is not signed off. Run 13 call 2 met setup (+9.1 ps) and
+  hold (+7.8 ps) but failed on its netlist (scan hold nets named as their cells) and on slew
+  at 5 pins (346.9 ps against 320). Call 3 (f60ee57) renames the nets and adds a second slew pass; it had not finished
+  when this README was written. It is listed in signoff/pending. The
+  ECO's own clock check reads 570.0 ps at SS, since the pads delay the die-state macros'
   write clocks on purpose (useful skew, estimate on the typical-only macro views).
 - `make signoff` for both designs in one clean call was last run whole in run 11 for the
-  frozen half; run 12's call 1 ran it on run 11's build at ad41bcd, and call 2 ran only `make
-  eco-signoff`. runs/signoff.csv holds call 1's record (call 2's rows were lost, see the run).
+  frozen half; runs 12 and 13 ran `make eco-signoff` on run 11's frozen build.
+  runs/signoff.csv holds run 12 call 1's record.
+- Mutants at a release count the design's own bench alone: 15 of 20 control mutants (75%,
+  bar 70%); the three parked-order survivors are caught only by `test=release_worst`, which
+  runs as a second bench (run 13).
 - No document gives the chip's bump positions. The IR figures rest on an assumed array.
 
 ## Release 1.0
 
-Not released. `eudora_sch` gives SIGNOFF PASS (run 11, commit 452ae7d; again in run 12 call
-1), but its own clock check fails, and `eudora_sch_eco` fails on slack (run 12), so `signoff
-run --release` was run on neither. The integration notes (doc/integration.rst) give the pins,
-port budgets, clocks, resets, test modes, grid and views. The frozen design's views were
-written from run 11's final database (`make -f flow/views.mk views-one VIEWS_NAME=eudora_sch
-VIEWS_INPUT=build/flow`). The ECO's views were started from run 12 call 2's layout and had
-not finished when this README was written; `make views` as a whole has not run.
+Not released: only `eudora_sch` passes its sign-off. `signoff run --release` on it passed
+(run 13 call 1, commit 8568524 on run 11's build: `SIGNOFF PASS eudora_sch: 29 passed`), but
+its own clock check fails (insertion 452.1 ps against 300), and `eudora_sch_eco`
+fails its sign-off (run 13 call 2), so `--release` was not run on it.
+The integration notes (doc/integration.rst) give the pins, port budgets, clocks, resets, test
+modes, grid and views. The frozen design's views were written from run 11's final database
+(`make -f flow/views.mk views-one VIEWS_NAME=eudora_sch VIEWS_INPUT=build/flow`), the ECO's
+from run 13 call 2's layout, which failed its sign-off (`VIEWS_NAME=eudora_sch_eco
+VIEWS_INPUT=build/eco/flow`, 5 minutes); `make views` as a whole has not run.
 
 ## Layout of the repository
 
