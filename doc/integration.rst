@@ -656,7 +656,8 @@ The README gives the current state of each item below and the latest figures.
 * The ``clk`` insertion delay (452.1 ps at SS, late arrival) is over the plan's 300 ps.
 * The late change (``eudora_sch_eco``) has no signed-off layout. Run 13 call 2's layout met
   setup and hold, but its netlist named 120 nets as their cells and slew missed at 5 pins;
-  a run with both fixed had not finished when these notes were written. Its views should not be used for sign-off at the top. Its ports,
+  call 3 fixed the names, and still misses slew at those pins and clock-pin slew at 13 new
+  flops. Its views should not be used for sign-off at the top. Its ports,
   outline, pins and macro placement are those of the frozen block. Its die-state macros'
   write clocks are delayed by pad buffers (127 and 147 ps at SS after the read clocks, run
   12, extracted), which the top sees only inside the block.

@@ -56,8 +56,8 @@ Calls
        power, ir, parasitics, electrical`` (section Call 2). Exit 2.
    * - 3
      - f60ee57
-     - the same, from the repair round (the patch's signature unchanged): started at 19:24
-       UTC; not finished when this record was written.
+     - the same, from the repair round (the patch's signature unchanged, so the patch stage
+       did not run): ``SIGNOFF FAIL eudora_sch_eco`` on electrical and clocks (section Call 3).
 
 .. image:: 13_eco_guard.png
 
@@ -112,6 +112,35 @@ It fails for two causes:
 Call 3 renames those nets (``<cell>_net``) and runs a second slew pass after the restore that
 may only buffer: the restored cells and the untouched nets are held, and any frozen cell that
 it resizes to another width gets its master back again (commit f60ee57).
+
+Call 3
+------
+
+.. code-block:: text
+
+   Second slew pass: frozen cells given their master back: 0
+   Scan hold nets renamed: 120
+   ECO repair: 208 cells added, 86 resized, 38 moved; 628 nets to reroute
+   ECO route: 2890 nets rerouted (2682 wires destroyed), 0 unrouted, 0 nets and 0 guides held, 0 violations
+   Before the swaps, extracted: setup -69.1 ps, hold 7.3 ps
+   After the swaps, extracted: setup 11.0 ps, hold 7.3 ps
+   Vt swaps: 301 gates, 16 refused for hold
+
+ECO report: cells added 3,048, removed 1,114, resized 249, moved 0; nets rerouted 13,384; 0
+router markers; setup +11.0 ps, hold +7.3 ps. Sign-off read the netlist this time: equiv,
+frozen, parasitics, structure, crossings, slack (45 of 45), power and the rest pass, and two
+checks fail:
+
+.. code-block:: text
+
+   fail slew/func/SS: 5 pins over; worst u_dispatch/eco__21586_/A 0.3494 ns (at most 0.32), u_dispatch/place11083/A 0.3475 ns (at most 0.32)
+   fail slew/func/TT: 70.884 ps (at most 60), u_predictor/program_flag[57]_reg/CLK; 13 of 9992 pins over
+
+The second slew pass added two buffers elsewhere and nothing on that net, so the restore of a
+frozen master is not its cause; the net's driver was not traced in this run. The clock-pin
+slew is new: call 2 read 58.8 ps. The new program-flag flops' clock leaves were rerouted by
+this round's route, and no step checks a leaf's slew after it. The sign-off verdict line
+and the own checks had not come when this record was written (the session's landing time).
 
 Frozen release run (call 1)
 ---------------------------

@@ -149,7 +149,8 @@ uncertainty, ideal clocks before the tree) and FF (hold). Cells are placed cells
      - 8568524 (frozen ``--release``, ECO call 2), f60ee57 (ECO call 3)
      - frozen ``signoff run --release``: SIGNOFF PASS (29); late change with hold repairs
        kept off setup-critical nets: setup and hold met, SIGNOFF FAIL eudora_sch_eco, 19
-       passed (netlist names, slew at 5 pins); call 3 not finished
+       passed (netlist names, slew at 5 pins); call 3: names fixed, SIGNOFF FAIL on slew at the same 5 pins and clock-pin slew at 13 new
+       flops
      - +9.1 (ECO)
      - 0
      - +7.8

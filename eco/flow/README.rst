@@ -227,5 +227,8 @@ The stages run end to end from make and build a routed ECO layout. Run 13 call 2
   sign-off ``slack`` passes. The scan hold cells' nets had their cells' names, so the
   Verilog netlist was invalid and ten sign-off checks failed with it; slew missed by 26.9 ps
   at 5 pins of a frozen flop's net, probably after the restore of its master (not traced).
-  Call 3 (f60ee57) renames the nets and adds a second slew pass that may only buffer
-  (runs/13_eco_guard.rst).
+  Call 3 (f60ee57) renamed the nets, which cleared those checks (setup +11.0 ps, hold +7.3
+  ps), but the second slew pass changed nothing at the 5 pins (349.4 ps), and clock-pin
+  slew reached 70.9 ps at TT at 13 new flops (limit 60) (runs/13_eco_guard.rst). Next:
+  trace the driver of that net, and limit the new flops' clock leaves by slew after the
+  repair round's route.

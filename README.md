@@ -19,8 +19,10 @@ commit 8568524: `SIGNOFF PASS eudora_sch: 29 passed`. The late change, built by 
 eco-signoff` from the frozen database, met setup and hold in run 13 call 2 (8568524: +9.1 ps
 at SS, +7.8 ps at FF, sign-off `slack` passes), but its netlist gave 120 scan hold cells' nets
 the names of their cells, which ten sign-off checks could not read, and slew missed at 5 pins:
-`SIGNOFF FAIL eudora_sch_eco`. Call 3 with both fixed (f60ee57) had not finished when this
-README was written. The late change is not signed off (Open, below).
+`SIGNOFF FAIL eudora_sch_eco`. Call 3 (f60ee57) fixed the names: setup +11.0 ps, hold +7.3 ps,
+equiv, frozen, parasitics and the rest pass, but slew still misses at the same 5 pins (349.4
+ps at SS) and clock-pin slew at 13 new flops (70.9 ps at TT, limit 60): `SIGNOFF FAIL
+eudora_sch_eco`. The late change is not signed off (Open, below).
 
 ## RTL freeze and outline
 
@@ -114,6 +116,12 @@ models:
 | own clock check | 570.0 ps at SS (the padded write clocks); fails |
 | slew | 346.9 ps at SS at 5 pins of one frozen flop's net (limit 320) |
 
+| ECO figure, run 13 call 3 (`make eco-signoff`, f60ee57, from the repair round) | measured |
+|---|---|
+| sign-off | FAIL; failed electrical (slew 349.4 ps at the same 5 pins) and clocks (clock-pin slew 70.9 ps at TT at 13 new flops, limit 60); equiv, frozen, parasitics, structure, crossings, slack and power pass (runs/13_eco_guard.rst) |
+| setup, SS; hold, FF (ECO report) | +11.0 ps; +7.3 ps |
+| cells added, removed, resized; nets rerouted (ECO report) | 3,048, 1,114, 249; 13,384 |
+
 ## Open
 
 - Clock insertion: 452.1 ps at SS and 307.0 ps at FF against 300 (late arrival of the
@@ -127,8 +135,9 @@ models:
   have exited 1 on the clock check.
 - Late change: `eudora_sch_eco` is not signed off. Run 13 call 2 met setup (+9.1 ps) and
   hold (+7.8 ps) but failed on its netlist (scan hold nets named as their cells) and on slew
-  at 5 pins (346.9 ps against 320). Call 3 (f60ee57) renames the nets and adds a second slew pass; it had not finished
-  when this README was written. It is listed in signoff/pending. The
+  at 5 pins (346.9 ps against 320). Call 3 (f60ee57) renamed the nets, which cleared those checks, but its second slew
+  pass changed nothing at the 5 pins (349.4 ps), and clock-pin slew failed at 13 new flops
+  (70.9 ps at TT against 60). It is listed in signoff/pending. The
   ECO's own clock check reads 570.0 ps at SS, since the pads delay the die-state macros'
   write clocks on purpose (useful skew, estimate on the typical-only macro views).
 - `make signoff` for both designs in one clean call was last run whole in run 11 for the
