@@ -139,8 +139,14 @@ checks fail:
 The second slew pass added two buffers elsewhere and nothing on that net, so the restore of a
 frozen master is not its cause; the net's driver was not traced in this run. The clock-pin
 slew is new: call 2 read 58.8 ps. The new program-flag flops' clock leaves were rerouted by
-this round's route, and no step checks a leaf's slew after it. The sign-off verdict line
-and the own checks had not come when this record was written (the session's landing time).
+this round's route, and no step checks a leaf's slew after it. The verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL eudora_sch_eco (not signed off): 27 passed; failed: clocks, electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+The own checks that ``make eco-signoff`` runs after it (scan flush, reset, layout figures)
+had not ended when this record was written, and are not reported for this call.
 
 Frozen release run (call 1)
 ---------------------------

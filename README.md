@@ -118,7 +118,7 @@ models:
 
 | ECO figure, run 13 call 3 (`make eco-signoff`, f60ee57, from the repair round) | measured |
 |---|---|
-| sign-off | FAIL; failed electrical (slew 349.4 ps at the same 5 pins) and clocks (clock-pin slew 70.9 ps at TT at 13 new flops, limit 60); equiv, frozen, parasitics, structure, crossings, slack and power pass (runs/13_eco_guard.rst) |
+| sign-off | FAIL, 27 passed; failed electrical (slew 349.4 ps at the same 5 pins) and clocks (clock-pin slew 70.9 ps at TT at 13 new flops, limit 60); equiv, frozen, parasitics, structure, crossings, slack and power pass (runs/13_eco_guard.rst) |
 | setup, SS; hold, FF (ECO report) | +11.0 ps; +7.3 ps |
 | cells added, removed, resized; nets rerouted (ECO report) | 3,048, 1,114, 249; 13,384 |
 
