@@ -66,6 +66,159 @@ foreach {name count} $eco_write_clock_pads {
     }
   }
 }
+# PINS AND PLACES
+proc pin_of {iterm} {
+  get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+# The worst slew at a net's input pins, in ps, on the parasitics at hand
+proc net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [pin_of $iterm]
+    if {$pin ne ""} { set worst [expr {max($worst, [get_property $pin slew_max])}] }
+  }
+  return $worst
+}
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+proc unique_name {prefix find} {
+  for {set index 0} {[$::block $find $prefix$index] ne "NULL"} {incr index} {}
+  return $prefix$index
+}
+
+# CLOCK LEAVES THAT TOOK NEW FLOPS
+# eco/flow/patch.py joins new flops to leaves of the tree and splits a leaf
+# whose clock-pin slew its placement estimate puts over the limit. The
+# estimate falls short of the routed leaves: run 13 call 3 read at most
+# 49.0 ps after placement, 86.1 ps on the routed patch (at SS, leaf 42 of the
+# first spine), and sign-off 70.9 ps at TT at 13 program flags of another
+# leaf (limit 60). Here each leaf is judged on its extracted wires, against
+# the tree's limit at SS less the slew margin. On a leaf over it, the new
+# flops more than the reach away from the leaf buffer go, in clusters within
+# the reach of each other, to new buffers of the leaf buffer's master at the
+# clusters' centres, fed from the net that feeds the leaf buffer, so that
+# they keep the tree's depth. A lone flop stays on its leaf.
+set eco_leaf_reach 15                  ;# um
+set leaf_limit [expr {$clock_slew_limit * (1 - $eco_route_slew_margin / 100.0)}]
+set reach [expr {$eco_leaf_reach * [$block getDbUnitsPerMicron]}]
+set leaf_splits {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set output [net_driver $net]
+  if {$output eq "NULL"} continue
+  set driver [$output getInst]
+  set input [$driver findITerm A]
+  if {[[$driver getMaster] isBlock] || $input eq "NULL" || [$input getNet] eq "NULL"} continue
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![dict exists $added [[$iterm getInst] getName]]} continue
+    if {[distance [center [$iterm getInst]] [center $driver]] > $reach} { lappend far $iterm }
+  }
+  if {[llength $far] < 2} continue
+  set slew [net_slew $net]
+  if {$slew <= $leaf_limit} continue
+  set feed [$input getNet]
+  while {[llength $far]} {
+    set seed [lindex [lsort -integer -decreasing -index 0 [lmap iterm $far {
+      list [distance [center [$iterm getInst]] [center $driver]] $iterm }]] 0 1]
+    set cluster {}
+    set rest {}
+    foreach iterm $far {
+      if {[llength $cluster] < $cluster_size &&
+          [distance [center [$iterm getInst]] [center [$seed getInst]]] <= $reach} {
+        lappend cluster $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    set far $rest
+    if {[llength $cluster] < 2} continue
+    set x 0
+    set y 0
+    foreach iterm $cluster {
+      lassign [center [$iterm getInst]] cx cy
+      incr x $cx
+      incr y $cy
+    }
+    set buffer [odb::dbInst_create $block [$driver getMaster] [unique_name clkbuf_eco_leaf_ findInst]]
+    set leaf [odb::dbNet_create $block [unique_name clknet_eco_leaf_ findNet]]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $leaf
+    foreach iterm $cluster {
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    $buffer setLocation [expr {$x / [llength $cluster]}] [expr {$y / [llength $cluster]}]
+    $buffer setPlacementStatus PLACED
+    lappend leaf_splits [list [$net getName] [$leaf getName] [$feed getName] [llength $cluster] $slew]
+  }
+}
+if {[llength $leaf_splits]} {
+  global_connect
+}
+# The new leaves have no wire in this round's timing: the estimator leaves
+# nets edited in the database alone, and estimate_parasitics -placement
+# gives clock nets no wire either (tried on run 13's routed patch). Their
+# flops' clock is therefore judged a few ps early here; the extraction after
+# the route, which the Vt swaps and sign-off read, has their wires. The
+# leaves they left keep their extracted wires, with the wire to the moved
+# flops still in, which errs on the slow side.
+foreach split $leaf_splits {
+  lassign $split name leaf feed count slew
+  puts [format "Clock leaf %s: %.1f ps extracted; %d new flops to %s (%.1f ps without wire), fed from %s (%.1f ps)" \
+    $name $slew $count $leaf [net_slew [$block findNet $leaf]] $feed [net_slew [$block findNet $feed]]]
+}
+puts "Clock leaves split: [llength [lsort -unique [lmap split $leaf_splits { lindex $split 0 }]]], new leaf buffers: [llength $leaf_splits]"
+
+# SLEW ON NETS OF FROZEN DRIVERS
+# A frozen cell whose net the patch lengthened (an ECO gate among its loads)
+# may break the slew limit on the extracted wire. The resizer's answer is a
+# bigger driver, which the frozen placement gives back when its width
+# differs, and its own estimate of the net then passes: run 13 call 3 left
+# 349.4 ps at SS (limit 320) on the QN net of u_dispatch/judge_lateness[12],
+# 23.6 fF of routed wire that the estimate put at 13.3 fF. Each such net over
+# the limit less the margin takes a buffer at its driver's pin before the
+# repair, which the repair may size.
+set eco_slew_limit 320                 ;# ps at SS, the library's max_transition that sign-off reads
+set eco_slew_buffer BUFx4_ASAP7_75t_L
+set slew_limit [expr {$eco_slew_limit * (1 - $eco_route_slew_margin / 100.0)}]
+set slew_buffers {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || ![dict exists $patch_nets [$net getName]]} continue
+  set output [net_driver $net]
+  if {$output eq "NULL" || [dict exists $added [[$output getInst] getName]]} continue
+  set slew [net_slew $net]
+  if {$slew <= $slew_limit} continue
+  lappend slew_buffers [list $net $output $slew]
+}
+foreach entry $slew_buffers {
+  lassign $entry net output slew
+  lassign [$output getAvgXY] found x y
+  if {!$found} { lassign [center [$output getInst]] x y }
+  set name [unique_name eco_slew_ findInst]
+  insert_buffer -buffer_cell $eco_slew_buffer -net [get_nets [$net getName]] \
+    -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+    -buffer_name $name -net_name ${name}_net
+  set feed [[$output getNet] getName]
+  dict set patch_nets $feed 1
+  puts [format "Slew buffer on %s (driver %s/%s): %.1f ps extracted, %.1f ps estimated after" [$net getName] \
+    [[$output getInst] getName] [[$output getMTerm] getName] $slew [net_slew $net]]
+}
+puts "Nets of frozen drivers buffered for slew: [llength $slew_buffers]"
+
 set held {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $patch_nets [$net getName]]} continue
