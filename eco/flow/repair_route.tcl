@@ -98,6 +98,26 @@ proc unique_name {prefix find} {
   return $prefix$index
 }
 
+set held {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $patch_nets [$net getName]]} continue
+  if {[dict exists $write_pin_nets [$net getName]]} continue
+  if {[$net getSigType] eq "CLOCK"} continue
+  $net setDoNotTouch 1
+  lappend held $net
+}
+puts "Nets held from repair: [llength $held]"
+
+# REPAIR
+set_routing_layers -signal $signal_route_layers -clock $clock_route_layers
+foreach {layer adjustment} $eco_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+# The edits below come after the incremental global route has started, so
+# that it routes the nets they make (run 14's first try made them before it,
+# and four nets between a frozen driver and its new buffer had no guides).
+# The held list above was made before them, so the new nets are not held.
 # CLOCK LEAVES THAT TOOK NEW FLOPS
 # eco/flow/patch.py joins new flops to leaves of the tree and splits a leaf
 # whose clock-pin slew its placement estimate puts over the limit. The
@@ -212,29 +232,11 @@ foreach entry $slew_buffers {
   insert_buffer -buffer_cell $eco_slew_buffer -net [get_nets [$net getName]] \
     -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
     -buffer_name $name -net_name ${name}_net
-  set feed [[$output getNet] getName]
-  dict set patch_nets $feed 1
   puts [format "Slew buffer on %s (driver %s/%s): %.1f ps extracted, %.1f ps estimated after" [$net getName] \
     [[$output getInst] getName] [[$output getMTerm] getName] $slew [net_slew $net]]
 }
 puts "Nets of frozen drivers buffered for slew: [llength $slew_buffers]"
 
-set held {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $patch_nets [$net getName]]} continue
-  if {[dict exists $write_pin_nets [$net getName]]} continue
-  if {[$net getSigType] eq "CLOCK"} continue
-  $net setDoNotTouch 1
-  lappend held $net
-}
-puts "Nets held from repair: [llength $held]"
-
-# REPAIR
-set_routing_layers -signal $signal_route_layers -clock $clock_route_layers
-foreach {layer adjustment} $eco_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
 proc repair {args} {
   if {[catch {{*}$args} message]} { puts "ECO repair stopped: [lindex $args 0]: $message" }
 }
