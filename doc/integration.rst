@@ -654,14 +654,13 @@ The README gives the current state of each item below and the latest figures.
   signed off as a whole: the own clock check fails on insertion. DRC ran in 70 of the die's
   350 windows, and the kit has no antenna rules.
 * The ``clk`` insertion delay (452.1 ps at SS, late arrival) is over the plan's 300 ps.
-* The late change (``eudora_sch_eco``) has no signed-off layout. Run 13 call 2's layout met
-  setup and hold, but its netlist named 120 nets as their cells and slew missed at 5 pins;
-  call 3 fixed the names, and still misses slew at those pins and clock-pin slew at 13 new
-  flops. Its views should not be used for sign-off at the top. Its ports,
-  outline, pins and macro placement are those of the frozen block. Its die-state macros'
-  write clocks are delayed by pad buffers (127 and 147 ps at SS after the read clocks, run
-  12, extracted), which the top sees only inside the block.
-* The frozen block passed ``signoff run --release`` (run 13 call 1, commit 8568524).
+* The late change (``eudora_sch_eco``) gives SIGNOFF PASS (run 14 call 2, commit 1f20050:
+  setup +11.7 ps at SS, hold +7.7 ps at FF). Its ports, outline, pins and macro placement
+  are those of the frozen block. Its die-state macros' write clocks are delayed by pad
+  buffers (127 and 147 ps at SS after the read clocks, run 12, extracted), which the top sees
+  only inside the block; its own clock check reads 569.7 ps at SS there.
+* The frozen block passed ``signoff run --release`` (run 13 call 1, commit 8568524), and the
+  late change too (run 14 call 4, commit a865bda).
 * The chip's bump positions are not known, so every drop figure rests on the assumed array.
 * After a channel's first release, a command accepted later with an earlier deadline than
   commands already parked leaves after them, as described in the Eudora-SCH interface,

@@ -158,3 +158,15 @@ uncertainty, ideal clocks before the tree) and FF (hold). Cells are placed cells
      - 0 markers (70 of 350 windows)
      - 64,816 (ECO)
      - 29,860 core
+   * - :doc:`14_eco_leaves`
+     - 1f20050 (ECO call 2), 2e5cd2a (views, ECO ``--release``)
+     - late change with clock leaves and frozen drivers judged on extracted wires, from make
+       to GDS: SIGNOFF PASS eudora_sch_eco (29); ``make views``; ECO ``signoff run
+       --release``
+     - +11.7 (ECO)
+     - 0
+     - +7.7
+     - 0
+     - 0 markers (70 of 350 windows)
+     - 64,809 (ECO)
+     - 29,860 core

@@ -156,6 +156,20 @@ placement estimate had said -48.5 ps.
   which the resizer's estimate saw.
 - The hold repair keeps off nets within ``eco_route_hold_setup_guard`` (40 ps) of missing
   setup, as in the placement round.
+- Before the repair, clock leaves that took new flops are judged on their extracted wires
+  against ``clock_slew_limit`` less the slew margin (51 ps at SS). On a leaf over it, the new
+  flops more than 15 um from the leaf buffer go, in clusters within 15 um of each other, to
+  new buffers of the leaf buffer's master at the clusters' centres, fed from the net that
+  feeds the leaf buffer. The patch's own split judges on placement estimates, which read at
+  most 49.0 ps where the routed leaves read up to 86.1 ps (run 13).
+- Before the repair too, each net of a frozen driver on the patch's list whose extracted slew
+  is over the library's 320 ps less the margin takes a ``BUFx4`` at the driver's pin, which
+  the repair may size. The resizer's own answer, a bigger driver, is taken back where its
+  width differs, and its estimate of the net then passes (run 13: 349.4 ps at sign-off on a
+  net whose 23.6 fF of routed wire it estimated at 13.3 fF).
+- Both edits come after the incremental global route has started, so that it routes the nets
+  they make. The new leaves have no wire in this round's timing (the estimator leaves nets
+  edited in the database alone); the extraction after the route has them.
 
 Last setup misses
 -----------------
@@ -180,9 +194,8 @@ Limits
 State
 -----
 
-The stages run end to end from make and build a routed ECO layout. Run 13 call 2 met setup
-(+9.1 ps) and hold (+7.8 ps), but its netlist could not be read by sign-off and slew missed at
-5 pins, so it is not signed off.
+The stages run end to end from make and build a routed ECO layout that gives SIGNOFF PASS
+(run 14 call 2, commit 1f20050: 29 passed, setup +11.7 ps at SS, hold +7.7 ps at FF).
 
 - Run 07's database, first cone comparison: sign-off's equiv found 161 differing points,
   setup -179.9 ps at SS, 128 frozen nets lost their wires and the router's check found 1,176
@@ -229,6 +242,12 @@ The stages run end to end from make and build a routed ECO layout. Run 13 call 2
   at 5 pins of a frozen flop's net, probably after the restore of its master (not traced).
   Call 3 (f60ee57) renamed the nets, which cleared those checks (setup +11.0 ps, hold +7.3
   ps), but the second slew pass changed nothing at the 5 pins (349.4 ps), and clock-pin
-  slew reached 70.9 ps at TT at 13 new flops (limit 60) (runs/13_eco_guard.rst). Next:
-  trace the driver of that net, and limit the new flops' clock leaves by slew after the
-  repair round's route.
+  slew reached 70.9 ps at TT at 13 new flops (limit 60) (runs/13_eco_guard.rst).
+
+- Run 14, with the clock leaves that took new flops and the nets of frozen drivers judged on
+  their extracted wires at the start of the repair round: both of run 13's misses came from
+  wires that the placement estimate put at about half their routed length (the frozen
+  flop's QN net: 23.6 fF routed, 13.3 fF estimated). Three leaves (54.8 to 86.1 ps at SS)
+  gave their far new flops to new leaf buffers at the tree's depth, and 11 nets took a
+  buffer at their frozen driver. Call 2 (1f20050): SIGNOFF PASS eudora_sch_eco, 29 passed;
+  worst slew 307.9 ps at SS, clock-pin slew 52.8 ps at TT (runs/14_eco_leaves.rst).

@@ -9,20 +9,20 @@ deadline. It is one flat ASAP7 block, `eudora_sch`, at 800 MHz, with 18 SRAM mac
 
 ![routed layout, run 11](runs/11_clean_call.png)
 
-**Status: `eudora_sch` gives SIGNOFF PASS from one clean `make signoff` and passes `signoff run
---release`; the block is not signed off as a whole.** The frozen figures below come from run 11
+**Status: `eudora_sch` and the late change `eudora_sch_eco` each give SIGNOFF PASS; the block
+is not signed off as a whole, since the own clock check fails on insertion (452.1 ps at SS
+against 300 ps, listed after three clock designs).** The frozen figures below come from run 11
 (runs/11_clean_call.rst): one call of `make signoff` in a fresh clone of commit 452ae7d built
-the frozen design to GDS and ended `SIGNOFF PASS eudora_sch: 28 passed`, with every own check
-passing except the clock check (insertion 452.1 ps at SS against 300 ps, listed after three
-clock designs). Run 13 (runs/13_eco_guard.rst) ran `signoff run --release` on that build at
-commit 8568524: `SIGNOFF PASS eudora_sch: 29 passed`. The late change, built by `make
-eco-signoff` from the frozen database, met setup and hold in run 13 call 2 (8568524: +9.1 ps
-at SS, +7.8 ps at FF, sign-off `slack` passes), but its netlist gave 120 scan hold cells' nets
-the names of their cells, which ten sign-off checks could not read, and slew missed at 5 pins:
-`SIGNOFF FAIL eudora_sch_eco`. Call 3 (f60ee57) fixed the names: setup +11.0 ps, hold +7.3 ps,
-equiv, frozen, parasitics and the rest pass, but slew still misses at the same 5 pins (349.4
-ps at SS) and clock-pin slew at 13 new flops (70.9 ps at TT, limit 60): `SIGNOFF FAIL
-eudora_sch_eco`. The late change is not signed off (Open, below).
+the frozen design to GDS and ended `SIGNOFF PASS eudora_sch: 28 passed`. Run 13
+(runs/13_eco_guard.rst) ran `signoff run --release` on that build at commit 8568524:
+`SIGNOFF PASS eudora_sch: 29 passed`. The late change's figures come from run 14
+(runs/14_eco_leaves.rst): `make eco-signoff` at commit 1f20050 built the ECO from the frozen
+database to GDS and ended `SIGNOFF PASS eudora_sch_eco: 29 passed` (setup +11.7 ps at SS, hold
++7.7 ps at FF), and `signoff run --release` on that build at commit a865bda ended `SIGNOFF PASS
+eudora_sch_eco: 30 passed`. Run 13's last misses, slew at 5 pins of a frozen flop's net and clock-pin slew
+at 13 new flops, came from wires that the placement estimate put at about half their routed
+length; the repair round now judges both on the extracted wires. `make signoff` has not run
+for both designs in one clean call (Open, below).
 
 ## RTL freeze and outline
 
@@ -122,6 +122,24 @@ models:
 | setup, SS; hold, FF (ECO report) | +11.0 ps; +7.3 ps |
 | cells added, removed, resized; nets rerouted (ECO report) | 3,048, 1,114, 249; 13,384 |
 
+Run 14 (runs/14_eco_leaves.rst) judges, at the start of the repair round and on the extracted
+wires, the clock leaves that took new flops (three leaves, 54.8 to 86.1 ps at SS, split onto
+new leaf buffers at the tree's depth) and the nets of frozen drivers over the slew margin (11
+nets, a buffer at the driver):
+
+| ECO figure, run 14 call 2 (`make eco-signoff`, 1f20050, from the repair round) | measured |
+|---|---|
+| sign-off | PASS, 29 passed; not applicable: antenna, rebuilt, levels, faults, record |
+| setup, SS; hold, FF (sign-off `slack`) | +11.7 ps; +7.7 ps |
+| worst slew, SS | 307.9 ps (limit 320), 0 pins over |
+| clock-pin slew, TT; port skew, SS | 52.8 ps (limit 60); 30.2 ps (limit 62.5) |
+| cells added, removed, resized, moved; nets rerouted (ECO report) | 3,039, 1,114, 236, 0; 13,369 (sign-off `frozen`: 14,460) |
+| placed cells, utilization, SLVT | 64,809, 62.0%, 2.5% |
+| power at TT (`test=workload`), static drop | 95.5 mW, 1.70% (estimates on the typical-only macro models) |
+| scan flush, reset | 16 of 16 chains on the ECO netlist; no control output X or Z |
+| coverage, mutants | 99.8% and 99.4%; 100% and 90% of control (80% by the design's own bench) |
+| own clock check | 569.7 ps at SS (the padded write clocks; latest flop 463.9 ps); fails, listed |
+
 ## Open
 
 - Clock insertion: 452.1 ps at SS and 307.0 ps at FF against 300 (late arrival of the
@@ -130,35 +148,43 @@ models:
   taps cut by sink count (run 11, not adopted, 489.0 ps against 472.4 at global route). The
   trunk from the west pin to the east end costs about 240 ps, and the builder puts two or
   three levels below every tap or gate.
-- One clean call: run 11 is one clean `make signoff` of 452ae7d for the frozen design. Its
-  late-change half was stopped by hand, and the call ended `Terminated` (exit 2); it would
-  have exited 1 on the clock check.
-- Late change: `eudora_sch_eco` is not signed off. Run 13 call 2 met setup (+9.1 ps) and
-  hold (+7.8 ps) but failed on its netlist (scan hold nets named as their cells) and on slew
-  at 5 pins (346.9 ps against 320). Call 3 (f60ee57) renamed the nets, which cleared those checks, but its second slew
-  pass changed nothing at the 5 pins (349.4 ps), and clock-pin slew failed at 13 new flops
-  (70.9 ps at TT against 60). It is listed in signoff/pending. The
-  ECO's own clock check reads 570.0 ps at SS, since the pads delay the die-state macros'
-  write clocks on purpose (useful skew, estimate on the typical-only macro views).
-- `make signoff` for both designs in one clean call was last run whole in run 11 for the
-  frozen half; runs 12 and 13 ran `make eco-signoff` on run 11's frozen build.
-  runs/signoff.csv holds run 12 call 1's record.
-- Mutants at a release count the design's own bench alone: 15 of 20 control mutants (75%,
-  bar 70%); the three parked-order survivors are caught only by `test=release_worst`, which
-  runs as a second bench (run 13).
+- Late change: `eudora_sch_eco` gives SIGNOFF PASS (run 14 call 2, 1f20050). Its own clock
+  check reads 569.7 ps at SS, since the pads delay the die-state macros' write clocks on
+  purpose (useful skew, estimate on the typical-only macro views); its latest flop is at
+  463.9 ps, against the frozen design's 452.1 ps.
+- One clean call for both designs: `make signoff` builds and signs off both designs in one
+  call, but it was last run whole in run 11 (452ae7d), whose late-change half was stopped by
+  hand (the call ended `Terminated`, exit 2). Run 14's ECO was built by `make eco-signoff` on
+  run 11's frozen build, with the patch stage up to date from run 13; a whole clean call
+  takes longer than was left.
+  runs/signoff.csv holds run 11's `eudora_sch` rows and run 14 call 2's `eudora_sch_eco` rows.
+- Mutants at a release count the design's own bench alone: 15 of 20 control mutants for the
+  frozen design (75%, bar 70%, run 13) and 16 of 20 for the ECO (80%, run 14); the
+  parked-order survivors are caught only by `test=release_worst`, which runs as a second
+  bench.
 - No document gives the chip's bump positions. The IR figures rest on an assumed array.
 
 ## Release 1.0
 
-Not released: only `eudora_sch` passes its sign-off. `signoff run --release` on it passed
-(run 13 call 1, commit 8568524 on run 11's build: `SIGNOFF PASS eudora_sch: 29 passed`), but
-its own clock check fails (insertion 452.1 ps against 300), and `eudora_sch_eco`
-fails its sign-off (run 13 call 2), so `--release` was not run on it.
+Both configurations give SIGNOFF PASS and pass `signoff run --release`:
+
+| configuration | sign-off | `--release` | from |
+|---|---|---|---|
+| `eudora_sch` (frozen) | `SIGNOFF PASS eudora_sch: 28 passed` (run 11, clean call of 452ae7d) | `SIGNOFF PASS eudora_sch: 29 passed` (run 13 call 1, 8568524 on run 11's build) | runs/11_clean_call.rst, runs/13_eco_guard.rst |
+| `eudora_sch_eco` (late change) | `SIGNOFF PASS eudora_sch_eco: 29 passed` (run 14 call 2, 1f20050) | `SIGNOFF PASS eudora_sch_eco: 30 passed` (run 14 call 4, a865bda on call 2's build) | runs/14_eco_leaves.rst |
+
+The targets against the measured results stand in Targets and results above, for the frozen
+design (run 11) and for the ECO (run 14). At a release, mutants count the design's own bench
+alone: 15 of 20 control mutants for the frozen design and 16 of 20 for the ECO (bar 70%).
+
+The release is not a sign-off of the block as a whole: the own clock check fails on insertion
+(452.1 ps at SS against 300 ps for the frozen design, listed in signoff/pending), and
+`make signoff` has not built and signed off both designs in one clean call (Open, above).
+
 The integration notes (doc/integration.rst) give the pins, port budgets, clocks, resets, test
-modes, grid and views. The frozen design's views were written from run 11's final database
-(`make -f flow/views.mk views-one VIEWS_NAME=eudora_sch VIEWS_INPUT=build/flow`), the ECO's
-from run 13 call 2's layout, which failed its sign-off (`VIEWS_NAME=eudora_sch_eco
-VIEWS_INPUT=build/eco/flow`, 5 minutes); `make views` as a whole has not run.
+modes, grid and views. `make views` ran as a whole in run 14 (call 3, 194 s): the frozen
+design's views, written from run 11's final database, were up to date, and the ECO's were
+written from run 14 call 2's layout.
 
 ## Layout of the repository
 
