@@ -68,6 +68,15 @@ Calls
      - the same release run with call 2's record committed, ``-j 5``, 33 minutes:
        ``SIGNOFF PASS eudora_sch_eco: 30 passed; not applicable: antenna, rebuilt, levels,
        faults`` (section Release run). Exit 0.
+   * - 5
+     - a82779b
+     - ``make signoff THREADS=12 FLOW_THREADS=12`` in the same folder, one call, every layout
+       stage of both designs up to date (not a clean build), 39 minutes: ``SIGNOFF PASS
+       eudora_sch: 28 passed`` and ``SIGNOFF PASS eudora_sch_eco: 29 passed``, both with
+       ``--record`` (runs/signoff.csv unchanged by it). Own checks of both: scan flush 16 of
+       16 chains, no control output X or Z after reset, SLVT share and utilization within
+       their bars, every own check rejects its bad case; the clock check fails on insertion
+       in both (452.1 ps and 569.7 ps at SS, listed). Exit 2, from the clock checks.
 
 .. image:: 14_eco_leaves.png
 
@@ -161,7 +170,8 @@ The control survivors are 102 and 106, argued equivalent by reasoning only (no t
 them), and 103 and 108, parked-order mutants that ``test=release_worst`` catches as a second
 bench (doc/verification.rst, Coverage and mutants). Coverage 99.8% of lines and 99.4% of branches.
 
-What was not run: ``make signoff`` for both designs in one clean call (run 11's call is the
-last, with its late-change half stopped); the DRC deck ran on 70 of the die's 350 windows, as
+What was not run: ``make signoff`` for both designs in one clean call. Call 5 is one call for
+both, but on a build whose stages were up to date; run 11's clean call is the last that built
+the frozen design from nothing, and its late-change half was stopped. The DRC deck ran on 70 of the die's 350 windows, as
 sign-off draws them.
 

@@ -159,10 +159,12 @@ uncertainty, ideal clocks before the tree) and FF (hold). Cells are placed cells
      - 64,816 (ECO)
      - 29,860 core
    * - :doc:`14_eco_leaves`
-     - 1f20050 (ECO call 2), 2e5cd2a (views, ECO ``--release``)
+     - 1f20050 (ECO call 2), 2e5cd2a and a865bda (views, ECO ``--release``), a82779b (one
+       ``make signoff``)
      - late change with clock leaves and frozen drivers judged on extracted wires, from make
        to GDS: SIGNOFF PASS eudora_sch_eco (29); ``make views``; ECO ``signoff run
-       --release``
+       --release``: SIGNOFF PASS (30); one ``make signoff`` on the up-to-date build: both
+       designs SIGNOFF PASS
      - +11.7 (ECO)
      - 0
      - +7.7

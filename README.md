@@ -21,8 +21,10 @@ database to GDS and ended `SIGNOFF PASS eudora_sch_eco: 29 passed` (setup +11.7 
 +7.7 ps at FF), and `signoff run --release` on that build at commit a865bda ended `SIGNOFF PASS
 eudora_sch_eco: 30 passed`. Run 13's last misses, slew at 5 pins of a frozen flop's net and clock-pin slew
 at 13 new flops, came from wires that the placement estimate put at about half their routed
-length; the repair round now judges both on the extracted wires. `make signoff` has not run
-for both designs in one clean call (Open, below).
+length; the repair round now judges both on the extracted wires. One call of `make signoff`
+at commit a82779b, on that build with every layout stage up to date, gave `SIGNOFF PASS
+eudora_sch: 28 passed` and `SIGNOFF PASS eudora_sch_eco: 29 passed` (run 14 call 5); it has not
+run for both designs in one clean call (Open, below).
 
 ## RTL freeze and outline
 
@@ -155,8 +157,9 @@ nets, a buffer at the driver):
 - One clean call for both designs: `make signoff` builds and signs off both designs in one
   call, but it was last run whole in run 11 (452ae7d), whose late-change half was stopped by
   hand (the call ended `Terminated`, exit 2). Run 14's ECO was built by `make eco-signoff` on
-  run 11's frozen build, with the patch stage up to date from run 13; a whole clean call
-  takes longer than was left.
+  run 11's frozen build, with the patch stage up to date from run 13, and run 14 call 5 ran
+  `make signoff` once for both designs on that build (both SIGNOFF PASS, exit 2 from the own
+  clock checks); a whole clean call, about five hours, did not fit in the time left.
   runs/signoff.csv holds run 11's `eudora_sch` rows and run 14 call 2's `eudora_sch_eco` rows.
 - Mutants at a release count the design's own bench alone: 15 of 20 control mutants for the
   frozen design (75%, bar 70%, run 13) and 16 of 20 for the ECO (80%, run 14); the
