@@ -8,16 +8,16 @@ eudora_sch,core_area_um2,29859.8
 eudora_sch,die_area_um2,31744.7
 eudora_sch,excepted_endpoints,294
 eudora_sch,exceptions,20
-eudora_sch,hold_slack_ns,0.007315
+eudora_sch,hold_slack_ns,0.007307
 eudora_sch,max_delays_ns,13.75
 eudora_sch,period_ns,1.25
-eudora_sch,power_mw,94.8965
-eudora_sch,setup_slack_ns,0.007914
+eudora_sch,power_mw,94.8973
+eudora_sch,setup_slack_ns,0.012284
 eudora_sch,sustained_cycles_per_dispatch,4
 eudora_sch,sustained_cycles_per_insert,4
 eudora_sch,synth_cells,56316
 eudora_sch,timed_endpoints,43081
-eudora_sch,wire_length_um,488657
+eudora_sch,wire_length_um,488605
 eudora_sch_eco,bench_accept_to_dispatch_cycles,10
 eudora_sch_eco,bench_sustained_cycles,8000
 eudora_sch_eco,bench_sustained_dispatches,2000
