@@ -172,3 +172,15 @@ uncertainty, ideal clocks before the tree) and FF (hold). Cells are placed cells
      - 0 markers (70 of 350 windows)
      - 64,809 (ECO)
      - 29,860 core
+   * - :doc:`15_clean_signoff`
+     - 4cc2b91 (one clean ``make signoff``), 8308a4d (frozen ``--release``)
+     - one clean call: frozen design to GDS and SIGNOFF PASS eudora_sch (28), own checks pass
+       but clock insertion (listed); the late change's repair round stopped in its route
+       (DRT-1231, then 5,745 violations after an in-session retry), no ECO sign-off
+     - +12.3
+     - 0
+     - +7.3
+     - 0
+     - 0 markers (70 of 350 windows)
+     - 62,884
+     - 29,860 core

@@ -7,24 +7,26 @@ first under per-channel credits, with a miss warning when the prediction at disp
 deadline. It is one flat ASAP7 block, `eudora_sch`, at 800 MHz, with 18 SRAM macros and about
 63,000 placed cells.
 
-![routed layout, run 11](runs/11_clean_call.png)
+![routed layout, run 15](runs/15_clean_signoff.png)
 
-**Status: `eudora_sch` and the late change `eudora_sch_eco` each give SIGNOFF PASS; the block
-is not signed off as a whole, since the own clock check fails on insertion (452.1 ps at SS
-against 300 ps, listed after three clock designs).** The frozen figures below come from run 11
-(runs/11_clean_call.rst): one call of `make signoff` in a fresh clone of commit 452ae7d built
-the frozen design to GDS and ended `SIGNOFF PASS eudora_sch: 28 passed`. Run 13
-(runs/13_eco_guard.rst) ran `signoff run --release` on that build at commit 8568524:
-`SIGNOFF PASS eudora_sch: 29 passed`. The late change's figures come from run 14
-(runs/14_eco_leaves.rst): `make eco-signoff` at commit 1f20050 built the ECO from the frozen
-database to GDS and ended `SIGNOFF PASS eudora_sch_eco: 29 passed` (setup +11.7 ps at SS, hold
-+7.7 ps at FF), and `signoff run --release` on that build at commit a865bda ended `SIGNOFF PASS
-eudora_sch_eco: 30 passed`. Run 13's last misses, slew at 5 pins of a frozen flop's net and clock-pin slew
-at 13 new flops, came from wires that the placement estimate put at about half their routed
-length; the repair round now judges both on the extracted wires. One call of `make signoff`
-at commit a82779b, on that build with every layout stage up to date, gave `SIGNOFF PASS
-eudora_sch: 28 passed` and `SIGNOFF PASS eudora_sch_eco: 29 passed` (run 14 call 5); it has not
-run for both designs in one clean call (Open, below).
+**Status: one clean call of `make signoff` (run 15, commit 4cc2b91) built the frozen design to
+GDS and gave `SIGNOFF PASS eudora_sch: 28 passed`; in the same call the late change's ECO
+repair round stopped in its detailed route, so the call gave no verdict for `eudora_sch_eco`
+and exited 2. The block is not signed off as a whole: the own clock check fails on insertion
+(450.9 ps at SS against 300 ps, listed after three clock designs), and the late change has not
+been rebuilt and signed off by one clean call.** The frozen figures below come from run 15
+(runs/15_clean_signoff.rst): a fresh clone of commit 4cc2b91 with an empty build folder,
+`make signoff THREADS=12 FLOW_THREADS=12`, no stage run by hand; the frozen half took 1 hour
+52 minutes including sign-off, own checks and scan flush. Its ECO half ran the patch stage to a
+routed patch with 0 markers; the repair round's route then stopped on DRT-1231 at a frozen
+flop's scan-enable pin, and its retry in the same session ended with 5,745 violations (run
+15, section Late change; Open, below). The late change's last sign-off is run 14
+(runs/14_eco_leaves.rst): `make eco-signoff` at commit 1f20050 built the ECO from run 11's
+frozen database to GDS and ended `SIGNOFF PASS eudora_sch_eco: 29 passed` (setup +11.7 ps at
+SS, hold +7.7 ps at FF), and `signoff run --release` on that build at commit a865bda ended
+`SIGNOFF PASS eudora_sch_eco: 30 passed`. Run 14 call 5 ran `make signoff` once for both
+designs on that build with every layout stage up to date (both SIGNOFF PASS, exit 2 from the
+own clock checks).
 
 ## RTL freeze and outline
 
@@ -42,33 +44,36 @@ after freeze), came from the failing run `test=parked_deadline` and a review fin
 
 ## Targets and results
 
-Frozen design, run 11 (one clean call of 452ae7d) unless marked.
+Frozen design, run 15 (one clean call of 4cc2b91) unless marked.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| main clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.25 ns, WNS >= 0 | +7.9 ps routed and extracted (sign-off `slack` passes) | run 11 |
-| fabric clock | 2.5 ns | met (sign-off `slack`) | run 11 |
-| hold, every corner, 8 ps | >= 0 | +7.3 ps at FF (sign-off `slack` passes) | run 11 |
-| sustained rate | <= 4.0 cycles per insert and per dispatch | 4.0 and 4.0 (8,000 cycles, 2,000 each) | bench `test=workload`, run 11 |
-| accept to eligible, pop to dispatch | 5 and 6 cycles | accept to `disp_valid` at most 10 cycles at the ports (bound 12); RTL assertions for each | bench `test=latency`, run 11 |
-| parked order | earliest deadline leaves first on a credit | `test=parked_deadline`, `release_worst`, `random_starved` pass | sign-off `bench`, run 11 |
-| SLVT share | <= 32% of cells | 1.8% | `check_layout_figures.py`, run 11 |
-| starting utilization | 52% | 52.0% at the floorplan, 61.1% final | run 11 |
-| size | about 50,000 cells | 62,884 placed cells and 3,987 taps (56,316 synthesized) | run 11 |
-| clock insertion | under 300 ps | 452.1 ps at SS and 307.0 ps at FF (latest pin, late arrival); fails | `check_clock_spread.py`, run 11, open |
-| port registers | within 30 ps of the mean | 17.5 ps (flow), 29.4 ps port skew at sign-off, which passes | run 11 |
-| clock-pin slew | 60 ps at TT | 52.7 ps | sign-off `clocks`, run 11 |
-| hold buffers | | 311 (256 at repair, 55 at global route; run 07: 2,909) | flow logs, run 11 |
-| static IR drop | <= 2% per rail | 1.70% at sign-off at the assumed bump sources (94.9 mW, 81.7 mW of it macros) | run 11 |
-| routing, antennas | clean, signals M1-M7 | 0 router markers; the kit has no antenna rules | run 11 |
-| LVS | clean | clean | run 11 |
-| DRC | clean | 0 markers in the 70 windows checked | run 11 |
-| electrical | every limit | worst slew 294.6 ps against 320 at SS | run 11 |
-| scan | 16 chains, flushed | 15 of 649-650 flops on `clk`, 1 of 99 on `hclk`; all 16 shift on the final netlist | `scan_flush.py`, run 11 |
-| reset | no control output unknown after reset | none (four-state Icarus) | `check_reset_x.py`, run 11 |
-| coverage | 90% of lines and branches | 99.8% and 99.4% | sign-off, run 11 |
-| mutants | 26 of 30, 14 of 20 | 100% and 90% of control | sign-off draw, run 11 |
-| gate-level simulation | every run on both netlists | 24 of 24 | sign-off `gatesim`, run 11 |
+| main clock, SS 0.63 V 100 C, 5% OCV, 30 ps | 1.25 ns, WNS >= 0 | +12.3 ps routed and extracted (sign-off `slack` passes) | run 15 |
+| fabric clock | 2.5 ns | met (sign-off `slack`) | run 15 |
+| hold, every corner, 8 ps | >= 0 | +7.3 ps at FF (sign-off `slack` passes) | run 15 |
+| sustained rate | <= 4.0 cycles per insert and per dispatch | 4.0 and 4.0 (8,000 cycles, 2,000 each) | bench `test=workload`, run 15 |
+| accept to eligible, pop to dispatch | 5 and 6 cycles | accept to `disp_valid` at most 10 cycles at the ports (bound 12); RTL assertions for each | bench `test=latency`, run 15 |
+| parked order | earliest deadline leaves first on a credit | `test=parked_deadline`, `release_worst`, `random_starved` pass | sign-off `bench`, run 15 |
+| SLVT share | <= 32% of cells | 1.8% (1,111 cells) | `check_layout_figures.py`, run 15 |
+| starting utilization | 52% | 52.0% at the floorplan, 61.1% final | run 15 |
+| size | about 50,000 cells | 62,884 placed cells and 3,987 taps (56,316 synthesized) | run 15 |
+| clock insertion | under 300 ps | 450.9 ps at SS and 305.9 ps at FF (latest pin, late arrival); fails | `check_clock_spread.py`, run 15, open |
+| port registers | within 30 ps of the mean | 16.7 ps (flow), 29.9 ps port skew at sign-off, which passes | run 15 |
+| clock-pin slew | 60 ps at TT | 53.1 ps | sign-off `clocks`, run 15 |
+| hold buffers | | 311 (256 at repair, 55 at global route; run 07: 2,909) | flow logs, run 15 |
+| static IR drop | <= 2% per rail | 1.70% at sign-off at the assumed bump sources (94.9 mW, 81.7 mW of it macros) | run 15 |
+| routing, antennas | clean, signals M1-M7 | 0 router markers, 488,605 um; the kit has no antenna rules | run 15 |
+| LVS | clean | clean | run 15 |
+| DRC | clean | 0 markers in the 70 windows checked | run 15 |
+| electrical | every limit | worst slew 295.8 ps against 320 at SS | run 15 |
+| scan | 16 chains, flushed | 15 of 649-650 flops on `clk`, 1 of 99 on `hclk`; all 16 shift on the final netlist | `scan_flush.py`, run 15 |
+| reset | no control output unknown after reset | none (four-state Icarus) | `check_reset_x.py`, run 15 |
+| coverage | 90% of lines and branches | 99.8% and 99.4% | sign-off, run 15 |
+| mutants | 26 of 30, 14 of 20 | 100% and 90% of control | sign-off draw, run 15 |
+| gate-level simulation | every run on both netlists | 24 of 24 | sign-off `gatesim`, run 15 |
+
+Run 11, the previous clean call (452ae7d), gave the same design +7.9 ps of setup and 452.1 ps
+of insertion: the repair stage does not repeat exactly at a fixed thread count (not traced).
 
 Until run 11 the clock check read each pin's early arrival, so runs 07 to 10 give insertion
 about 55 ps low (run 10: 395.8 ps read so, 450.9 ps late on the same database).
@@ -144,8 +149,8 @@ nets, a buffer at the driver):
 
 ## Open
 
-- Clock insertion: 452.1 ps at SS and 307.0 ps at FF against 300 (late arrival of the
-  latest pin, run 11; signoff/pending, clock_insertion). Three designs missed: the stock tree
+- Clock insertion: 450.9 ps at SS and 305.9 ps at FF against 300 (late arrival of the
+  latest pin, run 15; signoff/pending, clock_insertion). Three designs missed: the stock tree
   (run 07), the trunk, spine and taps (runs 08 to 11), and a straight trunk with feeds and
   taps cut by sink count (run 11, not adopted, 489.0 ps against 472.4 at global route). The
   trunk from the west pin to the east end costs about 240 ps, and the builder puts two or
@@ -153,14 +158,19 @@ nets, a buffer at the driver):
 - Late change: `eudora_sch_eco` gives SIGNOFF PASS (run 14 call 2, 1f20050). Its own clock
   check reads 569.7 ps at SS, since the pads delay the die-state macros' write clocks on
   purpose (useful skew, estimate on the typical-only macro views); its latest flop is at
-  463.9 ps, against the frozen design's 452.1 ps.
-- One clean call for both designs: `make signoff` builds and signs off both designs in one
-  call, but it was last run whole in run 11 (452ae7d), whose late-change half was stopped by
-  hand (the call ended `Terminated`, exit 2). Run 14's ECO was built by `make eco-signoff` on
-  run 11's frozen build, with the patch stage up to date from run 13, and run 14 call 5 ran
-  `make signoff` once for both designs on that build (both SIGNOFF PASS, exit 2 from the own
-  clock checks); a whole clean call, about five hours, did not fit in the time left.
-  runs/signoff.csv holds run 11's `eudora_sch` rows and run 14 call 2's `eudora_sch_eco` rows.
+  463.9 ps, against 452.1 ps for run 11's frozen database, from which it was built.
+- One clean call for both designs: run 15's clean call of 4cc2b91 signed off the frozen
+  design, but the late change's repair round stopped in its detailed route: on this frozen
+  database (which differs from run 11's, since the repair stage does not repeat exactly) a
+  changed cell took the access of `u_dispatch/credit_count[45]_reg/SE` (DRT-1231), and the
+  route's retry in the same session, written for that error in run 12 and never needed
+  before, ended with 5,745 violations that stopped falling after its 7th iteration. The
+  likely cause, inferred and not traced, is that a retry after a router error keeps the
+  failed attempt's state; which change of the repair round took the pin's access was not traced either. The
+  fix would retry in a new session, or keep the pins next to the round's changes reachable
+  before the route; neither is written. So the late change has no ECO layout from a clean
+  call; its sign-off stands from run 14 (on run 11's frozen database), and runs/signoff.csv
+  holds run 15's `eudora_sch` rows and run 14 call 2's `eudora_sch_eco` rows.
 - Mutants at a release count the design's own bench alone: 15 of 20 control mutants for the
   frozen design (75%, bar 70%, run 13) and 16 of 20 for the ECO (80%, run 14); the
   parked-order survivors are caught only by `test=release_worst`, which runs as a second
@@ -222,9 +232,9 @@ verdict, and only SIGNOFF PASS counts as signed off. The project's own checks
   placement, the floorplan check with its failing case, and `signoff run --early` on the
   placed database, and the same function checks on the late change's patched copy (`make
   eco-function`). `.ci/run` installs what it needs and calls it (about 15 minutes).
-- `make signoff` builds the design from a clean checkout to GDS in `build/flow/` (in run 11,
-  2 hours 4 minutes on 12 threads to the end of the frozen design's sign-off and own checks,
-  with other runs beside it), runs the whole `signoff run --record`, the own checks on the final
+- `make signoff` builds the design from a clean checkout to GDS in `build/flow/` (in run 15,
+  1 hour 52 minutes on 12 threads to the end of the frozen design's sign-off and own checks,
+  alone on the machine; run 11: 2 hours 4 minutes with other runs beside it), runs the whole `signoff run --record`, the own checks on the final
   database, the scan flush on the final netlist and every bad input, and then the late change
   (`make eco-signoff`): the ECO layout from the frozen final database in `build/eco/flow/`,
   `signoff run signoff/eudora_sch_eco.toml --record`, the reset check on the patched RTL, the
