@@ -152,4 +152,15 @@ database), and its rows in runs/signoff.csv stay from that run.
 Release run
 -----------
 
-See the README's Release 1.0 for the verdict of call 2.
+Call 2, ``signoff run signoff/eudora_sch.toml --release -j 12 --out <own folder>`` on call
+1's build at commit 8308a4d (runs/signoff.csv holding call 1's rows), took 16 minutes:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed
+         100 % (at least 85), 30 of 30 caught; control 75 % (at least 70), 15 of 20 caught
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS eudora_sch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+At a release, mutants count the design's own bench alone; the five control survivors (100,
+102, 103, 106 and 108) are those of run 13's release run.

@@ -183,16 +183,24 @@ Both configurations give SIGNOFF PASS and pass `signoff run --release`:
 
 | configuration | sign-off | `--release` | from |
 |---|---|---|---|
-| `eudora_sch` (frozen) | `SIGNOFF PASS eudora_sch: 28 passed` (run 11, clean call of 452ae7d) | `SIGNOFF PASS eudora_sch: 29 passed` (run 13 call 1, 8568524 on run 11's build) | runs/11_clean_call.rst, runs/13_eco_guard.rst |
-| `eudora_sch_eco` (late change) | `SIGNOFF PASS eudora_sch_eco: 29 passed` (run 14 call 2, 1f20050) | `SIGNOFF PASS eudora_sch_eco: 30 passed` (run 14 call 4, a865bda on call 2's build) | runs/14_eco_leaves.rst |
+| `eudora_sch` (frozen), run 15 layout | `SIGNOFF PASS eudora_sch: 28 passed` (run 15, clean call of 4cc2b91) | `SIGNOFF PASS eudora_sch: 29 passed` (run 15 call 2, 8308a4d on run 15's build, 16 minutes at `-j 12`) | runs/15_clean_signoff.rst |
+| `eudora_sch` (frozen), run 11 layout | `SIGNOFF PASS eudora_sch: 28 passed` (run 11, clean call of 452ae7d) | `SIGNOFF PASS eudora_sch: 29 passed` (run 13 call 1, 8568524 on run 11's build) | runs/11_clean_call.rst, runs/13_eco_guard.rst |
+| `eudora_sch_eco` (late change), from run 11's frozen layout | `SIGNOFF PASS eudora_sch_eco: 29 passed` (run 14 call 2, 1f20050) | `SIGNOFF PASS eudora_sch_eco: 30 passed` (run 14 call 4, a865bda on call 2's build) | runs/14_eco_leaves.rst |
+
+The two frozen layouts come from the same committed flow and RTL; the repair stage does not
+repeat exactly, so they differ in detail (setup +12.3 ps in run 15, +7.9 ps in run 11). The
+late change's layout was built from run 11's, so a release that hands over the frozen block
+together with its ECO pairs run 11's frozen layout with run 14's ECO; run 15's clean call
+could not build the ECO from its own frozen layout (Open, above).
 
 The targets against the measured results stand in Targets and results above, for the frozen
-design (run 11) and for the ECO (run 14). At a release, mutants count the design's own bench
-alone: 15 of 20 control mutants for the frozen design and 16 of 20 for the ECO (bar 70%).
+design (run 15) and for the ECO (run 14). At a release, mutants count the design's own bench
+alone: 15 of 20 control mutants for the frozen design (runs 13 and 15) and 16 of 20 for the
+ECO (bar 70%).
 
 The release is not a sign-off of the block as a whole: the own clock check fails on insertion
-(452.1 ps at SS against 300 ps for the frozen design, listed in signoff/pending), and
-`make signoff` has not built and signed off both designs in one clean call (Open, above).
+(450.9 ps at SS against 300 ps for the frozen design, listed in signoff/pending), and `make
+signoff` has not built and signed off both designs in one clean call (Open, above).
 
 The integration notes (doc/integration.rst) give the pins, port budgets, clocks, resets, test
 modes, grid and views. `make views` ran as a whole in run 14 (call 3, 194 s): the frozen
