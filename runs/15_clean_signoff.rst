@@ -1,5 +1,5 @@
 Run 15: one clean call of ``make signoff`` for both designs
-==========================================================
+===========================================================
 
 ``make signoff THREADS=12 FLOW_THREADS=12`` in a fresh clone of commit 4cc2b91, with an empty
 build folder and no other run beside it. No stage was run by hand. The call built the frozen
@@ -133,17 +133,26 @@ Its detailed route then stopped:
    Error: repair_route.tcl, 381 ECO: detailed route left 5745 violations and 0 unrouted nets
 
 The flop is an ``SDFHx1`` at (23.7, 41.85) um in the dispatch area; its scan-enable net
-``net11945`` is an ordinary signal net of 15 pins. What was traced: the second attempt runs
-in the same session after the router stopped with an error, its violations stop falling at
-about 5,746 from the 7th iteration on, the last count is 5,745, the count the first attempt had
-reached when it stopped, and the markers (``5_3_eco_drc.rpt``) are shorts, end-of-line and
-spacing on M2 to M7 spread over x 3 to 315 um, thickest at x 20 to 50 um. The router's wire
-total (547,551 um) is what run 14's successful route reached (547,422 um). What is inferred
-and not traced: that the retry inside one session keeps the failed attempt's state, so the
-retry written for run 12 does not mend DRT-1231 as meant. Runs 12 to 14 never needed it; this
-frozen database is the first to place a changed cell so that a frozen pin loses its access.
-Nor was it traced which change of the repair round took the pin's access (the round's
-database is written only when it ends).
+``net11945`` is an ordinary signal net of 15 pins. A probe ran the repair round again on a
+copy of the routed patch at the same thread count (12) and stopped it before the route: none
+of the flop's five signal nets is among the 605 nets to reroute or the 2,268 nets of frozen
+cells with a rerouted pin, and no cell that the round added, resized or moved lies within
+2 um of the flop in its row or the rows beside it. The route's pin access found access for
+every pin (``#stdCellPinNoAp = 0`` over 68,798 instances). So the error came inside a
+detailed-route worker: the router ripped up the frozen net ``net11945`` that stood in its
+way, and found no usable access point for the pin there. This is what run 11 met at
+``u_control/credit_write_data[4]_reg/SE``; run 12's measure (reroute every net of a cell
+with a rerouted pin) does not reach a cell with no rerouted pin.
+
+What was traced of the retry: the second attempt runs in the same session after the router
+stopped with an error, its violations stop falling at about 5,746 from the 7th iteration on,
+the last count is 5,745, the count the first attempt had reached when it stopped, and the
+markers (``5_3_eco_drc.rpt``) are shorts, end-of-line and spacing on M2 to M7 spread over x 3
+to 315 um, thickest at x 20 to 50 um. The router's wire total (547,551 um) is what run 14's
+successful route reached (547,422 um). What is inferred and not traced: that the retry inside
+one session keeps the failed attempt's state, so the retry written for run 12 does not mend
+DRT-1231 as meant. Runs 12 to 14 never needed it. Why no access point was usable for that
+pin inside the worker was not traced.
 
 No ECO layout or ECO sign-off came from this call. The late change's last sign-off stays run
 14 call 2 (``SIGNOFF PASS eudora_sch_eco: 29 passed``, commit 1f20050, on run 11's frozen

@@ -251,3 +251,14 @@ The stages run end to end from make and build a routed ECO layout that gives SIG
   gave their far new flops to new leaf buffers at the tree's depth, and 11 nets took a
   buffer at their frozen driver. Call 2 (1f20050): SIGNOFF PASS eudora_sch_eco, 29 passed;
   worst slew 307.9 ps at SS, clock-pin slew 52.8 ps at TT (runs/14_eco_leaves.rst).
+
+- Run 15, the clean call of 4cc2b91 (12 threads), from a frozen database that differs from
+  run 11's: the patch routed clean (15,109 nets, 0 markers; setup -152.1 ps, hold +1.1 ps
+  extracted), and the repair round reached setup +22.2 ps and hold +7.3 ps as the resizer
+  estimates. Its route then stopped on ``DRT-1231`` at ``u_dispatch/credit_count[45]_reg/SE``,
+  a flop with no pin on a rerouted net and no changed cell within 2 um, whose scan-enable net
+  the router had ripped up. The retry in the same session ended with 5,745 violations, the
+  count at which the first attempt had stopped, and the stage failed. The retry after a
+  router error does not work in one session (inferred, not traced); the measure that stands
+  is to rerun the route in a new session from a database written before it, which is not
+  written yet (runs/15_clean_signoff.rst).

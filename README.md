@@ -18,9 +18,9 @@ been rebuilt and signed off by one clean call.** The frozen figures below come f
 (runs/15_clean_signoff.rst): a fresh clone of commit 4cc2b91 with an empty build folder,
 `make signoff THREADS=12 FLOW_THREADS=12`, no stage run by hand; the frozen half took 1 hour
 52 minutes including sign-off, own checks and scan flush. Its ECO half ran the patch stage to a
-routed patch with 0 markers; the repair round's route then stopped on DRT-1231 at a frozen
-flop's scan-enable pin, and its retry in the same session ended with 5,745 violations (run
-15, section Late change; Open, below). The late change's last sign-off is run 14
+routed patch with 0 markers; the repair round's route then stopped on DRT-1231 at the
+scan-enable pin of a frozen flop whose net it had ripped up, and its retry in the same session
+ended with 5,745 violations (run 15, section Late change; Open, below). The late change's last sign-off is run 14
 (runs/14_eco_leaves.rst): `make eco-signoff` at commit 1f20050 built the ECO from run 11's
 frozen database to GDS and ended `SIGNOFF PASS eudora_sch_eco: 29 passed` (setup +11.7 ps at
 SS, hold +7.7 ps at FF), and `signoff run --release` on that build at commit a865bda ended
@@ -160,17 +160,19 @@ nets, a buffer at the driver):
   purpose (useful skew, estimate on the typical-only macro views); its latest flop is at
   463.9 ps, against 452.1 ps for run 11's frozen database, from which it was built.
 - One clean call for both designs: run 15's clean call of 4cc2b91 signed off the frozen
-  design, but the late change's repair round stopped in its detailed route: on this frozen
-  database (which differs from run 11's, since the repair stage does not repeat exactly) a
-  changed cell took the access of `u_dispatch/credit_count[45]_reg/SE` (DRT-1231), and the
-  route's retry in the same session, written for that error in run 12 and never needed
-  before, ended with 5,745 violations that stopped falling after its 7th iteration. The
-  likely cause, inferred and not traced, is that a retry after a router error keeps the
-  failed attempt's state; which change of the repair round took the pin's access was not traced either. The
-  fix would retry in a new session, or keep the pins next to the round's changes reachable
-  before the route; neither is written. So the late change has no ECO layout from a clean
-  call; its sign-off stands from run 14 (on run 11's frozen database), and runs/signoff.csv
-  holds run 15's `eudora_sch` rows and run 14 call 2's `eudora_sch_eco` rows.
+  design, but the late change's repair round stopped in its detailed route on this frozen
+  database (which differs from run 11's, since the repair stage does not repeat exactly). The
+  router ripped up a frozen net in its way, the scan-enable net of
+  `u_dispatch/credit_count[45]_reg`, a flop with no pin on a rerouted net and no changed cell
+  within 2 um, and found no usable access point for its pin (DRT-1231). The route's retry in
+  the same session, written for that error in run 12 and never needed before, ended with
+  5,745 violations that stopped falling after its 7th iteration. The likely cause, inferred
+  and not traced, is that a retry after a router error keeps the failed attempt's state; why
+  the pin had no usable access inside the worker was not traced either. The fix would retry
+  in a new session from a database written before the route; it is not written. So the late
+  change has no ECO layout from a clean call; its sign-off stands from run 14 (on run 11's
+  frozen database), and runs/signoff.csv holds run 15's `eudora_sch` rows and run 14 call 2's
+  `eudora_sch_eco` rows.
 - Mutants at a release count the design's own bench alone: 15 of 20 control mutants for the
   frozen design (75%, bar 70%, run 13) and 16 of 20 for the ECO (80%, run 14); the
   parked-order survivors are caught only by `test=release_worst`, which runs as a second
