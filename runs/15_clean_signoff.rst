@@ -154,6 +154,25 @@ one session keeps the failed attempt's state, so the retry written for run 12 do
 DRT-1231 as meant. Runs 12 to 14 never needed it. Why no access point was usable for that
 pin inside the worker was not traced.
 
+A second probe tested the measure that follows from this. It ran the repair round again on
+the copy (12 threads) and wrote the database just before the detailed route, with the
+incremental global route done (743,912 guides, as in the stage). A new session then read
+that database, destroyed the wire of ``net11945`` (39 guides kept) and ran the same
+``detailed_route`` command with nothing else changed. It passed the point of the first error
+with no DRT-1231 and converged as run 14's route had:
+
+.. code-block:: text
+
+   violations after each iteration: 10183, 1261, 826, 114, 30, 10, 10, 2, 2, 0
+   Total wire length = 547546 um; 29 minutes on 12 threads, peak 27.6 GB
+
+So a retry in a new session, from a database written before the route and with the named
+pins' nets rerouted from the start, routes this database clean. The stage does not do that
+yet: the scripts were not changed in this run, since the change and a new ECO build would
+not have finished in the time left. The probe's scripts were scratch copies of
+``eco/flow/repair_route.tcl`` and ``eco/flow/route.tcl`` with a stop before the route; they are
+not in the repository, and its routed database was not carried further.
+
 No ECO layout or ECO sign-off came from this call. The late change's last sign-off stays run
 14 call 2 (``SIGNOFF PASS eudora_sch_eco: 29 passed``, commit 1f20050, on run 11's frozen
 database), and its rows in runs/signoff.csv stay from that run.

@@ -259,6 +259,7 @@ The stages run end to end from make and build a routed ECO layout that gives SIG
   a flop with no pin on a rerouted net and no changed cell within 2 um, whose scan-enable net
   the router had ripped up. The retry in the same session ended with 5,745 violations, the
   count at which the first attempt had stopped, and the stage failed. The retry after a
-  router error does not work in one session (inferred, not traced); the measure that stands
-  is to rerun the route in a new session from a database written before it, which is not
-  written yet (runs/15_clean_signoff.rst).
+  router error does not work in one session (inferred, not traced); a probe ran the same route
+  in a new session from a database written just before it, with the scan-enable net
+  rerouted from the start, and it converged to 0 violations. The stage does not retry so
+  yet (runs/15_clean_signoff.rst).

@@ -168,8 +168,10 @@ nets, a buffer at the driver):
   the same session, written for that error in run 12 and never needed before, ended with
   5,745 violations that stopped falling after its 7th iteration. The likely cause, inferred
   and not traced, is that a retry after a router error keeps the failed attempt's state; why
-  the pin had no usable access inside the worker was not traced either. The fix would retry
-  in a new session from a database written before the route; it is not written. So the late
+  the pin had no usable access inside the worker was not traced either. A probe wrote the
+  database just before the route and ran the same route in a new session with that net
+  rerouted from the start: no DRT-1231, 0 violations after 10 iterations (run 15, section
+  Late change). The stage does not yet retry so; the change is not written. So the late
   change has no ECO layout from a clean call; its sign-off stands from run 14 (on run 11's
   frozen database), and runs/signoff.csv holds run 15's `eudora_sch` rows and run 14 call 2's
   `eudora_sch_eco` rows.
