@@ -52,7 +52,7 @@ $(E)/5_3_patch.sig: $(E)/eco_1_cones.json FORCE
 	  eco/flow/changes.tcl eco/flow/config.tcl eco/flow/route.tcl flow/settings.py flow/eco_route.tcl flow/eco_wires.tcl \
 	  $(ROUTE_SETTINGS) constraints/eudora_sch_func.sdc
 $(E)/5_3_eco.sig: $(E)/5_3_patch.sig FORCE
-	@$(SIGN) $@ $< eco/flow/extract.tcl eco/flow/repair_route.tcl eco/flow/vt_swap.tcl eco/flow/changes.tcl eco/flow/config.tcl eco/flow/route.tcl flow/eco_route.tcl \
+	@$(SIGN) $@ $< eco/flow/extract.tcl eco/flow/repair_route.tcl eco/flow/detail_route.tcl eco/flow/vt_swap.tcl eco/flow/changes.tcl eco/flow/config.tcl eco/flow/route.tcl flow/eco_route.tcl \
 	  flow/eco_wires.tcl flow/load.tcl $(ROUTE_SETTINGS) constraints/eudora_sch_func.sdc
 $(E)/5_4_fill.sig: $(E)/5_3_eco.sig FORCE
 	@$(SIGN) $@ $< flow/fill.tcl
@@ -100,11 +100,21 @@ $(E)/5_3_patch.odb: $(E)/5_3_patch.sig | $(E)/eco_1_cones.json
 	cp $(E)/eco_nets.txt $(E)/eco_patch_nets.txt
 
 # REPAIR ON THE ROUTED PATCH
-# Extracted, repaired, and the touched nets routed again; then extracted again,
+# Extracted, repaired, and the touched nets routed again (the detailed route in sessions of
+# its own, eco/flow/detail_route.tcl); then extracted again,
 # and the last setup misses taken by LVT to SLVT swaps, which change no wire.
 $(E)/5_3_eco.odb: $(E)/5_3_eco.sig | $(E)/5_3_patch.odb
 	ECO_EXTRACT_STAGE=5_3_patch $(RUN_TCL) eco/flow/extract.tcl > $(E)/5_3_patch_extract.log 2>&1 || (tail -20 $(E)/5_3_patch_extract.log; exit 1)
 	$(RUN_TCL) eco/flow/repair_route.tcl > $(E)/5_3_eco.log 2>&1 || (tail -20 $(E)/5_3_eco.log; exit 1)
+	# The detailed route: each attempt a new session from 5_3_pre_detail.odb; an attempt that
+	# stopped on DRT-1231 has added a line to eco_route_retry.txt, and only then is there another.
+	rm -f $(E)/eco_route_retry.txt
+	attempt=1; \
+	until $(RUN_TCL) eco/flow/detail_route.tcl > $(E)/5_3_route_$$attempt.log 2>&1; do \
+	  tail -20 $(E)/5_3_route_$$attempt.log; \
+	  [ -f $(E)/eco_route_retry.txt ] && [ $$(wc -l < $(E)/eco_route_retry.txt) -eq $$attempt ] || exit 1; \
+	  attempt=$$((attempt + 1)); \
+	done
 	ECO_EXTRACT_STAGE=5_3_repair $(RUN_TCL) eco/flow/extract.tcl > $(E)/5_3_repair_extract.log 2>&1 || (tail -20 $(E)/5_3_repair_extract.log; exit 1)
 	ECO_VT_INPUT=$(E)/5_3_repair.odb ECO_VT_SPEF=$(E)/5_3_repair.spef ECO_VT_OUTPUT=$(E)/5_3_eco.odb \
 	  ECO_VT_REPORT=$(E)/eco_vt_swaps.txt $(RUN_TCL) eco/flow/vt_swap.tcl > $(E)/5_3_vt_swap.log 2>&1 || (tail -20 $(E)/5_3_vt_swap.log; exit 1)
