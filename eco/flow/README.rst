@@ -126,9 +126,10 @@ Database
   cell, and every other signal net on a frozen cell that has a pin on one of them (clock nets
   left out). The last were added after run 11's route stopped with ``DRT-1231``: the router
   had ripped up the scan-enable net of a frozen flop whose scan input and clock it was
-  rerouting, and found no access point for that pin. Should the router still stop so, the
-  named pins' nets lose their wires, keep their guides, and the route runs again, up to
-  three times (``eco/flow/route.tcl``). ``flow/eco_route.tcl`` destroys their wires and routes them. The frozen wires stay
+  rerouting, and found no access point for that pin. Should the patch stage's router still
+  stop so, the named pins' nets lose their wires, keep their guides, and the route runs
+  again in the same session, up to three times (``eco/flow/route.tcl``). The repair round
+  routes in sessions of its own instead (below). ``flow/eco_route.tcl`` destroys their wires and routes them. The frozen wires stay
   ordinary nets, which the router may rip up where a new wire needs the room, and the report
   lists every net whose wires changed. Holding them as special nets, as the timing ECO of
   the frozen flow does for a few nets, left 1,176 markers and 128 broken nets on run 07's
@@ -143,6 +144,17 @@ did not touch held and any frozen cell that the resizer sizes given its master b
 placed before this round are locked, and only the nets that the repair touched are routed
 again. Run 10 had no such round, and its routed patch read setup -1,132 ps at SS where the
 placement estimate had said -48.5 ps.
+
+The round ends once the incremental global route has given the touched nets their guides: it
+writes ``5_3_pre_detail.odb`` and the nets to route (``eco_route_nets.txt``), and
+``eco/flow/detail_route.tcl`` runs the detailed route in a session of its own from there,
+with the frozen flow's command. An attempt that stops on ``DRT-1231`` adds the named pins and
+their nets to ``eco_route_retry.txt`` and fails; ``eco/eco.mk`` then starts a new session,
+which destroys those nets' wires (their guides stay) and routes them with the others, up to
+``eco_route_attempts`` (3) attempts. Any other error, a violation or an unrouted net fails the
+stage. In run 15 the retry inside one session stayed at the 5,745 violations at which the
+first attempt had stopped, and the same route in a new session from the database written
+before it converged (see run 15 below).
 
 - Nets that the resizer changes get placement estimates, the rest keep their extracted wires
   (``est::set_parasitics_src placement`` after the SPEF). Without a source, run 12's round
