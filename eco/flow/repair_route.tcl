@@ -237,6 +237,51 @@ foreach entry $slew_buffers {
 }
 puts "Nets of frozen drivers buffered for slew: [llength $slew_buffers]"
 
+# HOLD CELLS OF THE PATCH ON SETUP PATHS
+# The patch stage's hold repair judged setup on placement estimates. On run
+# 15's frozen database it put an HB4xp67 (hold13294, 130.7 ps at SS) on the
+# path from u_update.write_word[32] into u_state_b's wdata_in[31]; this round
+# could only size it down to a BUFx4 (48.7 ps), and sign-off read setup
+# -27.8 ps there, with 65.5 ps of hold slack at FF through the cell (a make
+# of the ECO on that database at 34ae139). Each hold buffer that the patch
+# added and whose output lies on a path under the guard of missing setup at
+# SS, on the extracted wires, is taken out where its hold slack at FF less
+# its own delay there keeps the hold margin. The hold repair below mends any
+# hold that the removal costs elsewhere, off the guarded paths.
+proc min_arrival {pin edge} {
+  set value [get_property $pin arrival_min_$edge]
+  return [expr {$value eq "" || $value eq "INF" || $value eq "-INF" ? "" : $value}]
+}
+set spare_hold_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $added $name] || ![regexp {^hold[0-9]+$} $name]} continue
+  set input [get_pins -quiet $name/A]
+  set output [get_pins -quiet $name/Y]
+  if {$input eq "" || $output eq ""} continue
+  set setup [get_property $output slack_max]
+  set hold [get_property $output slack_min]
+  if {$setup in {"" INF} || $hold in {"" INF} || $setup >= $eco_route_hold_setup_guard} continue
+  set delay 0.0
+  foreach edge {rise fall} {
+    set from [min_arrival $input $edge]
+    set to [min_arrival $output $edge]
+    if {$from ne "" && $to ne ""} { set delay [expr {max($delay, $to - $from)}] }
+  }
+  if {$hold - $delay < $eco_route_hold_margin} continue
+  lappend spare_hold_cells $name
+  puts [format "Hold cell %s (%s) taken out: setup %.1f ps, hold %.1f ps less %.1f ps of its own delay" \
+    $name [[$inst getMaster] getName] $setup $hold $delay]
+}
+# remove_buffers with no instance removes every buffer, so it runs only on a list
+if {[llength $spare_hold_cells]} {
+  remove_buffers {*}[lmap name $spare_hold_cells { get_cells $name }]
+  foreach name $spare_hold_cells {
+    if {[$block findInst $name] ne "NULL"} { error "ECO: hold cell $name is still in the database after remove_buffers" }
+  }
+}
+puts "Hold cells of the patch taken out of setup paths: [llength $spare_hold_cells]"
+
 proc repair {args} {
   if {[catch {{*}$args} message]} { puts "ECO repair stopped: [lindex $args 0]: $message" }
 }
@@ -368,6 +413,9 @@ set file [open $out/eco_cells.txt w]
 puts $file $patch_cells
 foreach name [lsort [dict get $changes added]] {
   puts $file [list added $name [[[$block findInst $name] getMaster] getName]]
+}
+foreach name [lsort [dict get $changes removed]] {
+  puts $file [list removed $name -]
 }
 close $file
 

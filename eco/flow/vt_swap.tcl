@@ -61,6 +61,46 @@ proc hold_slack {cell} {
 
 set swaps {}
 set refused {}
+
+# SLEW AT THE NEW FLOPS' OUTPUTS
+# A net whose worst pin slew at SS lies over the library's limit less the
+# repair round's margin has its LVT driver swapped for its SLVT twin, which
+# drives harder. The make of the ECO on run 15's frozen database at 34ae139
+# left 10 pins at up to 351.9 ps (limit 320), all on the QN nets of three new
+# program flags (SDFHx1 in LVT, three loads each), which the round's repair
+# had judged on its wire estimate. The swap comes before the setup rounds,
+# which read the timing after it.
+set eco_slew_limit 320                 ;# ps at SS, the library's max_transition that sign-off reads
+set slew_limit [expr {$eco_slew_limit * (1 - $eco_route_slew_margin / 100.0)}]
+set slew_count 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+  set worst 0.0
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin ne ""} { set worst [expr {max($worst, [get_property $pin slew_max])}] }
+  }
+  if {$worst <= $slew_limit || $driver eq "NULL"} continue
+  set other [twin $driver]
+  if {$other eq ""} {
+    puts [format "Slew %.1f ps on %s: driver %s has no SLVT twin" $worst [$net getName] [[$driver getMaster] getName]]
+    continue
+  }
+  set cell [get_cells [$driver getName]]
+  if {[hold_slack $cell] < $eco_vt_hold_guard} {
+    dict set refused [$driver getName] 1
+    puts [format "Slew %.1f ps on %s: driver %s refused for hold" $worst [$net getName] [$driver getName]]
+    continue
+  }
+  puts [format "Slew %.1f ps on %s: driver %s to %s" $worst [$net getName] [$driver getName] [$other getName]]
+  lappend swaps [list [$driver getName] [[$driver getMaster] getName] [$other getName]]
+  $driver swapMaster $other
+  incr slew_count
+}
+puts [format "Slew swaps over %.1f ps: %d drivers" $slew_limit $slew_count]
+
 for {set round 1} {$round <= $eco_vt_rounds} {incr round} {
   set ends [find_timing_paths -path_delay max -corner ss -group_path_count $eco_vt_paths -endpoint_path_count 1 \
     -slack_max $eco_vt_setup_margin]
