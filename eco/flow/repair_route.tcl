@@ -273,12 +273,22 @@ foreach inst [$block getInsts] {
   puts [format "Hold cell %s (%s) taken out: setup %.1f ps, hold %.1f ps less %.1f ps of its own delay" \
     $name [[$inst getMaster] getName] $setup $hold $delay]
 }
-# remove_buffers with no instance removes every buffer, so it runs only on a list
-if {[llength $spare_hold_cells]} {
-  remove_buffers {*}[lmap name $spare_hold_cells { get_cells $name }]
-  foreach name $spare_hold_cells {
-    if {[$block findInst $name] ne "NULL"} { error "ECO: hold cell $name is still in the database after remove_buffers" }
+# The cell comes out by hand, as the clock leaves above went in: its loads go
+# to its input net, and the cell and its output net are destroyed. remove_buffers
+# stopped with GRT-0703 in the incremental global route here.
+foreach name $spare_hold_cells {
+  set inst [$block findInst $name]
+  set feed [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $feed
   }
+  [$inst findITerm A] disconnect
+  [$inst findITerm Y] disconnect
+  odb::dbInst_destroy $inst
+  if {[llength [$output getITerms]] + [llength [$output getBTerms]] == 0} { odb::dbNet_destroy $output }
 }
 puts "Hold cells of the patch taken out of setup paths: [llength $spare_hold_cells]"
 
