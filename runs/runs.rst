@@ -184,3 +184,16 @@ uncertainty, ideal clocks before the tree) and FF (hold). Cells are placed cells
      - 0 markers (70 of 350 windows)
      - 62,884
      - 29,860 core
+   * - :doc:`16_eco_route_sessions`
+     - 34ae139 (ECO call 1), 18907b9 (clean call, cut off), ecd74b4 (ECO call 3)
+     - the ECO's route in sessions of its own, on run 15's frozen build: 0 violations after
+       one DRT-1231 retry; call 3 with the hold-cell and slew measures: SIGNOFF FAIL
+       eudora_sch_eco (28 passed; slack). The clean call signed off the frozen half (28) and
+       was cut off in the ECO's route
+     - -3.0 (ECO)
+     - -3.0
+     - -0.087
+     - 0
+     - sign-off drc passes
+     - 64,785 (ECO)
+     - 29,860 core

@@ -168,6 +168,15 @@ before it converged (see run 15 below).
   which the resizer's estimate saw.
 - The hold repair keeps off nets within ``eco_route_hold_setup_guard`` (40 ps) of missing
   setup, as in the placement round.
+- Before the repair, delay cells that the patch stage added for hold (``hold`` followed by a
+  number) come out where their output has under ``eco_route_hold_setup_guard`` of setup
+  slack at SS and the path keeps at least ``eco_route_hold_margin`` (15 ps) of hold slack at
+  FF without the cell's own delay. Their loads move to the input net, and the cell and its
+  output net are destroyed in the database; ``remove_buffers`` stopped with ``GRT-0703``
+  inside the incremental global route. On run 15's frozen database the patch stage had put
+  an ``HB4xp67`` of 130.7 ps on the path from ``write_word[32]`` into ``u_state_b``, which
+  then missed setup by 27.8 ps at sign-off with 65.5 ps of hold slack at FF (run 16). The
+  removed cells are listed in ``eco_cells.txt``.
 - Before the repair, clock leaves that took new flops are judged on their extracted wires
   against ``clock_slew_limit`` less the slew margin (51 ps at SS). On a leaf over it, the new
   flops more than 15 um from the leaf buffer go, in clusters within 15 um of each other, to
@@ -190,7 +199,12 @@ Last setup misses
 round takes the paths that miss setup at SS by less than 10 ps and swaps every LVT gate on
 them for its SLVT twin, which has the same footprint and pins, so no wire changes and the
 extraction stays valid. A gate whose pins have under 20 ps of hold slack keeps its flavour.
-Flops, clock gates, clock buffers and macros are left alone. On run 11's hand-run database
+Flops, clock gates, clock buffers and macros are left alone.
+Before the setup rounds, each LVT driver of a signal net whose worst pin slew at SS is over
+the 320 ps limit less the repair round's slew margin (272 ps) takes its SLVT twin, flops
+included, under the same hold guard. On run 15's frozen database the round's repair had left
+351.9 ps at 10 pins on the ``QN`` nets of three new ``program_flag`` flops, which it had judged
+on its wire estimate (run 16). On run 11's hand-run database
 one round swapped 376 gates and took the update stage's paths from the latency table
 (-48.5 ps, slowed by the ECO's new loads on frozen nets and a macro clock 20 ps later) and
 the dispatch unit's (-24.7 ps) over the margin; the paths into the die-state macros, whose
@@ -275,3 +289,12 @@ The stages run end to end from make and build a routed ECO layout that gives SIG
   in a new session from a database written just before it, with the scan-enable net
   rerouted from the start, and it converged to 0 violations. The stage does not retry so
   yet (runs/15_clean_signoff.rst).
+
+- Run 16, with the route in sessions of its own, on run 15's frozen database (12 threads):
+  the first session stopped on ``DRT-1231`` at the same pin as in run 15, and the second,
+  with that pin's net routed from the start, converged to 0 violations (2,874 nets, 24.5
+  minutes, peak 27.4 GB). Sign-off failed on setup (-27.8 ps through a hold cell of the patch
+  stage) and slew (351.9 ps at 10 pins). With the hold cells on setup paths removed and the
+  slew swaps (ecd74b4), the same make failed on slack alone: setup -3.0 ps at one endpoint
+  on the same path, and hold -0.087 ps at FF from ``scan_in[0]`` into a frozen flop's scan
+  input, which had 7.3 ps in the frozen sign-off (not traced) (runs/16_eco_route_sessions.rst).
