@@ -197,3 +197,16 @@ uncertainty, ideal clocks before the tree) and FF (hold). Cells are placed cells
      - sign-off drc passes
      - 64,785 (ECO)
      - 29,860 core
+   * - :doc:`17_clean_both`
+     - ecd74b4 (one clean ``make signoff``)
+     - one clean call builds both designs to GDS: SIGNOFF PASS eudora_sch (28, run 15's
+       layout again); the ECO with its route sessions: SIGNOFF FAIL eudora_sch_eco (28
+       passed; slack: setup -3.0 ps, hold -0.087 ps, one endpoint each, listed), traced to
+       new flops on frozen clock nets
+     - -3.0 (ECO)
+     - -3.0
+     - -0.087
+     - 0
+     - 0 markers (70 of 350 windows)
+     - 64,785 (ECO)
+     - 29,860 core
