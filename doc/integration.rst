@@ -650,20 +650,25 @@ Open items
 
 The README gives the current state of each item below and the latest figures.
 
-* The frozen block gives SIGNOFF PASS from one clean call (run 15, commit 4cc2b91, and run
-  11 before it), but the block is not signed off as a whole: the own clock check fails on
+* The frozen block gives SIGNOFF PASS from one clean call (run 17, commit ecd74b4; runs 15
+  and 11 before it), but the block is not signed off as a whole: the own clock check fails on
   insertion. DRC ran in 70 of the die's 350 windows, and the kit has no antenna rules.
-* The ``clk`` insertion delay (450.9 ps at SS in run 15, 452.1 ps in run 11, late arrival) is
-  over the plan's 300 ps.
-* The late change (``eudora_sch_eco``) gives SIGNOFF PASS (run 14 call 2, commit 1f20050:
-  setup +11.7 ps at SS, hold +7.7 ps at FF). Its ports, outline, pins and macro placement
-  are those of the frozen block. Its die-state macros' write clocks are delayed by pad
-  buffers (127 and 147 ps at SS after the read clocks, run 12, extracted), which the top sees
-  only inside the block; its own clock check reads 569.7 ps at SS there.
+* The ``clk`` insertion delay (450.9 ps at SS in runs 15 and 17, 452.1 ps in run 11, late
+  arrival) is over the plan's 300 ps.
+* The late change (``eudora_sch_eco``) as one clean call of ``make signoff`` builds it (run
+  17, from run 15's frozen layout) misses slack by 3.0 ps of setup at SS and 0.087 ps of hold
+  at FF, one endpoint each, listed in signoff/pending; the hold miss is at the port register
+  ``u_output_queue.data[0][401]_reg`` behind ``scan_in[0]``, whose clock the ECO's clock
+  tree made later. Built from run 11's frozen layout, it gave SIGNOFF PASS (run 14 call 2,
+  commit 1f20050: setup +11.7 ps at SS, hold +7.7 ps at FF). Its ports, outline, pins and
+  macro placement are those of the frozen block. Its die-state macros' write clocks are
+  delayed by pad buffers (127 and 147 ps at SS after the read clocks, run 12, extracted),
+  which the top sees only inside the block; its own clock check reads 569.0 ps at SS there
+  (run 17).
 * The frozen block passed ``signoff run --release`` on run 11's layout (run 13 call 1,
-  commit 8568524) and on run 15's (run 15 call 2, commit 8308a4d), and the late change too
-  (run 14 call 4, commit a865bda, on run 11's frozen layout). Run 15's clean call did not
-  build the late change: its repair round's route stopped on DRT-1231.
+  commit 8568524) and on run 15's (run 15 call 2, commit 8308a4d), and the late change on
+  run 11's frozen layout (run 14 call 4, commit a865bda). The late change on run 15's frozen
+  layout has not passed a release, since its slack misses are open.
 * The chip's bump positions are not known, so every drop figure rests on the assumed array.
 * After a channel's first release, a command accepted later with an earlier deadline than
   commands already parked leaves after them, as described in the Eudora-SCH interface,

@@ -76,6 +76,11 @@ cells, 62.0% utilization, SLVT 2.4%; clock insertion 569.0 ps at SS and 365.4 ps
 These ECO figures equal run 16 call 3's (make of ecd74b4 on run 15's frozen build): the same
 cells, the same slack, wire within 1 um. ``--record`` wrote the ECO rows of runs/signoff.csv.
 
+With the misses listed in signoff/pending (commit b7c3870), ``signoff run
+signoff/eudora_sch_eco.toml -j 6 --out <own folder>`` on the call's build took 28 minutes and
+ended ``SIGNOFF OPEN eudora_sch_eco (not signed off): 29 passed; open: slack; not applicable:
+antenna, rebuilt, levels, faults`` (record passes against the committed rows).
+
 Cause of both misses
 --------------------
 
@@ -92,26 +97,41 @@ and its SPEF, compared the frozen layout and the ECO:
      clkbuf_leaf_44_clock_spine_3_0_clock   25.5 ps (frozen)   64.2 ps (ECO)
      slack (one corner loaded)              +29.9 ps           -6.0 ps
 
-Both misses come from the ECO's new flops on frozen clock nets, which make the frozen
-registers' clocks later:
+Both misses come from the ECO's clock loads on the frozen tree, which make frozen
+registers' clocks later. A third probe read, at SS, the delay of every leaf buffer in the
+frozen layout, the routed patch and the ECO, and the wire of the nets that feed the leaves
+that the repair round split:
 
-- Leaf 44 of ``clock_spine_3_0`` took two new flops (``program_flag[18]`` and ``[29]``), and
-  its leaf buffer went from 25.5 to 64.2 ps at FF. Its slew stayed under the repair round's
-  leaf limit, so the round did not split it; the round judges a leaf by slew, not by the
-  delay that its frozen flops gain.
-- Ten new flops (``write_suspend_resume`` and ``write_suspended``) hang directly on
-  ``clknet_1_1__leaf_u_predictor/pipe_clock``, the net that feeds the predictor's leaf
-  buffers, so every leaf below it comes later; the launch of ``write_word[32]`` moved 21.8 ps.
-  Without that, the setup path would have about 18.8 ps to spare.
+.. code-block:: text
 
-The measure that follows: new flops go on new leaf buffers of their own wherever they would
-load a frozen clock net (or a frozen leaf whose frozen flops' arrival they change by more
-than a few ps), rather than only where the leaf's slew is over its limit. It was not written
-in this run: with the patch stage and the route sessions, a new ECO build and a clean call
-take over four hours.
+   leaf buffers of spine 3_0, level 2 net 2_1    frozen      routed patch   ECO
+   leaves 39 to 47 (2 or 3 new flops each)        33.5-34.3   35.9-38.2      40.6-47.7 ps
+   feeding net clknet_2_1__leaf, wire             72.8 um     72.8 um        130.5 um
+   feeding net clknet_2_0__leaf (spine 3_0), wire 69.7 um     69.7 um        151.5 um
+   clkbuf_eco_leaf_1, new in the repair round     -           -              at (62.4, 38.7) um;
+                                                                             feed driver at (27.4, 29.8)
+
+- The repair round split three leaves (42 and 48 of spine 3_0, 1 of spine 3_1) and put each
+  new leaf buffer at the centre of the new flops that it took, up to 35 um from the driver of
+  the net that feeds it. The feeding nets' wire nearly doubled, and every other leaf under
+  them came later: leaves 39 to 47 took 4 to 11 ps more at SS than on the routed patch. Leaf
+  44 is the leaf of ``u_output_queue.data[0][401]_reg``, a port register whose scan input
+  comes from ``scan_in[0]``: its stage went from 25.5 to 64.2 ps at FF, input wire included,
+  and hold went from +29.9 ps to -6.0 ps on that path (one corner loaded; sign-off reads
+  -0.087 ps).
+- Ten new flops (``write_suspend_resume`` and ``write_suspended``) stand directly on
+  ``clknet_1_1__leaf_u_predictor/pipe_clock``, the level-1 net that feeds the predictor's leaf
+  buffers, among them the leaf of ``write_word[32]_reg``, whose clock came 21.8 ps later.
+  Without that, the setup path would have had about 18.8 ps to spare.
+
+The measure that follows: a new leaf buffer stands next to the leaf buffer that it relieves,
+where the feeding net already runs, and a net that feeds clock buffers gives all its new
+flops to new buffers of their own. It was written after this run and is not part of ecd74b4.
 
 Views
 -----
 
-``make views THREADS=8`` ran on this call's build after the call (section Views below is
-filled from its log).
+``make views THREADS=8`` in the call's checkout after the call wrote, for the frozen design
+and for the ECO, the GDS, LEF, netlist, Liberty and SPEF at SS, TT and FF (each corner in a
+session of its own) and the SDC of both modes, in 380 s, exit 0. They are build outputs and
+are not committed.

@@ -220,8 +220,10 @@ Limits
 State
 -----
 
-The stages run end to end from make and build a routed ECO layout that gives SIGNOFF PASS
-(run 14 call 2, commit 1f20050: 29 passed, setup +11.7 ps at SS, hold +7.7 ps at FF).
+The stages run end to end from make. From run 11's frozen layout they built an ECO layout that
+gives SIGNOFF PASS (run 14 call 2, commit 1f20050: 29 passed, setup +11.7 ps at SS, hold +7.7
+ps at FF). From run 15's, which one clean call of ``make signoff`` gives at 12 threads, the
+ECO misses slack by 3.0 ps of setup and 0.087 ps of hold, listed (run 17, commit ecd74b4).
 
 - Run 07's database, first cone comparison: sign-off's equiv found 161 differing points,
   setup -179.9 ps at SS, 128 frozen nets lost their wires and the router's check found 1,176
@@ -298,3 +300,12 @@ The stages run end to end from make and build a routed ECO layout that gives SIG
   slew swaps (ecd74b4), the same make failed on slack alone: setup -3.0 ps at one endpoint
   on the same path, and hold -0.087 ps at FF from ``scan_in[0]`` into a frozen flop's scan
   input, which had 7.3 ps in the frozen sign-off (not traced) (runs/16_eco_route_sessions.rst).
+
+- Run 17, the clean call of ecd74b4: the same ECO as run 16's last make, to the cell (setup
+  -3.0 ps, hold -0.087 ps at sign-off). Both misses come from clock loads on the frozen tree.
+  The leaf split of the repair round put each new leaf buffer at the centre of its flops, up
+  to 35 um from the driver of the net that feeds it; the feeding nets' wire went from 72.8
+  to 130.5 um and from 69.7 to 151.5 um, and their other leaves came 4 to 11 ps later at SS,
+  among them the leaf of the port register that misses hold. Ten new flops stand on the
+  predictor's level-1 clock net, and the leaf of the setup path's launching flop below it
+  came 21.8 ps later (runs/17_clean_both.rst).

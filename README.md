@@ -7,26 +7,27 @@ first under per-channel credits, with a miss warning when the prediction at disp
 deadline. It is one flat ASAP7 block, `eudora_sch`, at 800 MHz, with 18 SRAM macros and about
 63,000 placed cells.
 
-![routed layout, run 15](runs/15_clean_signoff.png)
+![routed layout, runs 15 and 17](runs/15_clean_signoff.png)
 
-**Status: one clean call of `make signoff` (run 15, commit 4cc2b91) built the frozen design to
-GDS and gave `SIGNOFF PASS eudora_sch: 28 passed`; in the same call the late change's ECO
-repair round stopped in its detailed route, so the call gave no verdict for `eudora_sch_eco`
-and exited 2. The block is not signed off as a whole: the own clock check fails on insertion
-(450.9 ps at SS against 300 ps, listed after three clock designs), and the late change has not
-been rebuilt and signed off by one clean call.** The frozen figures below come from run 15
-(runs/15_clean_signoff.rst): a fresh clone of commit 4cc2b91 with an empty build folder,
-`make signoff THREADS=12 FLOW_THREADS=12`, no stage run by hand; the frozen half took 1 hour
-52 minutes including sign-off, own checks and scan flush. Its ECO half ran the patch stage to a
-routed patch with 0 markers; the repair round's route then stopped on DRT-1231 at the
-scan-enable pin of a frozen flop whose net it had ripped up, and its retry in the same session
-ended with 5,745 violations (run 15, section Late change; Open, below). The late change's last sign-off is run 14
-(runs/14_eco_leaves.rst): `make eco-signoff` at commit 1f20050 built the ECO from run 11's
-frozen database to GDS and ended `SIGNOFF PASS eudora_sch_eco: 29 passed` (setup +11.7 ps at
-SS, hold +7.7 ps at FF), and `signoff run --release` on that build at commit a865bda ended
-`SIGNOFF PASS eudora_sch_eco: 30 passed`. Run 14 call 5 ran `make signoff` once for both
-designs on that build with every layout stage up to date (both SIGNOFF PASS, exit 2 from the
-own clock checks).
+**Status: one clean call of `make signoff` (run 17, commit ecd74b4) built the frozen design and,
+from its final database, the late change, both to GDS, with no stage run by hand. The frozen
+design gives `SIGNOFF PASS eudora_sch: 28 passed`. The late change gives `SIGNOFF FAIL
+eudora_sch_eco (not signed off): 28 passed; failed: slack`: setup -3.0 ps at SS and hold
+-0.087 ps at FF, one endpoint each, listed in signoff/pending (with the row in, a sign-off run on
+that build ends `SIGNOFF OPEN eudora_sch_eco: 29 passed; open: slack`). The block is not signed off as a whole: the own clock check fails on insertion
+(450.9 ps at SS against 300 ps, listed after three clock designs), and the late change has
+its two listed slack misses.** The frozen figures below come from run 17
+(runs/17_clean_both.rst): a fresh clone of commit ecd74b4 with an empty build folder, `make
+signoff THREADS=12 FLOW_THREADS=12`, 4 hours 0 minutes for both designs, the frozen half
+(sign-off, own checks and scan flush) in 2 hours 2 minutes. It repeated run 15's frozen
+layout to the last digit reported, so its frozen figures are run 15's. The late change's
+repair round now routes in sessions of its own (run 16): the first session stopped on
+DRT-1231 as in run 15, and the second, with that pin's net routed from the start, reached 0
+violations. Both slack misses were traced to the clock tree of the ECO (Open, below). The
+late change's last SIGNOFF PASS is run 14 (runs/14_eco_leaves.rst): `make eco-signoff` at
+commit 1f20050 from run 11's frozen database (setup +11.7 ps at SS, hold +7.7 ps at FF), and
+`signoff run --release` on that build at commit a865bda ended `SIGNOFF PASS eudora_sch_eco: 30
+passed`.
 
 ## RTL freeze and outline
 
@@ -44,7 +45,8 @@ after freeze), came from the failing run `test=parked_deadline` and a review fin
 
 ## Targets and results
 
-Frozen design, run 15 (one clean call of 4cc2b91) unless marked.
+Frozen design, run 17 (one clean call of ecd74b4), whose figures equal run 15's (one clean call
+of 4cc2b91) to the last digit reported, unless marked; the table names run 15.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -147,6 +149,26 @@ nets, a buffer at the driver):
 | coverage, mutants | 99.8% and 99.4%; 100% and 90% of control (80% by the design's own bench) |
 | own clock check | 569.7 ps at SS (the padded write clocks; latest flop 463.9 ps); fails, listed |
 
+Run 16 (runs/16_eco_route_sessions.rst) moved the repair round's detailed route into sessions
+of its own, with a retry after DRT-1231 from the database written before the route, and took
+two further measures from the paths that its first layout missed on run 15's frozen database
+(setup -27.8 ps through a hold cell of the patch stage, slew 351.9 ps at 10 pins): hold
+cells of the patch stage on setup paths come out, and LVT drivers of nets over the slew
+margin take their SLVT twin. Run 17, the clean call of that commit:
+
+| ECO figure, run 17 (one clean `make signoff`, ecd74b4) | measured |
+|---|---|
+| sign-off | FAIL, 28 passed; failed: slack (listed in signoff/pending) |
+| setup, SS | -3.0 ps, 1 endpoint (`u_update.write_word[32]_reg` to `u_state_b` `wdata_in[31]`) |
+| hold, FF | -0.087 ps, 1 endpoint (`scan_in[0]` to `u_output_queue.data[0][401]_reg/SI`) |
+| route sessions | 1: DRT-1231 at `u_dispatch/credit_count[45]_reg/SE`; 2: 0 violations after 14 iterations, 31.5 minutes, peak 27.4 GB |
+| cells added, removed, resized, moved; nets rerouted (ECO report) | 3,015, 1,114, 234, 0; 13,452 (sign-off `frozen`: 14,545) |
+| placed cells, utilization, SLVT | 64,785, 62.0%, 2.4% |
+| worst slew, clock-pin slew TT, port skew SS | under 320 ps (electrical passes), 53.0 ps, 49.2 ps (sign-off `clocks` passes) |
+| power at TT, static drop | 95.5 mW, 1.70% (estimates on the typical-only macro models) |
+| scan flush, reset, coverage, mutants | 16 of 16; no X; 99.8% and 99.4%; 100% and 90% of control |
+| own clock check | 569.0 ps at SS (the padded write clocks); fails, listed |
+
 ## Open
 
 - Clock insertion: 450.9 ps at SS and 305.9 ps at FF against 300 (late arrival of the
@@ -155,26 +177,26 @@ nets, a buffer at the driver):
   taps cut by sink count (run 11, not adopted, 489.0 ps against 472.4 at global route). The
   trunk from the west pin to the east end costs about 240 ps, and the builder puts two or
   three levels below every tap or gate.
-- Late change: `eudora_sch_eco` gives SIGNOFF PASS (run 14 call 2, 1f20050). Its own clock
-  check reads 569.7 ps at SS, since the pads delay the die-state macros' write clocks on
-  purpose (useful skew, estimate on the typical-only macro views); its latest flop is at
-  463.9 ps, against 452.1 ps for run 11's frozen database, from which it was built.
-- One clean call for both designs: run 15's clean call of 4cc2b91 signed off the frozen
-  design, but the late change's repair round stopped in its detailed route on this frozen
-  database (which differs from run 11's, since the repair stage does not repeat exactly). The
-  router ripped up a frozen net in its way, the scan-enable net of
-  `u_dispatch/credit_count[45]_reg`, a flop with no pin on a rerouted net and no changed cell
-  within 2 um, and found no usable access point for its pin (DRT-1231). The route's retry in
-  the same session, written for that error in run 12 and never needed before, ended with
-  5,745 violations that stopped falling after its 7th iteration. The likely cause, inferred
-  and not traced, is that a retry after a router error keeps the failed attempt's state; why
-  the pin had no usable access inside the worker was not traced either. A probe wrote the
-  database just before the route and ran the same route in a new session with that net
-  rerouted from the start: no DRT-1231, 0 violations after 10 iterations (run 15, section
-  Late change). The stage does not yet retry so; the change is not written. So the late
-  change has no ECO layout from a clean call; its sign-off stands from run 14 (on run 11's
-  frozen database), and runs/signoff.csv holds run 15's `eudora_sch` rows and run 14 call 2's
-  `eudora_sch_eco` rows.
+- Late change: the clean call of ecd74b4 (run 17) built the ECO from the frozen layout that
+  `make` gives at 12 threads (run 15's, again) and its sign-off fails on slack alone, listed in
+  signoff/pending (`eudora_sch_eco:slack`): setup -3.0 ps at SS from
+  `u_update.write_word[32]_reg` into `u_state_b` `wdata_in[31]`, and hold -0.087 ps at FF from
+  `scan_in[0]` into `u_output_queue.data[0][401]_reg/SI`. Both come from the ECO's clock
+  loads on the frozen tree (run 17, section Cause of both misses). The repair round's leaf
+  split put its new leaf buffers at the centres of their flops, up to 35 um from the feeding
+  net's driver; the feeding nets' wire went from 72.8 to 130.5 um and from 69.7 to 151.5 um,
+  and their other leaves came 4 to 11 ps later at SS, among them the leaf of that port
+  register (its leaf buffer's stage, input wire included, 25.5 ps at FF in the frozen layout
+  and 64.2 ps in the ECO). Ten new flops stand on the predictor's level-1 clock net, which feeds the leaf of
+  `write_word[32]`, whose clock came 21.8 ps later. From run 11's frozen layout the ECO gave
+  SIGNOFF PASS (run 14). Its own clock check reads 569.0 ps at SS, since the pads delay the
+  die-state macros' write clocks on purpose (useful skew, estimate on the typical-only macro
+  views).
+- One clean call for both designs: run 17 built both to GDS from a clean checkout (4 hours);
+  the ECO's detailed route needs its second session after DRT-1231 at the scan-enable pin of
+  `u_dispatch/credit_count[45]_reg`, a frozen flop whose net the router rips up (why the pin
+  has no usable access inside the worker was not traced). runs/signoff.csv holds run 17's
+  rows for both designs (the frozen rows equal run 15's).
 - Mutants at a release count the design's own bench alone: 15 of 20 control mutants for the
   frozen design (75%, bar 70%, run 13) and 16 of 20 for the ECO (80%, run 14); the
   parked-order survivors are caught only by `test=release_worst`, which runs as a second
@@ -183,33 +205,36 @@ nets, a buffer at the driver):
 
 ## Release 1.0
 
-Both configurations give SIGNOFF PASS and pass `signoff run --release`:
+Both configurations have given SIGNOFF PASS and passed `signoff run --release`, the late
+change on run 11's frozen layout only:
 
 | configuration | sign-off | `--release` | from |
 |---|---|---|---|
-| `eudora_sch` (frozen), run 15 layout | `SIGNOFF PASS eudora_sch: 28 passed` (run 15, clean call of 4cc2b91) | `SIGNOFF PASS eudora_sch: 29 passed` (run 15 call 2, 8308a4d on run 15's build, 16 minutes at `-j 12`) | runs/15_clean_signoff.rst |
+| `eudora_sch` (frozen), run 15 layout | `SIGNOFF PASS eudora_sch: 28 passed` (run 15, clean call of 4cc2b91; run 17, clean call of ecd74b4, the same layout) | `SIGNOFF PASS eudora_sch: 29 passed` (run 15 call 2, 8308a4d on run 15's build, 16 minutes at `-j 12`) | runs/15_clean_signoff.rst |
 | `eudora_sch` (frozen), run 11 layout | `SIGNOFF PASS eudora_sch: 28 passed` (run 11, clean call of 452ae7d) | `SIGNOFF PASS eudora_sch: 29 passed` (run 13 call 1, 8568524 on run 11's build) | runs/11_clean_call.rst, runs/13_eco_guard.rst |
 | `eudora_sch_eco` (late change), from run 11's frozen layout | `SIGNOFF PASS eudora_sch_eco: 29 passed` (run 14 call 2, 1f20050) | `SIGNOFF PASS eudora_sch_eco: 30 passed` (run 14 call 4, a865bda on call 2's build) | runs/14_eco_leaves.rst |
+| `eudora_sch_eco` (late change), from run 15's frozen layout | `SIGNOFF FAIL eudora_sch_eco: 28 passed; failed: slack` (run 17, clean call of ecd74b4), setup -3.0 ps and hold -0.087 ps, listed | not run (nothing may be open at a release) | runs/17_clean_both.rst |
 
 The two frozen layouts come from the same committed flow and RTL; the repair stage does not
-repeat exactly, so they differ in detail (setup +12.3 ps in run 15, +7.9 ps in run 11). The
-late change's layout was built from run 11's, so a release that hands over the frozen block
-together with its ECO pairs run 11's frozen layout with run 14's ECO; run 15's clean call
-could not build the ECO from its own frozen layout (Open, above).
+repeat exactly, so they differ in detail (setup +12.3 ps in runs 15 and 17, +7.9 ps in run
+11). At 12 threads `make signoff` gave run 15's layout twice (runs 15 and 17). The late
+change's passing layout was built from run 11's, so a release that hands over the frozen
+block together with its ECO pairs run 11's frozen layout with run 14's ECO; from run 15's
+frozen layout, which `make signoff` now gives, the ECO misses slack by the two listed
+amounts (Open, above).
 
 The targets against the measured results stand in Targets and results above, for the frozen
-design (run 15) and for the ECO (run 14). At a release, mutants count the design's own bench
-alone: 15 of 20 control mutants for the frozen design (runs 13 and 15) and 16 of 20 for the
-ECO (bar 70%).
+design (runs 15 and 17) and for the ECO (runs 14 and 17). At a release, mutants count the
+design's own bench alone: 15 of 20 control mutants for the frozen design (runs 13 and 15)
+and 16 of 20 for the ECO (bar 70%).
 
 The release is not a sign-off of the block as a whole: the own clock check fails on insertion
-(450.9 ps at SS against 300 ps for the frozen design, listed in signoff/pending), and `make
-signoff` has not built and signed off both designs in one clean call (Open, above).
+(450.9 ps at SS against 300 ps for the frozen design, listed in signoff/pending), and the ECO
+that one clean call of `make signoff` builds has two listed slack misses.
 
 The integration notes (doc/integration.rst) give the pins, port budgets, clocks, resets, test
-modes, grid and views. `make views` ran as a whole in run 14 (call 3, 194 s): the frozen
-design's views, written from run 11's final database, were up to date, and the ECO's were
-written from run 14 call 2's layout.
+modes, grid and views. `make views` ran as a whole on run 17's build (380 s, exit 0): both
+designs' views, written from run 17's final databases.
 
 ## Layout of the repository
 
@@ -244,14 +269,16 @@ verdict, and only SIGNOFF PASS counts as signed off. The project's own checks
   placement, the floorplan check with its failing case, and `signoff run --early` on the
   placed database, and the same function checks on the late change's patched copy (`make
   eco-function`). `.ci/run` installs what it needs and calls it (about 15 minutes).
-- `make signoff` builds the design from a clean checkout to GDS in `build/flow/` (in run 15,
-  1 hour 52 minutes on 12 threads to the end of the frozen design's sign-off and own checks,
-  alone on the machine; run 11: 2 hours 4 minutes with other runs beside it), runs the whole `signoff run --record`, the own checks on the final
-  database, the scan flush on the final netlist and every bad input, and then the late change
-  (`make eco-signoff`): the ECO layout from the frozen final database in `build/eco/flow/`,
-  `signoff run signoff/eudora_sch_eco.toml --record`, the reset check on the patched RTL, the
-  layout and clock checks and the scan flush on the ECO netlist. It runs outside CI and fails
-  if any step fails.
+- `make signoff` builds the design from a clean checkout to GDS in `build/flow/`, runs the
+  whole `signoff run --record`, the own checks on the final database, the scan flush on the
+  final netlist and every bad input, and then the late change (`make eco-signoff`): the ECO
+  layout from the frozen final database in `build/eco/flow/`, its repair round's detailed
+  route in sessions of its own (a session that stops on DRT-1231 names the pins' nets, and
+  the next reroutes them from the start, up to three), `signoff run
+  signoff/eudora_sch_eco.toml --record`, the reset check on the patched RTL, the layout and
+  clock checks and the scan flush on the ECO netlist. It runs outside CI and fails if any
+  step fails. Run 17 (12 threads, alone on the machine) took 4 hours 0 minutes, 2 hours 2
+  minutes of it for the frozen design; a detailed route peaks at about 27 GB.
 - `make views` writes the hand-off views (GDS, netlist, LEF, Liberty and SPEF at SS, TT and
   FF, SDC per mode) to `build/views/eudora_sch`, and then those of the ECO layout to
   `build/views/eudora_sch_eco` (doc/integration.rst, section Hand-off views).
