@@ -180,15 +180,9 @@ before it converged (see run 15 below).
 - Before the repair, clock leaves that took new flops are judged on their extracted wires
   against ``clock_slew_limit`` less the slew margin (51 ps at SS). On a leaf over it, the new
   flops more than 15 um from the leaf buffer go, in clusters within 15 um of each other, to
-  new buffers of the leaf buffer's master, fed from the net that feeds the leaf buffer. A net
-  that feeds clock buffers as well as new flops gives all its new flops to new buffers in the
-  same way, whatever its slew. Each new buffer stands next to the leaf buffer that it
-  relieves, where the feeding net already runs. The patch's own split judges on placement
-  estimates, which read at most 49.0 ps where the routed leaves read up to 86.1 ps (run 13).
-  Run 17 put the new buffers at the centres of their flops instead, which nearly doubled the
-  feeding nets' wire and made every other leaf below them 4 to 11 ps later, and it left ten
-  new flops on the predictor's level-1 clock net; both cost frozen paths their slack (run
-  17).
+  new buffers of the leaf buffer's master at the clusters' centres, fed from the net that
+  feeds the leaf buffer. The patch's own split judges on placement estimates, which read at
+  most 49.0 ps where the routed leaves read up to 86.1 ps (run 13).
 - Before the repair too, each net of a frozen driver on the patch's list whose extracted slew
   is over the library's 320 ps less the margin takes a ``BUFx4`` at the driver's pin, which
   the repair may size. The resizer's own answer, a bigger driver, is taken back where its

@@ -130,17 +130,6 @@ global_route -start_incremental
 # the reach of each other, to new buffers of the leaf buffer's master at the
 # clusters' centres, fed from the net that feeds the leaf buffer, so that
 # they keep the tree's depth. A lone flop stays on its leaf.
-# A net that drives clock buffers as well as new flops gives all its new
-# flops to new buffers in the same way, whatever its slew: run 17 found ten
-# new flops on the predictor's level-1 clock net, which made every leaf
-# below it later and the launch of a frozen flop 21.8 ps later at SS
-# (setup -3.0 ps at sign-off).
-# Each new buffer stands next to the leaf buffer that it relieves, where the
-# feeding net already runs, and the new leaf's wire goes out to its flops.
-# Run 17's buffers stood at the clusters' centres, up to 35 um from the
-# feeding net's driver, and took its wire from 72.8 to 130.5 um: every
-# sibling leaf came 4 to 11 ps later at SS, and a frozen port register
-# under one of them missed hold at FF by 0.087 ps.
 set eco_leaf_reach 15                  ;# um
 set leaf_limit [expr {$clock_slew_limit * (1 - $eco_route_slew_margin / 100.0)}]
 set reach [expr {$eco_leaf_reach * [$block getDbUnitsPerMicron]}]
@@ -152,22 +141,14 @@ foreach net [$block getNets] {
   set driver [$output getInst]
   set input [$driver findITerm A]
   if {[[$driver getMaster] isBlock] || $input eq "NULL" || [$input getNet] eq "NULL"} continue
-  set feeds_tree 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [dict exists $added [[$iterm getInst] getName]]} continue
-    set sink [$iterm getInst]
-    set sink_output [$sink getFirstOutput]
-    if {![[$sink getMaster] isBlock] && $sink_output ne "NULL" && [$sink_output getNet] ne "NULL" &&
-        [[$sink_output getNet] getSigType] eq "CLOCK"} { set feeds_tree 1 }
-  }
   set far {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal] || ![dict exists $added [[$iterm getInst] getName]]} continue
-    if {$feeds_tree || [distance [center [$iterm getInst]] [center $driver]] > $reach} { lappend far $iterm }
+    if {[distance [center [$iterm getInst]] [center $driver]] > $reach} { lappend far $iterm }
   }
   if {[llength $far] < 2} continue
   set slew [net_slew $net]
-  if {!$feeds_tree && $slew <= $leaf_limit} continue
+  if {$slew <= $leaf_limit} continue
   set feed [$input getNet]
   while {[llength $far]} {
     set seed [lindex [lsort -integer -decreasing -index 0 [lmap iterm $far {
@@ -184,6 +165,13 @@ foreach net [$block getNets] {
     }
     set far $rest
     if {[llength $cluster] < 2} continue
+    set x 0
+    set y 0
+    foreach iterm $cluster {
+      lassign [center [$iterm getInst]] cx cy
+      incr x $cx
+      incr y $cy
+    }
     set buffer [odb::dbInst_create $block [$driver getMaster] [unique_name clkbuf_eco_leaf_ findInst]]
     set leaf [odb::dbNet_create $block [unique_name clknet_eco_leaf_ findNet]]
     $leaf setSigType CLOCK
@@ -193,8 +181,7 @@ foreach net [$block getNets] {
       $iterm disconnect
       $iterm connect $leaf
     }
-    lassign [$driver getLocation] x y
-    $buffer setLocation $x $y
+    $buffer setLocation [expr {$x / [llength $cluster]}] [expr {$y / [llength $cluster]}]
     $buffer setPlacementStatus PLACED
     lappend leaf_splits [list [$net getName] [$leaf getName] [$feed getName] [llength $cluster] $slew]
   }
