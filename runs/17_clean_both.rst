@@ -126,7 +126,8 @@ that the repair round split:
 
 The measure that follows: a new leaf buffer stands next to the leaf buffer that it relieves,
 where the feeding net already runs, and a net that feeds clock buffers gives all its new
-flops to new buffers of their own. It was written after this run and is not part of ecd74b4.
+flops to new buffers of their own. Run 18 tried it (3e351e5): both slack misses cleared, and
+a new slew miss on a new flop's net took their place (runs/18_eco_leaves_beside.rst).
 
 Views
 -----

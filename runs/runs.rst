@@ -210,3 +210,15 @@ uncertainty, ideal clocks before the tree) and FF (hold). Cells are placed cells
      - 0 markers (70 of 350 windows)
      - 64,785 (ECO)
      - 29,860 core
+   * - :doc:`18_eco_leaves_beside`
+     - 3e351e5 (``make eco-signoff`` on a copy of run 17's build)
+     - new leaf buffers beside the leaves they relieve, new flops off a level-1 clock net:
+       ECO slack passes (setup +0.7 ps, hold +6.3 ps), slew 362.6 ps at 11 pins of a new
+       flop's net; measure taken back out, not a clean call
+     - +0.7 (ECO)
+     - 0
+     - +6.3
+     - 0
+     - 0 markers (70 of 350 windows)
+     - 64,789 (ECO)
+     - 29,860 core

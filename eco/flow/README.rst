@@ -309,3 +309,10 @@ ECO misses slack by 3.0 ps of setup and 0.087 ps of hold, listed (run 17, commit
   among them the leaf of the port register that misses hold. Ten new flops stand on the
   predictor's level-1 clock net, and the leaf of the setup path's launching flop below it
   came 21.8 ps later (runs/17_clean_both.rst).
+
+- Run 18, ``make eco-signoff`` of 3e351e5 on a copy of run 17's build: each new leaf buffer
+  next to the leaf buffer that it relieves, and the nine new flops of the predictor's
+  level-1 clock net on a buffer of their own. Slack passed (setup +0.7 ps at SS, hold +6.3 ps
+  at FF), but 362.6 ps of slew at SS stood at 11 pins on the ``QN`` net of the new flop
+  ``program_flag[29]``, whose SLVT swap the hold guard refused. The measure was taken back
+  out (b6a07f5) until it comes with a buffer for such a net (runs/18_eco_leaves_beside.rst).

@@ -188,7 +188,13 @@ margin take their SLVT twin. Run 17, the clean call of that commit:
   and their other leaves came 4 to 11 ps later at SS, among them the leaf of that port
   register (its leaf buffer's stage, input wire included, 25.5 ps at FF in the frozen layout
   and 64.2 ps in the ECO). Ten new flops stand on the predictor's level-1 clock net, which feeds the leaf of
-  `write_word[32]`, whose clock came 21.8 ps later. From run 11's frozen layout the ECO gave
+  `write_word[32]`, whose clock came 21.8 ps later. Run 18 (`make eco-signoff` of 3e351e5 on
+  a copy of run 17's build, not a clean call) put new leaf buffers beside the leaves they
+  relieve and took the new flops off that net: slack passed (setup +0.7 ps, hold +6.3 ps),
+  and 362.6 ps of slew at 11 pins of a new flop's net took the misses' place, since the hold
+  guard refused that flop's SLVT swap. The measure was taken back out (b6a07f5), so the head
+  builds what run 17 measured; it needs a buffer for such a net as well, and then a clean
+  call. From run 11's frozen layout the ECO gave
   SIGNOFF PASS (run 14). Its own clock check reads 569.0 ps at SS, since the pads delay the
   die-state macros' write clocks on purpose (useful skew, estimate on the typical-only macro
   views).
