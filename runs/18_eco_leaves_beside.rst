@@ -49,6 +49,10 @@ Sign-off of ``eudora_sch_eco`` (``--record`` in the copy's checkout; those rows 
    setup +0.66 ps at SS, hold +6.3 ps at FF; 64,789 placed cells, 61.97%; wire 547,934 um;
    power 95.5 mW, drop 1.70% (estimates); clock-pin slew 53.0 ps at TT, port skew 38.6 ps
 
+Own checks on the ECO: no control output X or Z after reset; 62.0% utilization, SLVT 2.6%;
+clock insertion 569.2 ps at SS and 365.6 ps at FF (fails, listed); scan flush 16 of 16
+chains. The make ended at 16:46:39 UTC with exit 2.
+
 Both slack misses of run 17 are gone: the setup path from ``write_word[32]`` passes and the
 hold path from ``scan_in[0]`` into ``u_output_queue.data[0][401]_reg`` reads -1.0 ps in the
 Vt swap's session with both corners loaded (-6.2 ps in run 17), its capture clock 7.6 ps
