@@ -2,9 +2,11 @@
 
 SIGNOFF_CONFIG := signoff/eudora_sch.toml
 PYTHON ?= python3
-THREADS ?= 6
+# The release's thread count, for the flow and for sign-off. Layouts repeat only at one count.
+THREADS ?= 12
+FLOW_THREADS ?= $(THREADS)
 
-.PHONY: eco-design eco-function eco-layout eco-signoff ci test-model function early-ci check-floorplan-ci own-checks-ci unit-map clean signoff own-cases views
+.PHONY: tools tools-case eco-design eco-function eco-layout eco-signoff ci test-model function early-ci check-floorplan-ci own-checks-ci unit-map clean signoff own-cases views
 
 # CI: the model's tests, the function checks, and the flow through global placement with its
 # own checks and the early sign-off. The function checks and the flow run side by side (make -j2).
@@ -33,7 +35,7 @@ include scripts/scan.mk
 own-checks-ci:
 	@mkdir -p $(CHECKS_BUILD)
 	$(CHECK_PYTHON) scripts/check_reset_x.py --work $(CHECKS_BUILD)/reset_x
-	$(MAKE) --no-print-directory own-checks-cases scan-flush-case
+	$(MAKE) --no-print-directory own-checks-cases scan-flush-case tools-case
 
 # SIGN-OFF
 # The design from a clean checkout to GDS, the whole sign-off run, and the
@@ -43,7 +45,7 @@ SIGNOFF_OUT := build/signoff/eudora_sch
 
 # signoff/eudora_sch.power.toml is a copy of what flow/power_grid.tcl writes for the final
 # database, and must still match it.
-signoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final_power.rpt
+signoff: tools $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final_power.rpt
 	@status=0; \
 	cmp $(FLOW_BUILD)/6_final_power_sources.toml signoff/eudora_sch.power.toml || \
 	  { echo "FAIL signoff/eudora_sch.power.toml differs from $(FLOW_BUILD)/6_final_power_sources.toml"; status=1; }; \
@@ -59,8 +61,32 @@ signoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final_power.rpt
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
+# TOOLS
+# make signoff stops at once, naming each tool it calls that this machine lacks.
+REQUIRED_COMMANDS ?= signoff openroad yosys verilator iverilog vvp klayout
+REQUIRED_MODULES ?= pytest pysat
+tools:
+	@mkdir -p build; missing=""; \
+	for tool in $(REQUIRED_COMMANDS); do command -v $$tool > /dev/null || missing="$$missing $$tool"; done; \
+	if command -v klayout > /dev/null; then printf 'import pya\n' > build/tools_klayout.py; \
+	  klayout -zz -r build/tools_klayout.py > /dev/null 2>&1 || missing="$$missing klayout-python"; fi; \
+	for module in $(REQUIRED_MODULES); do $(PYTHON) -c "import $$module" 2> /dev/null || \
+	  missing="$$missing $$module(python)"; done; \
+	if [ -n "$$missing" ]; then echo "FAIL make signoff needs tools that are missing:$$missing"; \
+	  echo "(pytest and pysat: python3 -m pip install pytest python-sat)"; exit 1; fi; \
+	echo "tools: $(REQUIRED_COMMANDS), KLayout's Python, $(REQUIRED_MODULES) found"
+
+# The tool check must fail, naming the tool, when one is missing.
+tools-case:
+	@if $(MAKE) --no-print-directory tools REQUIRED_COMMANDS="openroad no_such_tool" \
+	    REQUIRED_MODULES="no_such_module" > build/tools_case.log 2>&1; then \
+	  echo "FAIL the tool check passed with a tool missing"; exit 1; fi
+	@grep -q "missing: no_such_tool no_such_module(python)" build/tools_case.log || \
+	  { echo "FAIL the tool check failed for another reason:"; cat build/tools_case.log; exit 1; }
+	@echo "tools rejects a missing tool as expected"
+
 # Each own check on its bad input
-own-cases: own-checks-cases scan-flush-case check-floorplan-cases
+own-cases: own-checks-cases scan-flush-case check-floorplan-cases tools-case
 
 check-floorplan-cases:
 	@mkdir -p $(FLOW_BUILD)

@@ -36,12 +36,14 @@ $(B)/6_final_power.sig: $(B)/6_final.sig FORCE
 # STAGES
 $(B)/3_3_scan_chains.odb: $(B)/3_3_scan_chains.sig | $(B)/3_2_place_detail.odb
 	$(RUN_PYTHON) flow/scan_chains.py > $(B)/3_3_scan_chains.log 2>&1 || (tail -20 $(B)/3_3_scan_chains.log; exit 1)
+	$(DIGEST)
 
 # The chains are stitched again by clock leaf once the tree is built, so that shift paths
 # stay on one leaf.
 $(B)/4_1_cts.odb: $(B)/4_1_cts.sig | $(B)/3_3_scan_chains.odb
 	$(RUN_TCL) flow/cts.tcl > $(B)/4_1_cts.log 2>&1 || (tail -20 $(B)/4_1_cts.log; exit 1)
 	$(RUN_PYTHON) flow/scan_reorder.py > $(B)/4_1_scan_reorder.log 2>&1 || (tail -20 $(B)/4_1_scan_reorder.log; exit 1)
+	$(DIGEST)
 
 $(B)/4_1_scan_reorder.rpt: $(B)/4_1_cts.odb
 
@@ -51,13 +53,16 @@ $(B)/%_clock.rpt: $(B)/%.odb flow/clock_report.tcl flow/config/cts.tcl
 
 $(B)/4_2_repair.odb: $(B)/4_2_repair.sig | $(B)/4_1_cts.odb
 	$(RUN_TCL) flow/repair.tcl > $(B)/4_2_repair.log 2>&1 || (tail -20 $(B)/4_2_repair.log; exit 1)
+	$(DIGEST)
 
 $(B)/5_1_global_route.odb: $(B)/5_1_global_route.sig | $(B)/4_2_repair.odb
 	$(RUN_TCL) flow/global_route.tcl > $(B)/5_1_global_route.log 2>&1 || (grep -E "GRT-|overflow" $(B)/5_1_global_route.log | tail -20; exit 1)
+	$(DIGEST)
 
 # Starts only from a global route without overflow, which global_route.tcl enforces
 $(B)/5_2_route.odb: $(B)/5_2_route.sig | $(B)/5_1_global_route.odb
 	$(RUN_TCL) flow/detail_route.tcl > $(B)/5_2_route.log 2>&1 || (tail -20 $(B)/5_2_route.log; exit 1)
+	$(DIGEST)
 
 # Hold and setup misses of the extracted database, mended by Vt swaps and then by cells,
 # with only the touched nets routed again, and checked from the written database
@@ -65,9 +70,11 @@ $(B)/5_3_eco.odb: $(B)/5_3_eco.sig | $(B)/5_2_route.odb
 	$(RUN_TCL) flow/eco.tcl > $(B)/5_3_eco.log 2>&1 || (tail -20 $(B)/5_3_eco.log; exit 1)
 	$(RUN_TCL) flow/eco_apply.tcl > $(B)/5_3_eco_apply.log 2>&1 || (tail -20 $(B)/5_3_eco_apply.log; exit 1)
 	$(RUN_TCL) flow/eco_check.tcl > $(B)/5_3_eco_check.log 2>&1 || (rm -f $@; grep -E "FAIL|ECO" $(B)/5_3_eco_check.log | tail -20; exit 1)
+	$(DIGEST)
 
 $(B)/5_4_fill.odb: $(B)/5_4_fill.sig | $(B)/5_3_eco.odb
 	$(RUN_TCL) flow/fill.tcl > $(B)/5_4_fill.log 2>&1 || (tail -20 $(B)/5_4_fill.log; exit 1)
+	$(DIGEST)
 
 # FINAL DATABASE, DEF, NETLIST, GDS
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -80,6 +87,7 @@ $(B)/6_final.odb: $(B)/6_final.sig | $(B)/5_4_fill.odb
 	$(RUN_TCL) flow/final.tcl > $(B)/6_final.log 2>&1 || (tail -20 $(B)/6_final.log; exit 1)
 	STAGE=6_final QT_QPA_PLATFORM=offscreen $(RUN_TCL) flow/image.tcl > $(B)/6_final_image.log 2>&1
 	@test -s $(B)/6_final.png || (tail -3 $(B)/6_final_image.log; exit 1)
+	$(DIGEST)
 
 # Written with the database
 $(B)/6_final.v $(B)/6_final.def: $(B)/6_final.odb

@@ -3,7 +3,7 @@ DESIGN_FILES ?= $(shell python3 -c 'import glob, json; print(" ".join(sorted(f f
 OPENROAD ?= openroad
 YOSYS ?= yosys
 PLACE_EFFORT ?= full
-FLOW_THREADS ?= 6
+FLOW_THREADS ?= 12
 export FLOW_BUILD DESIGN_FILES FLOW_THREADS
 
 B := $(FLOW_BUILD)
@@ -12,11 +12,14 @@ SIGN = python3 flow/signature.py
 RUN_TCL = $(OPENROAD) -no_init -exit -threads $(FLOW_THREADS)
 RUN_PYTHON = PYTHONPATH=flow $(OPENROAD) -python -no_init -threads $(FLOW_THREADS)
 REPORT = STAGE=$(notdir $(basename $@)) $(RUN_TCL) flow/report_stage.tcl
+# Appends the digests of a stage's output to its log (flow/digest.py); make digests lists them.
+DIGEST = DIGEST_FILES="$@" $(OPENROAD) -python -no_init flow/digest.py > $@.digest 2>&1 && grep "^digest" $@.digest >> $(basename $@).log \
+  || (tail -5 $@.digest; rm -f $@; exit 1)
 COMMON = flow/config/common.tcl flow/flow.mk flow/signature.py
 FLOORPLAN_SETTINGS = flow/config/floorplan.tcl flow/settings.py flow/report.tcl flow/regions.tcl flow/report_stage.tcl
 SDC = constraints/eudora_sch_func.sdc constraints/eudora_sch_shift.sdc constraints/eudora_sch_ports.sdc
 
-.PHONY: flow-synth flow-floorplan flow-place flow-place-global flow-ci flow-early flow-check flow-check-cases check-floorplan flow-clean FORCE
+.PHONY: digests flow-synth flow-floorplan flow-place flow-place-global flow-ci flow-early flow-check flow-check-cases check-floorplan flow-clean FORCE
 
 flow-synth: $(B)/1_synth.v
 flow-floorplan: $(B)/2_6_scan.odb
@@ -47,36 +50,49 @@ $(B)/3_2_place_detail.sig: $(B)/3_1_place_global.sig FORCE
 # STAGES
 $(B)/1_synth.v: $(B)/1_synth.sig
 	$(YOSYS) -c flow/synth.tcl > $(B)/1_synth.log 2>&1 || (tail -20 $(B)/1_synth.log; exit 1)
+	$(DIGEST)
 
 $(B)/2_1_floorplan.odb: $(B)/2_1_floorplan.sig | $(B)/1_synth.v
 	$(RUN_TCL) flow/floorplan.tcl > $(B)/2_1_floorplan.log 2>&1 || (tail -20 $(B)/2_1_floorplan.log; exit 1)
 	$(REPORT) > /dev/null
+	$(DIGEST)
 
 $(B)/2_2_macros.odb: $(B)/2_2_macros.sig | $(B)/2_1_floorplan.odb
 	$(RUN_PYTHON) flow/macros.py > $(B)/2_2_macros.log 2>&1 || (tail -20 $(B)/2_2_macros.log; exit 1)
+	$(DIGEST)
 
 $(B)/2_3_pins.odb: $(B)/2_3_pins.sig | $(B)/2_2_macros.odb
 	$(RUN_PYTHON) flow/pins.py > $(B)/2_3_pins.log 2>&1 || (tail -20 $(B)/2_3_pins.log; exit 1)
+	$(DIGEST)
 
 $(B)/2_4_pdn.odb: $(B)/2_4_pdn.sig | $(B)/2_3_pins.odb
 	$(RUN_TCL) flow/pdn.tcl > $(B)/2_4_pdn.log 2>&1 || (tail -20 $(B)/2_4_pdn.log; exit 1)
+	$(DIGEST)
 
 $(B)/2_5_taps.odb: $(B)/2_5_taps.sig | $(B)/2_4_pdn.odb
 	$(RUN_TCL) flow/taps.tcl > $(B)/2_5_taps.log 2>&1 || (tail -20 $(B)/2_5_taps.log; exit 1)
+	$(DIGEST)
 
 $(B)/2_6_scan.odb: $(B)/2_6_scan.sig | $(B)/2_5_taps.odb
 	$(RUN_PYTHON) flow/scan.py > $(B)/2_6_scan.log 2>&1 || (tail -20 $(B)/2_6_scan.log; exit 1)
 	$(REPORT) > /dev/null
+	$(DIGEST)
 
 $(B)/3_1_place_global.odb: $(B)/3_1_place_global.sig | $(B)/2_6_scan.odb
 	PLACE_EFFORT=$(PLACE_EFFORT) $(RUN_TCL) flow/place_global.tcl > $(B)/3_1_place_global.log 2>&1 || (tail -20 $(B)/3_1_place_global.log; exit 1)
+	$(DIGEST)
 
 $(B)/3_2_place_detail.odb: $(B)/3_2_place_detail.sig | $(B)/3_1_place_global.odb
 	$(RUN_TCL) flow/place_detail.tcl > $(B)/3_2_place_detail.log 2>&1 || (tail -20 $(B)/3_2_place_detail.log; exit 1)
 	STAGE=3_2_place_detail QT_QPA_PLATFORM=offscreen $(RUN_TCL) flow/image.tcl > $(B)/3_2_place_detail_image.log 2>&1
 	@test -s $(B)/3_2_place_detail.png || (tail -3 $(B)/3_2_place_detail_image.log; exit 1)
+	$(DIGEST)
 
 include flow/finish.mk
+
+# The digests of every stage built so far, in stage order (flow/digest.py)
+digests:
+	@grep -H "^digest" $(sort $(wildcard $(B)/[1-6]_*.log)) | sed 's|^.*/||'
 
 flow-clean:
 	rm -f $(B)/*.sig $(B)/*.odb $(B)/*.rpt $(B)/*.log $(B)/*.png $(B)/1_synth.v $(B)/6_final.*
