@@ -631,8 +631,8 @@ view rests on the typical-only SRAM models, so figures read from them are estima
    * - ``eudora_sch_ss.lib``, ``eudora_sch_tt.lib``, ``eudora_sch_ff.lib``
      - timing models at SS, TT and FF, each with a report of its worst paths
        (``eudora_sch_CORNER.rpt``)
-   * - ``eudora_sch_ss.spef``, ``eudora_sch_tt.spef``, ``eudora_sch_ff.spef``
-     - the parasitics of the final layout
+   * - ``eudora_sch_rcx_patterns.spef``
+     - the parasitics of the final layout, extracted with the kit's one set of rules
    * - ``eudora_sch_func.sdc``, ``eudora_sch_shift.sdc``
      - the constraints of each mode, written on the final layout with the tree built
 
@@ -642,8 +642,10 @@ slow corner's delays. The models are written from the functional constraints wit
 would be counted twice in every arc. The mode constraints keep the driver and the loads
 that the block was closed with.
 
-The three SPEF files are one extraction of the final layout, copied under each corner's name.
-They are not extracted per corner.
+The kit gives one set of extraction rules (``rcx_patterns.rules``) and no RC corners, so the
+layout is extracted once and the SPEF is named for that set. Every Liberty corner was
+written with this one extraction, and the top should read it at each of its corners. No
+RC-best or RC-worst view exists.
 
 Open items
 ----------

@@ -1,5 +1,5 @@
 # HAND-OFF VIEWS
-# From a final database: GDS, netlist, LEF abstract, Liberty and SPEF at each corner, SDC for
+# From a final database: GDS, netlist, LEF abstract, Liberty at each corner, SPEF, SDC for
 # each mode. Build outputs only.
 VIEWS_NAME ?= eudora_sch
 OPENROAD ?= openroad
@@ -12,7 +12,10 @@ VIEW_CORNERS = ss tt ff
 VIEW_MODES = func shift
 RUN_VIEW = VIEWS_INPUT=$(VIEWS_INPUT) VIEWS_OUT=$(VIEWS_OUT) $(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) flow/views.tcl
 
-VIEW_FILES = $(VIEWS_OUT)/eudora_sch.gds $(VIEWS_OUT)/eudora_sch.v $(VIEWS_OUT)/eudora_sch.lef \
+# The kit gives one set of extraction rules (rcx_patterns.rules) and no RC corners, so there is
+# one SPEF, named for that set, which every Liberty corner was written with.
+VIEW_SPEF = $(VIEWS_OUT)/eudora_sch_rcx_patterns.spef
+VIEW_FILES = $(VIEWS_OUT)/eudora_sch.gds $(VIEWS_OUT)/eudora_sch.v $(VIEWS_OUT)/eudora_sch.lef $(VIEW_SPEF) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_OUT)/eudora_sch_$(corner).lib) \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_OUT)/eudora_sch_$(mode).sdc)
 
@@ -27,6 +30,10 @@ $(VIEWS_OUT)/eudora_sch.v: $(VIEWS_INPUT)/6_final.v
 	@mkdir -p $(VIEWS_OUT)
 	cp $< $@
 
+$(VIEW_SPEF): $(VIEWS_INPUT)/6_final.spef
+	@mkdir -p $(VIEWS_OUT)
+	cp $< $@
+
 $(VIEWS_OUT)/eudora_sch.lef: $(VIEWS_INPUT)/6_final.odb flow/views.tcl
 	@mkdir -p $(VIEWS_OUT)
 	VIEW=lef $(RUN_VIEW) > $(VIEWS_OUT)/lef.log 2>&1 || (tail -20 $(VIEWS_OUT)/lef.log; exit 1)
@@ -34,7 +41,7 @@ $(VIEWS_OUT)/eudora_sch.lef: $(VIEWS_INPUT)/6_final.odb flow/views.tcl
 $(VIEWS_OUT)/eudora_sch_%.lib: $(VIEWS_INPUT)/6_final.odb $(VIEWS_INPUT)/6_final.spef flow/views.tcl $(SDC)
 	@mkdir -p $(VIEWS_OUT)
 	VIEW=$* $(RUN_VIEW) > $(VIEWS_OUT)/$*.log 2>&1 || (tail -20 $(VIEWS_OUT)/$*.log; exit 1)
-	@test -s $@ && test -s $(VIEWS_OUT)/eudora_sch_$*.spef
+	@test -s $@
 
 $(VIEWS_OUT)/eudora_sch_%.sdc: $(VIEWS_INPUT)/6_final.odb flow/views.tcl $(SDC)
 	@mkdir -p $(VIEWS_OUT)

@@ -25,7 +25,7 @@ if {[string match sdc_* $view]} {
   exit
 }
 
-# LIBERTY AND SPEF OF ONE CORNER
+# LIBERTY OF ONE CORNER
 set corner $view
 define_corners $corner
 foreach lib [concat [cell_libs $corner] [macro_libs]] {
@@ -37,6 +37,5 @@ set ::views_without_driver 1
 read_sdc constraints/${top}_func.sdc
 set_propagated_clock [all_clocks]
 read_spef $input/6_final.spef
-file copy -force $input/6_final.spef $out/${top}_$corner.spef
 write_timing_model -library_name ${top}_$corner -cell_name $top $out/${top}_$corner.lib
 report_checks -path_delay min_max -format end -group_path_count 1 > $out/${top}_$corner.rpt
