@@ -26,8 +26,10 @@ set_dont_use [get_lib_cells $hold_cells]
 
 # LEGALIZATION
 set_placement_padding -global -left $place_pad -right $place_pad
+# No optimize_mirroring here: after this stage's repairs it flipped 2 of 24,708 cells
+# differently from one run to the next on the same input, at 1 thread and at 12, and the
+# layouts parted from there on. Without it the stage repeats exactly, for 1.2% more HPWL.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
