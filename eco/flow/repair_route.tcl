@@ -130,6 +130,17 @@ global_route -start_incremental
 # the reach of each other, to new buffers of the leaf buffer's master at the
 # clusters' centres, fed from the net that feeds the leaf buffer, so that
 # they keep the tree's depth. A lone flop stays on its leaf.
+# A net that drives clock buffers as well as new flops gives all its new
+# flops to new buffers in the same way, whatever its slew: run 17 found ten
+# new flops on the predictor's level-1 clock net, which made every leaf
+# below it later and the launch of a frozen flop 21.8 ps later at SS
+# (setup -3.0 ps at sign-off).
+# Each new buffer stands next to the leaf buffer that it relieves, where the
+# feeding net already runs, and the new leaf's wire goes out to its flops.
+# Run 17's buffers stood at the clusters' centres, up to 35 um from the
+# feeding net's driver, and took its wire from 72.8 to 130.5 um: every
+# sibling leaf came 4 to 11 ps later at SS, and a frozen port register
+# under one of them missed hold at FF by 0.087 ps.
 set eco_leaf_reach 15                  ;# um
 set leaf_limit [expr {$clock_slew_limit * (1 - $eco_route_slew_margin / 100.0)}]
 set reach [expr {$eco_leaf_reach * [$block getDbUnitsPerMicron]}]
@@ -141,14 +152,22 @@ foreach net [$block getNets] {
   set driver [$output getInst]
   set input [$driver findITerm A]
   if {[[$driver getMaster] isBlock] || $input eq "NULL" || [$input getNet] eq "NULL"} continue
+  set feeds_tree 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [dict exists $added [[$iterm getInst] getName]]} continue
+    set sink [$iterm getInst]
+    set sink_output [$sink getFirstOutput]
+    if {![[$sink getMaster] isBlock] && $sink_output ne "NULL" && [$sink_output getNet] ne "NULL" &&
+        [[$sink_output getNet] getSigType] eq "CLOCK"} { set feeds_tree 1 }
+  }
   set far {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal] || ![dict exists $added [[$iterm getInst] getName]]} continue
-    if {[distance [center [$iterm getInst]] [center $driver]] > $reach} { lappend far $iterm }
+    if {$feeds_tree || [distance [center [$iterm getInst]] [center $driver]] > $reach} { lappend far $iterm }
   }
   if {[llength $far] < 2} continue
   set slew [net_slew $net]
-  if {$slew <= $leaf_limit} continue
+  if {!$feeds_tree && $slew <= $leaf_limit} continue
   set feed [$input getNet]
   while {[llength $far]} {
     set seed [lindex [lsort -integer -decreasing -index 0 [lmap iterm $far {
@@ -165,13 +184,6 @@ foreach net [$block getNets] {
     }
     set far $rest
     if {[llength $cluster] < 2} continue
-    set x 0
-    set y 0
-    foreach iterm $cluster {
-      lassign [center [$iterm getInst]] cx cy
-      incr x $cx
-      incr y $cy
-    }
     set buffer [odb::dbInst_create $block [$driver getMaster] [unique_name clkbuf_eco_leaf_ findInst]]
     set leaf [odb::dbNet_create $block [unique_name clknet_eco_leaf_ findNet]]
     $leaf setSigType CLOCK
@@ -181,7 +193,8 @@ foreach net [$block getNets] {
       $iterm disconnect
       $iterm connect $leaf
     }
-    $buffer setLocation [expr {$x / [llength $cluster]}] [expr {$y / [llength $cluster]}]
+    lassign [$driver getLocation] x y
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     lappend leaf_splits [list [$net getName] [$leaf getName] [$feed getName] [llength $cluster] $slew]
   }
@@ -203,7 +216,7 @@ foreach split $leaf_splits {
 }
 puts "Clock leaves split: [llength [lsort -unique [lmap split $leaf_splits { lindex $split 0 }]]], new leaf buffers: [llength $leaf_splits]"
 
-# SLEW ON NETS OF FROZEN DRIVERS
+# SLEW ON NETS WHOSE DRIVER STAYS AS IT IS
 # A frozen cell whose net the patch lengthened (an ECO gate among its loads)
 # may break the slew limit on the extracted wire. The resizer's answer is a
 # bigger driver, which the frozen placement gives back when its width
@@ -212,14 +225,33 @@ puts "Clock leaves split: [llength [lsort -unique [lmap split $leaf_splits { lin
 # 23.6 fF of routed wire that the estimate put at 13.3 fF. Each such net over
 # the limit less the margin takes a buffer at its driver's pin before the
 # repair, which the repair may size.
+# A net of a new or changed cell is judged the same way where the Vt step
+# could not mend it, because its driver has no SLVT twin of the same width or
+# is a flop. A flop's hold slack moves with the clock leaves that this round
+# edits: in run 18 the new flop program_flag[29] drove 362.6 ps at SS into
+# 11 pins at sign-off, and the Vt step refused its swap for hold. The other
+# new drivers over the limit are left to the repair and the Vt step.
 set eco_slew_limit 320                 ;# ps at SS, the library's max_transition that sign-off reads
 set eco_slew_buffer BUFx4_ASAP7_75t_L
 set slew_limit [expr {$eco_slew_limit * (1 - $eco_route_slew_margin / 100.0)}]
+set changed_cells $added
+foreach line [split $patch_cells \n] {
+  if {[lindex $line 0] eq "resized"} { dict set changed_cells [lindex $line 1] 1 }
+}
+proc keeps_flavour {inst} {
+  set master [$inst getMaster]
+  if {[$master findMTerm CLK] ne "NULL" || [$master isBlock]} { return 1 }
+  if {![regexp {^(.*)_ASAP7_75t_L$} [$master getName] -> base]} { return 1 }
+  set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  return [expr {$twin eq "NULL" || [$twin getWidth] != [$master getWidth]}]
+}
 set slew_buffers {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || ![dict exists $patch_nets [$net getName]]} continue
   set output [net_driver $net]
-  if {$output eq "NULL" || [dict exists $added [[$output getInst] getName]]} continue
+  if {$output eq "NULL"} continue
+  set driver [$output getInst]
+  if {[dict exists $changed_cells [$driver getName]] && ![keeps_flavour $driver]} continue
   set slew [net_slew $net]
   if {$slew <= $slew_limit} continue
   lappend slew_buffers [list $net $output $slew]
@@ -232,10 +264,12 @@ foreach entry $slew_buffers {
   insert_buffer -buffer_cell $eco_slew_buffer -net [get_nets [$net getName]] \
     -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
     -buffer_name $name -net_name ${name}_net
-  puts [format "Slew buffer on %s (driver %s/%s): %.1f ps extracted, %.1f ps estimated after" [$net getName] \
-    [[$output getInst] getName] [[$output getMTerm] getName] $slew [net_slew $net]]
+  set kind [expr {[dict exists $changed_cells [[$output getInst] getName]] ? "new or changed" : "frozen"}]
+  puts [format "Slew buffer on %s (%s driver %s/%s, %s): %.1f ps extracted, %.1f ps estimated after" [$net getName] \
+    $kind [[$output getInst] getName] [[$output getMTerm] getName] [[[$output getInst] getMaster] getName] \
+    $slew [net_slew $net]]
 }
-puts "Nets of frozen drivers buffered for slew: [llength $slew_buffers]"
+puts "Nets buffered for slew at their driver: [llength $slew_buffers]"
 
 # HOLD CELLS OF THE PATCH ON SETUP PATHS
 # The patch stage's hold repair judged setup on placement estimates. On run

@@ -36,6 +36,27 @@ proc report_slack {label} {
 }
 report_slack "Before the swaps"
 
+# ELECTRICAL AND CLOCK FIGURES ON THE EXTRACTED WIRES
+# The repair round judged slew partly on its own estimates, so the routed result is read
+# here before any swap and again after them, against sign-off's limits at SS.
+proc report_electrical {label} {
+  set worst 0.0
+  set over 0
+  foreach pin [get_pins -hierarchical *] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew eq "INF"} continue
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $::eco_slew_limit} { incr over }
+  }
+  set clock_worst 0.0
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew ne "INF"} { set clock_worst [expr {max($clock_worst, $slew)}] }
+  }
+  puts [format "%s, extracted at SS: worst slew %.1f ps (%.1f ps to the limit of %d), %d pins over; worst clock-pin slew %.1f ps" \
+    $label $worst [expr {$::eco_slew_limit - $worst}] $::eco_slew_limit $over $clock_worst]
+}
+
 # The SLVT twin of an LVT gate, or "" where there is none of the same width
 proc twin {inst} {
   set master [$inst getMaster]
@@ -71,6 +92,7 @@ set refused {}
 # had judged on its wire estimate. The swap comes before the setup rounds,
 # which read the timing after it.
 set eco_slew_limit 320                 ;# ps at SS, the library's max_transition that sign-off reads
+report_electrical "Before the swaps"
 set slew_limit [expr {$eco_slew_limit * (1 - $eco_route_slew_margin / 100.0)}]
 set slew_count 0
 foreach net [$block getNets] {
@@ -131,6 +153,7 @@ for {set round 1} {$round <= $eco_vt_rounds} {incr round} {
   if {$count == 0} break
 }
 report_slack "After the swaps"
+report_electrical "After the swaps"
 report_checks -path_delay max -sort_by_slack -group_path_count 1 -endpoint_path_count 1 -digits 1
 report_checks -path_delay max -corner ss -group_path_count 3 -fields {fanout cap slew} -digits 1
 report_checks -path_delay min -corner ff -group_path_count 3 -digits 1
