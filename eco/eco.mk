@@ -15,6 +15,9 @@ E := $(ECO_BUILD)/flow
 SIGN = python3 flow/signature.py
 RUN_TCL = FLOW_BUILD=$(E) $(OPENROAD) -no_init -exit -threads $(FLOW_THREADS)
 RUN_PYTHON = FLOW_BUILD=$(E) PYTHONPATH=flow $(OPENROAD) -python -no_init -threads $(FLOW_THREADS)
+# Appends the digests of a stage's output to its log (flow/digest.py)
+DIGEST = DIGEST_FILES="$@" $(OPENROAD) -python -no_init flow/digest.py > $@.digest 2>&1 && grep "^digest" $@.digest >> $(basename $@).log \
+  || (tail -5 $@.digest; rm -f $@; exit 1)
 ECO_PATCHES := $(wildcard eco/doc.patch eco/model.patch eco/rtl.patch eco/bench.patch)
 # runs/ is left out: sign-off's --record rewrites runs/signoff.csv, which would otherwise
 # rebuild the whole ECO after every frozen sign-off.
@@ -98,6 +101,7 @@ $(E)/5_3_patch.odb: $(E)/5_3_patch.sig | $(E)/eco_1_cones.json
 	ECO_FROZEN=$(FROZEN_ODB) $(RUN_PYTHON) eco/flow/patch.py > $(E)/5_3_patch.log 2>&1 || (tail -20 $(E)/5_3_patch.log; exit 1)
 	cp $(E)/eco_cells.txt $(E)/eco_patch_cells.txt
 	cp $(E)/eco_nets.txt $(E)/eco_patch_nets.txt
+	$(DIGEST)
 
 # REPAIR ON THE ROUTED PATCH
 # Extracted, repaired, and the touched nets routed again (the detailed route in sessions of
@@ -118,13 +122,16 @@ $(E)/5_3_eco.odb: $(E)/5_3_eco.sig | $(E)/5_3_patch.odb
 	ECO_EXTRACT_STAGE=5_3_repair $(RUN_TCL) eco/flow/extract.tcl > $(E)/5_3_repair_extract.log 2>&1 || (tail -20 $(E)/5_3_repair_extract.log; exit 1)
 	ECO_VT_INPUT=$(E)/5_3_repair.odb ECO_VT_SPEF=$(E)/5_3_repair.spef ECO_VT_OUTPUT=$(E)/5_3_eco.odb \
 	  ECO_VT_REPORT=$(E)/eco_vt_swaps.txt $(RUN_TCL) eco/flow/vt_swap.tcl > $(E)/5_3_vt_swap.log 2>&1 || (tail -20 $(E)/5_3_vt_swap.log; exit 1)
+	$(DIGEST)
 
 # FILL, FINAL DATABASE AND GDS
 $(E)/5_4_fill.odb: $(E)/5_4_fill.sig | $(E)/5_3_eco.odb
 	$(RUN_TCL) flow/fill.tcl > $(E)/5_4_fill.log 2>&1 || (tail -20 $(E)/5_4_fill.log; exit 1)
+	$(DIGEST)
 
 $(E)/6_final.odb: $(E)/6_final.sig | $(E)/5_4_fill.odb
 	$(RUN_TCL) flow/final.tcl > $(E)/6_final.log 2>&1 || (tail -20 $(E)/6_final.log; exit 1)
+	$(DIGEST)
 
 $(E)/6_final.v $(E)/6_final.def $(E)/6_final.spef: $(E)/6_final.odb
 

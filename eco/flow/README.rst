@@ -180,14 +180,22 @@ before it converged (see run 15 below).
 - Before the repair, clock leaves that took new flops are judged on their extracted wires
   against ``clock_slew_limit`` less the slew margin (51 ps at SS). On a leaf over it, the new
   flops more than 15 um from the leaf buffer go, in clusters within 15 um of each other, to
-  new buffers of the leaf buffer's master at the clusters' centres, fed from the net that
-  feeds the leaf buffer. The patch's own split judges on placement estimates, which read at
-  most 49.0 ps where the routed leaves read up to 86.1 ps (run 13).
-- Before the repair too, each net of a frozen driver on the patch's list whose extracted slew
-  is over the library's 320 ps less the margin takes a ``BUFx4`` at the driver's pin, which
-  the repair may size. The resizer's own answer, a bigger driver, is taken back where its
-  width differs, and its estimate of the net then passes (run 13: 349.4 ps at sign-off on a
-  net whose 23.6 fF of routed wire it estimated at 13.3 fF).
+  new buffers of the leaf buffer's master, fed from the net that feeds the leaf buffer. A
+  clock net that also drives clock buffers gives all its new flops to new buffers in this
+  way, whatever its slew. Each new buffer stands next to the leaf buffer that it relieves,
+  where the feeding net already runs. The patch's own split judges on placement estimates,
+  which read at most 49.0 ps where the routed leaves read up to 86.1 ps (run 13). Buffers
+  at their flops' centres doubled the feeding nets' wire and made the other leaves under
+  them 4 to 11 ps later, and ten new flops on the predictor's level-1 clock net made a
+  frozen launch 21.8 ps later (run 17).
+- Before the repair too, each net on the patch's list whose extracted slew is over the
+  library's 320 ps less the margin takes a ``BUFx4`` at the driver's pin, which the repair
+  may size, where the driver is frozen or cannot change flavour (a flop, or a cell without a
+  same-width SLVT twin). The resizer's own answer, a bigger driver, is taken back where a
+  frozen cell's width differs, and its estimate of the net then passes (run 13: 349.4 ps at
+  sign-off on a net whose 23.6 fF of routed wire it estimated at 13.3 fF). A new flop's net
+  was left to the Vt step until run 18, where the flop's hold slack, moved by the new clock
+  leaves, made the step refuse its swap (362.6 ps at 11 pins at sign-off).
 - Both edits come after the incremental global route has started, so that it routes the nets
   they make. The new leaves have no wire in this round's timing (the estimator leaves nets
   edited in the database alone); the extraction after the route has them.
@@ -200,7 +208,9 @@ round takes the paths that miss setup at SS by less than 10 ps and swaps every L
 them for its SLVT twin, which has the same footprint and pins, so no wire changes and the
 extraction stays valid. A gate whose pins have under 20 ps of hold slack keeps its flavour.
 Flops, clock gates, clock buffers and macros are left alone.
-Before the setup rounds, each LVT driver of a signal net whose worst pin slew at SS is over
+The step first reports the worst slew, the pins over 320 ps and the worst clock-pin slew at
+SS on the extracted wires, and again after its swaps, so that the routed result is judged
+before any swap. Before the setup rounds, each LVT driver of a signal net whose worst pin slew at SS is over
 the 320 ps limit less the repair round's slew margin (272 ps) takes its SLVT twin, flops
 included, under the same hold guard. On run 15's frozen database the round's repair had left
 351.9 ps at 10 pins on the ``QN`` nets of three new ``program_flag`` flops, which it had judged
