@@ -48,10 +48,10 @@
       "+test=reset +seed=5",
       "+test=reset +seed=6",
       "+test=capacity +seed=7",
-      "+test=starved +seed=8",
+      "+test=starved +seed=8 +then=random_starved:11",
       "+test=deadlines +seed=9",
       "+test=die_state +seed=10",
-      "+test=parked_deadline"
+      "+test=parked_deadline +then=release_worst:1"
     ]
   },
   "spec": "doc/spec.rst",

@@ -119,13 +119,3 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
-
-# PARKED ORDER RUNS
-# The bench's twelve runs are taken, so the two runs of the parked-order change run as a
-# second bench of the same top.
-[[extra_bench]]
-top = "eudora_sch_tb"
-files = ["tb/eudora_sch_tb.sv"]
-inc = ["tb"]
-timescale = "1ns/1ps"
-plusargs = ["+test=release_worst", "+test=random_starved +seed=11"]

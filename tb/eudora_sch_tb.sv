@@ -116,12 +116,20 @@ module eudora_sch_tb;
     end
   end
 
-  initial begin
+  // A restart leaves the running copy to stop at its next step, so that a test of +then= can
+  // start hclk at the phase that its seed gives.
+  int hclk_epoch = 0;
+
+  task automatic hclk_run(input int epoch);
+    hclk = 1'b0;
     #(hclk_start_ns);
     forever begin
-      #(hclk_half_ns) hclk = ~hclk;
+      #(hclk_half_ns);
+      if (epoch != hclk_epoch)
+        break;
+      hclk = ~hclk;
     end
-  end
+  endtask
 
   always @(posedge clk) cycle <= cycle + 1;
   always @(posedge hclk) hcycle <= hcycle + 1;
@@ -135,45 +143,142 @@ module eudora_sch_tb;
     $finish;
   end
 
-  // TEST SELECTION
-  // Each test runs from an initial block of its own, so that the simulator's code for one
-  // test stays one function of its own size.
-  bit selected = 1'b0;
+  // STATE BETWEEN TESTS
+  // Knobs and records back at their power-on values. The test's power_on() clears the model
+  // of the block.
+  task automatic bench_defaults();
+    cpl_auto = 1'b0;
+    cpl_gap_percent = 0;
+    cpl_scale_low = 70;
+    cpl_scale_high = 140;
+    cmd_gap_percent = 0;
+    disp_stall_percent = 0;
+    miss_stall_percent = 0;
+    disp_hold = 1'b0;
+    miss_hold = 1'b0;
+    reader_channel = -1;
+    reset_traffic_on = 1'b0;
+    order_check_enable = 1'b1;
+    cpl_model_on = 1'b0;
+    for (int channel = 0; channel < 16; channel++) begin
+      credit_auto[channel] = 1'b0;
+      credit_seen_cycle[channel] = 0;
+      channel_rises[channel] = 0;
+      channel_last_rise[channel] = 0;
+    end
 
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
+    // Tags start again at 1, so the records by tag are cleared
+    next_tag = 1;
+    foreach (tag_used[tag])
+      tag_used[tag] = 1'b0;
+    dispatch_rise_cycle.delete();
+    dispatch_order.delete();
+    dispatch_prediction.delete();
+    dispatch_deadline.delete();
+    accept_cycle_of.delete();
+    foreach (stall_history[i])
+      stall_history[i] = 1'b0;
+    last_completion_cycle = 0;
+    accepted_total = 0;
+    dispatched_total = 0;
+    last_accept_cycle = 0;
+  endtask
+
+  // TEST SELECTION
+  // +test= names the first test of a run and +then= the tests that follow it in turn, each
+  // from power-on. A test of +then= written as name:seed draws from that seed and restarts hclk
+  // at its phase on a falling edge of clk, so it sees the stimulus of a run of its own with
+  // +seed= set so. Each test runs from an initial block of its own, so that the simulator's
+  // code for one test stays one function of its own size.
+  string chain [$];
+  int    chained = -1;                   // index of the running test, -1 between tests
+
+  function automatic int test_index(input string name);
+    case (name)
+      "workload":        return 0;
+      "random":          return 1;
+      "latency":         return 2;
+      "registers":       return 3;
+      "reset":           return 4;
+      "capacity":        return 5;
+      "starved":         return 6;
+      "parked_deadline": return 7;
+      "deadlines":       return 8;
+      "die_state":       return 9;
+      "release_worst":   return 10;
+      "random_starved":  return 11;
+      default:           return -1;
+    endcase
+  endfunction
+
+  function automatic void seed_stimulus(input int unsigned value);
+    seed = value;
     void'($urandom(seed));
     hclk_start_ns = 0.05 + real'($urandom_range(2400)) / 1000.0;
-    selected = 1'b1;
-    if (!(test_name inside {"workload", "random", "latency", "registers", "reset", "capacity",
-                            "starved", "parked_deadline", "deadlines", "die_state",
-                            "release_worst", "random_starved"})) begin
-      fail($sformatf("unknown test %s", test_name));
-      finish_test();
-    end
-  end
+  endfunction
 
-  task automatic finish_test();
+  task automatic start_next(input string entry);
+    sb_final_checks();
+    bench_defaults();
+    @(negedge clk);
+    test_name = entry;
+    for (int i = 0; i < entry.len(); i++) begin
+      if (entry[i] == ":") begin
+        test_name = entry.substr(0, i - 1);
+        seed_stimulus(entry.substr(i + 1, entry.len() - 1).atoi());
+        hclk_epoch++;
+        fork
+          hclk_run(hclk_epoch);
+        join_none
+      end
+    end
+  endtask
+
+  initial begin
+    string list;
+    int start = 0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    seed_stimulus(seed);
+    fork
+      hclk_run(0);
+    join_none
+    chain.push_back(test_name);
+    if ($value$plusargs("then=%s", list))
+      for (int i = 0; i <= list.len(); i++)
+        if (i == list.len() || list[i] == ",") begin
+          chain.push_back(list.substr(start, i - 1));
+          start = i + 1;
+        end
+
+    foreach (chain[i]) begin
+      if (i > 0)
+        start_next(chain[i]);
+      chained = test_index(test_name);
+      if (chained < 0)
+        fail($sformatf("unknown test %s", test_name));
+      wait (chained < 0);
+    end
+
     sb_final_checks();
     if (errors == 0)
       $display("BENCH PASS");
     else
       $display("BENCH FAIL: %0d errors", errors);
     $finish;
-  endtask
+  end
 
-  initial begin wait (selected); if (test_name == "workload") begin test_workload(); finish_test(); end end
-  initial begin wait (selected); if (test_name == "random") begin test_random(); finish_test(); end end
-  initial begin wait (selected); if (test_name == "latency") begin test_latency(); finish_test(); end end
-  initial begin wait (selected); if (test_name == "registers") begin test_registers(); finish_test(); end end
-  initial begin wait (selected); if (test_name == "reset") begin test_reset(); finish_test(); end end
-  initial begin wait (selected); if (test_name == "capacity") begin test_capacity(); finish_test(); end end
-  initial begin wait (selected); if (test_name == "starved") begin test_starved(); finish_test(); end end
-  initial begin wait (selected); if (test_name == "parked_deadline") begin test_parked_deadline(); finish_test(); end end
-  initial begin wait (selected); if (test_name == "deadlines") begin test_deadlines(); finish_test(); end end
-  initial begin wait (selected); if (test_name == "die_state") begin test_die_state(); finish_test(); end end
-  initial begin wait (selected); if (test_name == "release_worst") begin test_release_worst(); finish_test(); end end
-  initial begin wait (selected); if (test_name == "random_starved") begin test_random_starved(); finish_test(); end end
+  initial forever begin wait (chained == 0); test_workload(); chained = -1; end
+  initial forever begin wait (chained == 1); test_random(); chained = -1; end
+  initial forever begin wait (chained == 2); test_latency(); chained = -1; end
+  initial forever begin wait (chained == 3); test_registers(); chained = -1; end
+  initial forever begin wait (chained == 4); test_reset(); chained = -1; end
+  initial forever begin wait (chained == 5); test_capacity(); chained = -1; end
+  initial forever begin wait (chained == 6); test_starved(); chained = -1; end
+  initial forever begin wait (chained == 7); test_parked_deadline(); chained = -1; end
+  initial forever begin wait (chained == 8); test_deadlines(); chained = -1; end
+  initial forever begin wait (chained == 9); test_die_state(); chained = -1; end
+  initial forever begin wait (chained == 10); test_release_worst(); chained = -1; end
+  initial forever begin wait (chained == 11); test_random_starved(); chained = -1; end
 
 endmodule

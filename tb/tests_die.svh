@@ -60,7 +60,7 @@
     bit [31:0] bu;
     bit [127:0] d;
     int tag;
-    watchdog_cycles = 160_000;
+    watchdog_cycles = cycle + 160_000;
     power_on();
 
     // Intake and completion of die 5 in the same cycle

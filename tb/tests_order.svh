@@ -47,7 +47,7 @@
     longint round_start;
     int first;
     bit [31:0] base;
-    watchdog_cycles = 40_000;
+    watchdog_cycles = cycle + 40_000;
     power_on();
     set_time(80, 1000);
     for (int round = 0; round < 2; round++) begin
@@ -135,7 +135,7 @@
     int others = 300;
     int first_other;
     bit [31:0] data;
-    watchdog_cycles = 60_000;
+    watchdog_cycles = cycle + 60_000;
     power_on();
     set_time(4, 0);
     reg_write(ADDR_CREDIT, 0);
@@ -202,7 +202,7 @@
   // EARLIER DEADLINE ACCEPTED AFTER A COMMAND WAS PARKED
   // Deadline order asks U to leave first; the parked list keeps pop order.
   task automatic test_parked_deadline();
-    watchdog_cycles = 20_000;
+    watchdog_cycles = cycle + 20_000;
     power_on();
     set_time(65535, 1000);
     reg_write(ADDR_CREDIT + 4 * 3, 0);
@@ -231,7 +231,7 @@
     int mix [$];
     int first;
     int rounds = 6;
-    watchdog_cycles = 40_000;
+    watchdog_cycles = cycle + 40_000;
     power_on();
     set_time(80, 2_000_000);
     for (int channel = 0; channel < 16; channel++)
@@ -336,7 +336,7 @@
     longint dispatches;
     bit [127:0] waiting;
     bit [31:0] base;
-    watchdog_cycles = 80_000;
+    watchdog_cycles = cycle + 80_000;
     power_on();
     set_time(1, 100_000);
     reg_write(ADDR_CREDIT + 4 * channel, 0);

@@ -29,7 +29,7 @@
     bit [31:0] data;
     bit [31:0] unmapped [8] = '{12'h01C, 12'h034, 12'h038, 12'h03C, 12'h0DC, 12'h100, 12'h400,
                                 12'hFFC};
-    watchdog_cycles = 60_000;
+    watchdog_cycles = cycle + 60_000;
     power_on();
     for (int channel = 0; channel < 16; channel++)
       credits_automatic(channel, 2, 10);

@@ -169,7 +169,7 @@
     bit [31:0] data;
     real phases [4] = '{0.11, 0.43, 0.77, 1.06};
     int index = 0;
-    watchdog_cycles = 200_000;
+    watchdog_cycles = cycle + 200_000;
     power_on();
 
     // Length of one access, in hclk cycles

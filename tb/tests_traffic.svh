@@ -120,7 +120,7 @@
     longint inserts;
     longint dispatches;
     bit [31:0] data;
-    watchdog_cycles = 40_000;
+    watchdog_cycles = cycle + 40_000;
     power_on();
     set_time(1, 0);
     reg_write(ADDR_CREDIT + 0, 0);
@@ -181,7 +181,7 @@
     int starved = (seed % 2 == 0) ? 9 : -1;
     int poor [3];
     bit [31:0] data;
-    watchdog_cycles = 120_000;
+    watchdog_cycles = cycle + 120_000;
     power_on();
 
     // Settings
@@ -247,7 +247,7 @@
   // LATENCY ON AN EMPTY BLOCK
   task automatic test_latency();
     int worst = 0;
-    watchdog_cycles = 60_000;
+    watchdog_cycles = cycle + 60_000;
     power_on();
     for (int channel = 0; channel < 16; channel++)
       credits_automatic(channel, 2, 10);
@@ -424,7 +424,7 @@
     bit [5:0] drained = 6'b110110;
     bit fresh = 1'b1;
     bit credits_done;
-    watchdog_cycles = 200_000;
+    watchdog_cycles = cycle + 200_000;
     power_on();
 
     // Settings
