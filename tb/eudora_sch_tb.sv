@@ -81,6 +81,8 @@ module eudora_sch_tb;
   string test_name = "workload";
   int unsigned seed = 1;
   longint watchdog_cycles = 400_000;
+  string chain [$];                      // the test of +test= and those of +then=
+  int chained = -1;                      // index of the running test, -1 between tests
 
   function automatic void fail(input string message);
     errors++;
@@ -190,9 +192,6 @@ module eudora_sch_tb;
   // at its phase on a falling edge of clk, so it sees the stimulus of a run of its own with
   // +seed= set so. Each test runs from an initial block of its own, so that the simulator's
   // code for one test stays one function of its own size.
-  string chain [$];
-  int    chained = -1;                   // index of the running test, -1 between tests
-
   function automatic int test_index(input string name);
     case (name)
       "workload":        return 0;
