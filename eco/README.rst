@@ -40,9 +40,9 @@ Patches
        ``rtl/eudora_sch.sv``, ``rtl/sch_control.sv``, ``rtl/sch_regs.sv``, ``rtl/sch_ahb.sv``
    * - ``bench.patch``
      - ``tb/tests_suspend.svh`` (eight suspend tests), the scoreboard and state, the registers
-       test, the bench top (``+then=`` runs further tests after the named one, each from
-       power-on, so that design.json keeps twelve runs), design.json, and three RTL bad inputs
-       in ``tests/cases``
+       test, the bench top (the suspend tests in its test list, their knobs in the state
+       cleared between tests), design.json (the suspend tests follow four runs through
+       ``+then=``, so it keeps twelve runs), and three RTL bad inputs in ``tests/cases``
 
 The patches apply in that order.
 

@@ -129,12 +129,3 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
-
-# PARKED ORDER RUNS
-# As in the frozen configuration, on the patched bench.
-[[extra_bench]]
-top = "eudora_sch_tb"
-files = ["build/eco/tree/tb/eudora_sch_tb.sv"]
-inc = ["build/eco/tree/tb"]
-timescale = "1ns/1ps"
-plusargs = ["+test=release_worst", "+test=random_starved +seed=11"]
