@@ -4,10 +4,19 @@ Verification
 The block is checked by one self-checking testbench, ``tb/eudora_sch_tb.sv``, written from the
 interface and the Python model, and by sign-off, which runs it on the RTL, on the synthesized
 netlist and on the final netlist. A few checks of our own cover what sign-off does not
-measure. Figures below name the run record that gave them.
+measure. Figures below name the run record or the commit that gave them.
 
 Bench runs
 ----------
+
+A run names its first test with ``+test=`` and can name more with ``+then=``, which follow it
+in turn. Every test starts from power-on. Before a test of ``+then=`` the bench makes the final
+checks of the test before it and returns its knobs and its records by tag to their power-on
+values, and tags are counted from 1 again. A test written as ``name:seed`` in ``+then=``
+reseeds ``$urandom`` with that seed, draws the ``hclk`` start offset from it and restarts
+``hclk`` on a falling edge of ``clk``, as a run does at time 0. It then sees the stimulus of a
+run of its own with ``+seed=`` set so. Sign-off takes twelve runs at most, so the two long
+parked-order tests follow the two short runs of the same area.
 
 .. list-table::
    :header-rows: 1
@@ -30,40 +39,36 @@ Bench runs
        cycle of an access; both resets pulsed with ``scan_mode`` high
    * - ``test=capacity``
      - the 1,024th command waits at the port, with distinct shuffled deadlines
-   * - ``test=starved``
-     - parked commands, credit returned at offsets 0 to 10 around a pop
+   * - ``test=starved``, then ``random_starved:11``
+     - ``starved``: parked commands, credit returned at offsets 0 to 10 around a pop.
+       ``random_starved`` (seed 11): a record that leaves as a new pop of its channel parks, at
+       offsets 0 to 10, at the tail and at the head. Then random traffic with one channel
+       starved for long stretches and its credits returned at random. The first release of
+       each list that starts empty must be its earliest key.
    * - ``test=deadlines``
      - overdue and far deadlines against the clamped keys
    * - ``test=die_state``
      - die-state operations in every order of offsets 0 to 8, the scrub, and the two-entry
        completion buffer
-   * - ``test=parked_deadline``
-     - a command accepted after another of its channel was parked, with an earlier deadline,
-       must leave first (design review SR-5)
-The bench may have twelve runs in design.json, so the two runs below run as a second bench
-of the same top ([[extra_bench]] in signoff/eudora_sch.toml). Sign-off counts them for
-coverage and mutants, where every run must also pass with no mutant on.
+   * - ``test=parked_deadline``, then ``release_worst:1``
+     - ``parked_deadline``: a command accepted after another of its channel was parked, with
+       an earlier deadline, must leave first (design review SR-5). ``release_worst``: 1,024
+       commands parked on one starved channel, with shuffled deadlines, and the 1,025th held at
+       the port. The first credit must release the earliest key and later credits the head,
+       each with ``disp_valid`` within 8 cycles of the credit. With traffic for the channel the
+       full list must then drain at one dispatch every four cycles. With every channel eligible
+       the release must come within 54 cycles. Last, the record cases run on each channel in
+       turn: a later park that is not earlier must leave the record alone, a record that leaves
+       from the tail must hand the tail word back to its predecessor, and a park in the leave
+       cycle of a record behind the head must only append (offsets 0 to 10).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 28 72
-
-   * - run
-     - what it checks
-   * - ``test=release_worst``
-     - 1,024 commands parked on one starved channel, with shuffled deadlines, and the 1,025th
-       held at the port. The first credit must release the earliest key and later credits the
-       head, each with ``disp_valid`` within 8 cycles of the credit. With traffic for the
-       channel the full list must then drain at one dispatch every four cycles. With every
-       channel eligible the release must come within 54 cycles. Last, the record cases run on
-       each channel in turn: a later park that is not earlier must leave the record alone, a
-       record that leaves from the tail must hand the tail word back to its predecessor, and a
-       park in the leave cycle of a record behind the head must only append (offsets 0 to 10).
-   * - ``test=random_starved`` seed 11
-     - a record that leaves as a new pop of its channel parks, at offsets 0 to 10, at the tail
-       and at the head. Then random traffic with one channel starved for long stretches and its
-       credits returned at random. The first release of each list that starts empty must be its
-       earliest key.
+The two parked-order tests used to run as a second bench of the same top, which sign-off
+counts for coverage and mutants but not at a release. We checked the move with a copy
+of the bench that prints every handshake, credit pulse, reset edge and AHB transfer, counted
+from the start of its test. The twelve runs print the same traffic as before, and so do
+``release_worst`` and ``random_starved`` (seed 11) in their new runs and in runs of their own.
+The one difference is ``hreadyout`` at the first ``hclk`` edge of the power-on reset. The block
+drives it high once ``hresetn`` falls, while at time 0 its flops have not yet seen an edge.
 
 The completion buffer is checked on a quiet block with the time base frozen. A single
 completion is followed 0 to 8 cycles later by a pair, so that one pair arrives just as the
@@ -98,11 +103,47 @@ patch now applies to the corrected bench with its result unchanged.
 Coverage and mutants
 --------------------
 
-Both were measured by sign-off on the RTL of the parked-order change (figures in the README,
-from the run record named there). Before that change they were measured on a copy of
-design.json without ``test=parked_deadline``, which then failed: 944 of 946 lines, 514 of 517
-branches, and a draw that caught 30 of 30 and 18 of 20 (runs/07_freeze.rst). Three branches
-were not reached there:
+Both were measured by sign-off at commit bde424c, for the frozen design with
+
+.. code-block:: sh
+
+   signoff run signoff/eudora_sch.toml -j 3 --only lock,design,bench,coverage,mutants --out build/signoff/fn
+
+and for the late change with ``make eco-function THREADS=3``, which builds the patched tree
+and runs the same checks on its configuration. Neither configuration has a second bench, so
+the bench's twelve runs are all that a release counts. The simulation times are wall time,
+taken while a layout ran on the same machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - frozen design
+     - late change
+   * - runs passing
+     - 12 of 12
+     - 12 of 12
+   * - simulation time of all runs
+     - 6.4 s
+     - 14.0 s
+   * - lines covered
+     - 977 of 979
+     - 998 of 1,000
+   * - branches covered
+     - 527 of 530
+     - 538 of 541
+   * - mutants caught, whole draw
+     - 30 of 30
+     - 30 of 30
+   * - mutants caught, control draw
+     - 18 of 20
+     - 18 of 20
+
+Three of the draw's mutants were proved equivalent and replaced, two of them in the control
+draw. With the parked-order tests in a second bench a release counted 15 of 20 control mutants
+for the frozen design and 16 of 20 for the late change. Three branches are not reached in
+either configuration:
 
 * ``sch_dispatch_credits`` taking a credit at zero, which needs a ``CREDIT`` write while the
   channel is busy. The interface forbids it and an assertion checks it.
@@ -111,10 +152,10 @@ were not reached there:
 * the carry into a counter's upper 16 bits, which needs 65,535 events since the last clear,
   more than twice the longest run.
 
-In the draw on the RTL of the parked-order change, three survivors sat in the record logic
-of the parked lists. Each mutant changes one channel only (12 for 100, 5 for 103 and 108), and
-the record paths were then exercised on channels 6 and 11 alone. The record cases of
-``test=release_worst`` now run on every channel and kill all three:
+Three control mutants sit in the record logic of the parked lists, and each changes one
+channel only (12 for 100, 5 for 103 and 108). The record cases of ``test=release_worst`` run
+on every channel, and in the ``parked_deadline`` run they kill all three in both
+configurations:
 
 * 100, the record key loaded in every cycle except a park into an empty list. After parks
   with offsets 5000, 4000, 4500 and 4200 on channel 12 the record key follows the 4500 park,
@@ -130,11 +171,18 @@ the record paths were then exercised on channels 6 and 11 alone. The record case
   dispatched a second time. On every channel the park falls in the leave cycle at two of the
   11 offsets.
 
-Mutants 102 (a level-6 register file read enabled in idle cycles) and 106 (the parked lists'
-head pointers not cleared by reset) survive, and we argue both equivalent by reasoning only
-(Run 04, where they are numbered 101 and 104). The read data are used only in the cycle after a
-real read, and a head is read only while its list is not empty, which reset clears. Neither
-was proved by a tool.
+Two control mutants survive in both configurations. We argue both equivalent by reasoning
+only (Run 04, where they are numbered 101 and 104), so no test can kill them:
+
+* 102, the read enable of the level-6 key register file stuck at 1, so the macro reads in idle
+  cycles too. The forwarding flags beside it still follow the real read enable, and the heap
+  uses the read data only in the cycle after a real read, because an operation stays exactly
+  one cycle in each stage.
+* 106, the parked lists' head pointers not cleared by reset. Reset empties every list, the
+  first park into an empty list writes its head, and a head is read for a release only while
+  its channel is eligible, which needs a parked command.
+
+Neither was proved by sign-off's equivalence search within its time limit.
 
 Own checks
 ----------
