@@ -69,6 +69,9 @@ from the start of its test. The twelve runs print the same traffic as before, an
 ``release_worst`` and ``random_starved`` (seed 11) in their new runs and in runs of their own.
 The one difference is ``hreadyout`` at the first ``hclk`` edge of the power-on reset. The block
 drives it high once ``hresetn`` falls, while at time 0 its flops have not yet seen an edge.
+At bde424c sign-off's gatesim check (``--only gatesim``) passed all twelve runs of both
+configurations on their synthesized netlists, from all four start states. The final netlists
+were not simulated, because that build had no layout.
 
 The completion buffer is checked on a quiet block with the time base frozen. A single
 completion is followed 0 to 8 cycles later by a pair, so that one pair arrives just as the
