@@ -652,25 +652,21 @@ Open items
 
 The README gives the current state of each item below and the latest figures.
 
-* The frozen block gives SIGNOFF PASS from one clean call (run 17, commit ecd74b4; runs 15
-  and 11 before it), but the block is not signed off as a whole: the own clock check fails on
-  insertion. DRC ran in 70 of the die's 350 windows, and the kit has no antenna rules.
-* The ``clk`` insertion delay (450.9 ps at SS in runs 15 and 17, 452.1 ps in run 11, late
-  arrival) is over the plan's 300 ps.
-* The late change (``eudora_sch_eco``) as one clean call of ``make signoff`` builds it (run
-  17, from run 15's frozen layout) misses slack by 3.0 ps of setup at SS and 0.087 ps of hold
-  at FF, one endpoint each, listed in signoff/pending; the hold miss is at the port register
-  ``u_output_queue.data[0][401]_reg`` behind ``scan_in[0]``, whose clock the ECO's clock
-  tree made later. Built from run 11's frozen layout, it gave SIGNOFF PASS (run 14 call 2,
-  commit 1f20050: setup +11.7 ps at SS, hold +7.7 ps at FF). Its ports, outline, pins and
-  macro placement are those of the frozen block. Its die-state macros' write clocks are
-  delayed by pad buffers (127 and 147 ps at SS after the read clocks, run 12, extracted),
-  which the top sees only inside the block; its own clock check reads 569.0 ps at SS there
-  (run 17).
-* The frozen block passed ``signoff run --release`` on run 11's layout (run 13 call 1,
-  commit 8568524) and on run 15's (run 15 call 2, commit 8308a4d), and the late change on
-  run 11's frozen layout (run 14 call 4, commit a865bda). The late change on run 15's frozen
-  layout has not passed a release, since its slack misses are open.
+* The block is not signed off. The frozen block gives SIGNOFF PASS on the layout that the
+  flow now builds from one commit (run 19, frozen flow of e2bfda5, signed off at a8b7a03), but
+  its own clock check fails on insertion. DRC ran in 70 of the die's 350 windows, and the kit
+  has no antenna rules.
+* The ``clk`` insertion delay (459.0 ps at SS in run 19, late arrival) is over the plan's
+  300 ps.
+* The late change (``eudora_sch_eco``) on run 19's frozen layout misses slew by 22.0 ps at 8
+  pins of two new flops' outputs and hold by 1.4 ps at the scan input of one new flop, both
+  listed in signoff/pending; setup passes. Its ports, outline, pins and macro placement are
+  those of the frozen block. Its die-state macros' write clocks are delayed by pad buffers
+  (127 and 147 ps at SS after the read clocks, run 12, extracted), which the top sees only
+  inside the block.
+* No release has been made from one build. The frozen block passed ``signoff run --release``
+  on run 11's and run 15's layouts (runs 13 and 15) and the late change on run 11's frozen
+  layout (run 14), layouts that the flow no longer gives.
 * The chip's bump positions are not known, so every drop figure rests on the assumed array.
 * After a channel's first release, a command accepted later with an earlier deadline than
   commands already parked leaves after them, as described in the Eudora-SCH interface,

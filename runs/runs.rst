@@ -222,3 +222,87 @@ uncertainty, ideal clocks before the tree) and FF (hold). Cells are placed cells
      - 0 markers (70 of 350 windows)
      - 64,789 (ECO)
      - 29,860 core
+
+   * - :doc:`19_one_layout`
+     - e2bfda5 (flow), a8b7a03 (sign-off, ``make eco-signoff``)
+     - digests at every stage; the repair stage's ``optimize_mirroring`` found to split
+       builds and taken out; one build of both designs (not a clean call): SIGNOFF PASS
+       eudora_sch (28); ECO SIGNOFF FAIL (electrical: slew 342.0 ps at 8 pins; slack: hold
+       -1.4 ps at one endpoint; both listed)
+     - +10.5 (frozen)
+     - 0
+     - +6.3 (frozen), -1.4 (ECO)
+     - 0
+     - 0 markers (70 of 350 windows)
+     - 62,876 (frozen)
+     - 29,860 core
+
+History
+-------
+
+These notes stood in the README until run 18. Each run record gives the details.
+
+Frozen design
+~~~~~~~~~~~~~
+
+- Runs 10, 15 and 17 gave one frozen layout (setup +12.3 ps at SS, hold +7.3 ps at FF,
+  488,605 um), and runs 11 and 09 another (setup +7.9 and +8.1 ps, 488,657 um). A clean call
+  of 39f819f on another machine gave run 11's layout again. The first stage whose output
+  differs between such builds is the repair stage, where ``optimize_mirroring`` flipped 2 of
+  24,708 cells differently from run to run on the same input (run 19). The stage has gone
+  without it since e2bfda5.
+- Until run 11 the own clock check read each pin's early arrival, so runs 07 to 10 give
+  insertion about 55 ps low (run 10: 395.8 ps read so, 450.9 ps late on the same database).
+- Hold buffers fell from 2,909 (run 07) to 311 (256 at the repair stage and 55 at global
+  route, run 15) once the HB delay cells were freed and the tree was rebuilt.
+
+Late change
+~~~~~~~~~~~
+
+The ECO flow was built up over runs 10 to 18. Each row is the ECO's sign-off on the layout
+of that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - run
+     - commit
+     - ECO result and the measure that came next
+   * - 10
+     - 4d0c744
+     - SIGNOFF FAIL (equiv, timing, slew): setup -1,132.4 ps extracted against -48.5 ps
+       estimated; 5 AHB registers changed that random patterns missed. Next: cones proved by
+       SAT, the ECO global route holding back less, a repair round after the route.
+   * - 11
+     - a4cda75
+     - route stopped on DRT-1231; a hand run after a clean route gave setup -79.1 ps and slew
+       at 16 pins. Next: nets on rerouted frozen cells rerouted too, write clock pads,
+       Vt swaps on the routed database.
+   * - 12
+     - 9792bd1
+     - SIGNOFF FAIL on slack alone: setup -10.1 ps (``u_state_b`` ``wdata_in[31]``), hold
+       -3.7 ps (a new flop's scan input); 2,925 cells added, 14,252 nets rerouted. Next: hold
+       repairs kept off setup-critical nets, scan hold cells.
+   * - 13
+     - 8568524, f60ee57
+     - slack passes (+9.1 / +11.0 ps setup), slew 349.4 ps at 5 pins of a frozen flop's net,
+       clock-pin slew 70.9 ps at 13 new flops. Next: clock leaves and frozen drivers' nets
+       judged on extracted wires.
+   * - 14
+     - 1f20050 (release a865bda)
+     - SIGNOFF PASS (29), setup +11.7 ps, hold +7.7 ps, worst slew 307.9 ps, on run 11's
+       frozen layout; ``--release`` passed (30).
+   * - 15, 16
+     - 4cc2b91, 34ae139, ecd74b4
+     - on run 15's frozen layout: route stopped on DRT-1231 inside one session (run 15);
+       route in sessions of its own, hold cells of the patch off setup paths and slew swaps
+       (run 16): setup -3.0 ps, hold -0.087 ps.
+   * - 17
+     - ecd74b4 (clean call)
+     - SIGNOFF FAIL on slack (setup -3.0 ps, hold -0.087 ps), traced to new leaf buffers far
+       from their feeding nets and new flops on a level-1 clock net.
+   * - 18
+     - 3e351e5
+     - new leaf buffers beside the leaves they relieve: slack passes (+0.66 / +6.3 ps), slew
+       362.6 ps at 11 pins of a new flop's net whose SLVT swap the hold guard refused.

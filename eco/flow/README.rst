@@ -232,8 +232,37 @@ State
 
 The stages run end to end from make. From run 11's frozen layout they built an ECO layout that
 gives SIGNOFF PASS (run 14 call 2, commit 1f20050: 29 passed, setup +11.7 ps at SS, hold +7.7
-ps at FF). From run 15's, which one clean call of ``make signoff`` gives at 12 threads, the
-ECO misses slack by 3.0 ps of setup and 0.087 ps of hold, listed (run 17, commit ecd74b4).
+ps at FF). From run 15's the ECO missed slack by 3.0 ps of setup and 0.087 ps of hold (run 17,
+commit ecd74b4). The frozen flow now gives one layout (run 19), and on it the ECO misses slew
+by 22.0 ps at 8 pins and hold by 1.4 ps at one endpoint, both listed.
+
+Margins on the extracted wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The repair round repairs to 30 ps of setup and 15 ps of hold on its own estimates, and the
+route then takes a large part of that back. In run 19 the figures were:
+
+.. code-block:: text
+
+   routed patch, extracted                      setup -192.4 ps   hold -4.7 ps
+   after the repair round, as it estimates      setup  +30.6 ps   hold +5.1 ps
+   after its route, extracted                   setup  -36.8 ps   hold -2.4 ps
+   after the Vt step, extracted                 setup  +15.4 ps   hold -2.4 ps
+   sign-off                                     setup  +8.8 ps   hold -1.4 ps at FF
+
+The Vt step works on the same extraction as sign-off, and on the same worst path its figures
+matched sign-off's to within 0.1 ps of setup (runs 17 and 18). In run 19 sign-off read
++8.8 ps on an input-port path (``disp_ready``) where the step had read +15.4 ps as its worst.
+The port budgets count from the mean clock arrival at the registers, which the step's
+session, with both corners loaded, may place differently (not traced). So the step's setup
+figure is not a bound for port paths. Setup has a margin now, where runs 17 and 18 ended at
+-3.0 and +0.7 ps. Hold has none. The hold repair stopped at 5.1 ps on its estimates, short of its
+15 ps target, because the guard keeps it off paths near missing setup, and the route took
+6.5 ps more. The Vt step cannot mend hold, since a swap only makes a path faster. Nor is
+the slew margin of 15% enough for a net that the round edits and routes again: two new
+flops' nets went from 161.7 and 271.0 ps on the routed patch to 334.8 and 322.5 ps. The next
+measure is a repair of hold and slew on the routed, extracted ECO itself, with only the
+touched nets routed again, as the frozen flow's own ECO stage does.
 
 - Run 07's database, first cone comparison: sign-off's equiv found 161 differing points,
   setup -179.9 ps at SS, 128 frozen nets lost their wires and the router's check found 1,176
@@ -326,3 +355,12 @@ ECO misses slack by 3.0 ps of setup and 0.087 ps of hold, listed (run 17, commit
   at FF), but 362.6 ps of slew at SS stood at 11 pins on the ``QN`` net of the new flop
   ``program_flag[29]``, whose SLVT swap the hold guard refused. The measure was taken back
   out (b6a07f5) until it comes with a buffer for such a net (runs/18_eco_leaves_beside.rst).
+
+- Run 19, ``make eco-signoff`` of a8b7a03 on run 19's frozen layout (the first from the flow
+  without ``optimize_mirroring`` in the repair stage). The routed patch read setup -192.4 ps
+  and hold -4.7 ps. The repair round split four clock leaves, one of them the predictor's
+  level-1 net, put a buffer at the driver of 34 nets over the slew margin (23 of them new
+  program flags' outputs), took 13 hold cells of the patch off setup paths and gave 113
+  scan inputs a delay cell. Its route ran in one session with no ``DRT-1231`` (3,330 nets,
+  39.5 minutes). Sign-off: setup passes, hold -1.4 ps at ``program_flag[113]`` SI, slew
+  342.0 ps at 8 pins of ``program_flag[59]`` and ``program_flag[102]`` (runs/19_one_layout.rst).

@@ -40,21 +40,15 @@ report_slack "Before the swaps"
 # The repair round judged slew partly on its own estimates, so the routed result is read
 # here before any swap and again after them, against sign-off's limits at SS.
 proc report_electrical {label} {
-  set worst 0.0
-  set over 0
-  foreach pin [get_pins -hierarchical *] {
-    set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew eq "INF"} continue
-    set worst [expr {max($worst, $slew)}]
-    if {$slew > $::eco_slew_limit} { incr over }
-  }
+  set slack [sta::max_slew_check_slack]
+  set limit [sta::max_slew_check_limit]
   set clock_worst 0.0
   foreach pin [all_registers -clock_pins] {
     set slew [get_property $pin slew_max]
     if {$slew ne "" && $slew ne "INF"} { set clock_worst [expr {max($clock_worst, $slew)}] }
   }
-  puts [format "%s, extracted at SS: worst slew %.1f ps (%.1f ps to the limit of %d), %d pins over; worst clock-pin slew %.1f ps" \
-    $label $worst [expr {$::eco_slew_limit - $worst}] $::eco_slew_limit $over $clock_worst]
+  puts [format "%s, extracted at SS: worst slew %.1f ps against %.0f ps (%.1f ps to spare), %d pins over; worst clock-pin slew %.1f ps" \
+    $label [expr {$limit - $slack}] $limit $slack [sta::max_slew_violation_count] $clock_worst]
 }
 
 # The SLVT twin of an LVT gate, or "" where there is none of the same width
