@@ -13,28 +13,24 @@ doc/integration.rst.
 
 ## Status
 
-The block is not signed off. Run 19 (runs/19_one_layout.rst) built the frozen design and the
-late change in one build folder, but not in one clean call: the frozen flow by `make` from an
-empty folder (restarted from the repair stage at e2bfda5), then sign-off and `make
-eco-signoff` at a8b7a03.
+The block is not signed off. Run 19 (runs/19_one_layout.rst) built both designs in one build
+folder, though not in one clean call: the frozen flow by `make` from empty (flow of e2bfda5),
+then sign-off and `make eco-signoff` at a8b7a03.
 
-| configuration | verdict | commit, run |
-|---|---|---|
-| `eudora_sch` (frozen) | `SIGNOFF PASS eudora_sch: 28 passed`; own clock check fails on insertion (listed) | a8b7a03 (flow of e2bfda5), run 19 |
-| `eudora_sch_eco` (late change) | `SIGNOFF FAIL eudora_sch_eco (not signed off)`: electrical (slew 342.0 ps at 8 pins, limit 320), slack open (hold -1.4 ps at one endpoint), both listed | a8b7a03, run 19 |
+| configuration | verdict (run 19, a8b7a03) |
+|---|---|
+| `eudora_sch` (frozen) | `SIGNOFF PASS eudora_sch: 28 passed`; own clock check fails on insertion (listed) |
+| `eudora_sch_eco` (late change) | `SIGNOFF FAIL`: electrical (slew at 8 pins) and slack (hold -1.4 ps at one endpoint), both listed |
 
-The frozen flow now gives one layout from one commit. Its repair stage had called
-`optimize_mirroring`, which flipped 2 of 24,708 cells differently from run to run on the same
-input, and that split runs 11 and 15 into two layouts. Without it the stage, and every stage
-probed around it, repeats its digests exactly (run 19). That is a third layout, on which the
-late change's measures for runs 17 and 18 cleared the old misses (setup passes, 34 nets
-buffered at their drivers) and left two new ones (Open, below).
+Runs 11 and 15 built two layouts from one flow because the repair stage's
+`optimize_mirroring` flipped 2 of 24,708 cells differently from run to run on the same input.
+Without it, the stages probed (detailed placement, clock tree, repair, global route) repeated
+their digests exactly (run 19), and the next clean call's digests will show the rest.
 
 ## Targets and results
 
-Both columns come from run 19's build: the frozen layout of e2bfda5 and the ECO layout made
-from it, signed off at a8b7a03. Timing is routed and extracted, 5% OCV, at SS for setup and
-FF for hold.
+Both columns come from run 19's build, signed off at a8b7a03. Timing is routed and extracted,
+with 5% OCV, at SS for setup and FF for hold.
 
 | target | limit | `eudora_sch` | `eudora_sch_eco` |
 |---|---|---|---|
@@ -57,81 +53,58 @@ views (power, drop, and paths through the macros).
 
 ## Open
 
-- Late change, electrical: slew 342.0 ps at SS (limit 320) at 8 pins on the `QN` nets of the
-  new flops `program_flag[59]` and `program_flag[102]` (run 19, listed). On the routed patch
-  they read 161.7 and 271.0 ps, under the repair round's 272 ps margin, so the round did not
-  buffer them as it did 34 other nets. The round then gave each a scan delay cell and routed
-  it again, and the Vt step refused their SLVT swap for hold.
-- Late change, hold: -1.4 ps at FF from `u_dispatch/u_lists.record_key[12][15]_reg` into the
-  scan input of the new flop `program_flag[113]` (run 19, listed). The round's hold repair
-  stopped at +5.1 ps on its estimates, since it stays off paths near missing setup, and its
-  route took the rest. Both misses need a repair of slew and hold on the routed, extracted
-  ECO, with only the touched nets routed again (eco/flow/README.rst, section Margins on the
-  extracted wires). The misses of runs 17 and 18 on earlier layouts do not appear on this one.
-- Clock insertion: 459.0 ps at SS and 315.3 ps at FF against the plan's 300 ps (latest
-  clock pin, late arrival, run 19; listed in signoff/pending as `clock_insertion`). The `clk`
-  trunk runs from the west pin across the 346 um block, which costs about 240 ps, and the
-  tree builder puts two or three levels below every tap or gate. Three tree designs have
-  missed it (runs 07 to 11). The ECO's own check reads more, since its pads delay the
-  die-state macros' write clocks on purpose.
-- Release 1.0 from one build: no single clean call of `make signoff` has yet given both
-  designs SIGNOFF PASS. Once the late change's two misses are closed, that call at one
-  commit, then `signoff run --release` on both configurations from its build (Release 1.0,
-  below).
-- Run time: the late change's patch route spends about 25 of its 56 minutes on its last
-  eight iterations, at about 1.3 of 12 threads, while 53 to 0 violations are cleared in one
-  dense region (run 19). Nothing has cut that yet.
-- DRC runs on 70 of the die's 350 windows, and the kit has no antenna rules.
-- No document gives the chip's bump positions, so the IR figures rest on an assumed array.
-- Mutants 102 and 106 survive in both configurations and are argued equivalent by reasoning
-  only (doc/verification.rst).
-- After a channel's first release, a command accepted later with an earlier deadline than
-  commands already parked leaves after them (the interface note, section Order).
+- Late change, slew: 342.0 ps at SS (limit 320) at 8 pins on the `QN` nets of the new flops
+  `program_flag[59]` and `[102]` (run 19, listed). They read 161.7 and 271.0 ps on the routed
+  patch, under the repair round's 272 ps margin, then took a scan delay cell and a new route
+  in the round, and the Vt step refused their SLVT swap for hold.
+- Late change, hold: -1.4 ps at FF into the scan input of the new flop `program_flag[113]`
+  (run 19, listed). The round's hold repair stops near setup-critical paths and reached only
+  +5.1 ps on its estimates, and its route took the rest. Both misses need a repair on the
+  routed, extracted ECO with only the touched nets routed again (eco/flow/README.rst).
+- Clock insertion: 459.0 ps at SS and 315.3 ps at FF against the plan's 300 ps (run 19,
+  listed as `clock_insertion`). The trunk from the west pin across 346 um costs about 240 ps,
+  and the builder puts two or three levels below every tap or gate; three tree designs missed
+  (runs 07 to 11). The ECO's pads delay its die-state write clocks on purpose, so it reads more.
+- Release 1.0 needs one clean call that passes both designs (below).
+- The patch route spends about 25 of its 56 minutes on its last eight iterations, at about
+  1.3 of 12 threads (run 19). Nothing cuts that yet.
+- DRC runs on 70 of the die's 350 windows, the kit has no antenna rules, and the bump
+  positions are assumed. Mutants 102 and 106 survive, argued equivalent (doc/verification.rst).
+- A command accepted after a channel's first release, with an earlier deadline than commands
+  already parked, leaves after them (the interface note, section Order).
 
 ## Release 1.0
 
-Release 1.0 has not been made. A release hands over one frozen layout and its ECO from one
-build, both signed off, and that needs one clean call of plain `make signoff` at one commit
-that gives SIGNOFF PASS for both, followed by `signoff run --release` on each from the same
-build, the call's digests in runs/ and runs/signoff.csv from its `--record`. Run 19's ECO
-misses two items, so that call was not started. Earlier passes came from different builds:
-the frozen design's `--release` passed on run 11's and run 15's layouts (runs 13 and 15), and
-the late change's on run 11's frozen layout only (run 14), layouts that the flow no longer
-gives.
+Release 1.0 has not been made. It needs one clean call of plain `make signoff` at one commit
+that passes both designs, then `signoff run --release` on each from that build, with the
+call's digests in runs/ and runs/signoff.csv from its `--record`. Run 19's late change misses
+two items, so the call was not started. Earlier `--release` passes (runs 13, 14 and 15) came
+from layouts that the flow no longer builds.
 
 ## Commands
 
-- `make ci` is the test command, and `.ci/run` installs what it needs and calls it (about 15
-  minutes). It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants`
-  on both configurations, the four-state reset check, every own check on its bad input, and
-  the flow through detailed placement with its checks and `signoff run --early`.
-- `make signoff` builds both designs from a clean checkout to GDS and signs them off. It first
-  checks for every tool it calls and stops, naming any that is missing. Then it runs the
-  frozen flow into `build/flow/`, `signoff run --record`, the own checks and the scan flush,
-  and the late change's ECO flow from the frozen final database into `build/eco/flow/` with
-  its own sign-off and checks. It uses 12 threads for the flow and for sign-off, the count at
-  which its layouts repeat, and fails if any step fails. A detailed route peaks at about
-  27 GB. In run 19 the frozen flow took about 1 h 50 min at 12 threads, its sign-off 17 min
-  alone (run 17), and the late change 2 h to its sign-off, an hour of that in the patch
-  stage's route (times in runs/19_one_layout.rst).
-- `make digests` lists the digests that each stage of `build/flow` wrote to its log (cells
-  and pins, nets, wires and guides), so that two builds can be compared stage by stage; `make
-  digests FLOW_BUILD=build/eco/flow` lists the late change's.
-- `make eco-signoff` rebuilds only the late change on an existing frozen build.
-- `make views` writes the hand-off views of both designs to `build/views/` (doc/integration.rst,
-  section Hand-off views).
-- `make flow-place`, `flow-cts`, `flow-repair`, `flow-global-route`, `flow-route` and
-  `flow-final` stop after a stage. A stage reruns only when the content of its inputs changes.
+- `make ci` is the test command, which `.ci/run` calls after installing what it needs (about
+  15 minutes): the model's tests, the function checks of both configurations, the own checks
+  on their bad inputs, and the flow through detailed placement with `signoff run --early`.
+- `make signoff` builds both designs from a clean checkout to GDS and signs them off, with the
+  own checks and the scan flush. It first stops, naming them, if any tools are missing. It uses
+  12 threads, the count at which its layouts repeat, and a detailed route peaks at about 27 GB.
+  Run 19 took about 1 h 50 min for the frozen flow, 17 min for its sign-off (run 17) and 2 h
+  for the late change up to its sign-off (runs/19_one_layout.rst).
+- `make eco-signoff` rebuilds only the late change on a frozen build, and `make views` writes
+  the hand-off views (doc/integration.rst, section Hand-off views).
+- `make digests` lists the digests that each stage wrote to its log, so that two builds can
+  be compared stage by stage (`FLOW_BUILD=build/eco/flow` for the late change).
+- `make flow-place` and the other `flow-*` targets stop after a stage. A stage reruns only
+  when the content of its inputs changes.
 
 ## Tools
 
 The project needs the `signoff` command (sign-off 1.6d), OpenROAD, Yosys with `read_slang`,
-Verilator, Icarus Verilog, KLayout with its Python module, Python 3 with pytest and python-sat
-(`python3 -m pip install pytest python-sat`), and the ASAP7 platform of OpenROAD-flow-scripts
-in `$FLOW_HOME/platforms/asap7`. Only `signoff` gives a sign-off verdict, and only SIGNOFF
-PASS counts as signed off. The project's own checks (doc/verification.rst) cover only what
-sign-off does not measure: scan flush, four-state reset, utilization and Vt share, clock
-insertion and the spread at the port registers.
+Verilator, Icarus Verilog, KLayout with its Python module, Python 3 with pytest and python-sat,
+and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`. Only `signoff` gives a sign-off
+verdict, and only SIGNOFF PASS counts. The own checks (doc/verification.rst) cover what it
+does not measure: scan flush, four-state reset, utilization and Vt share, clock insertion.
 
 ## Layout of the repository
 
