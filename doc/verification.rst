@@ -71,7 +71,8 @@ The one difference is ``hreadyout`` at the first ``hclk`` edge of the power-on r
 drives it high once ``hresetn`` falls, while at time 0 its flops have not yet seen an edge.
 At bde424c sign-off's gatesim check (``--only gatesim``) passed all twelve runs of both
 configurations on their synthesized netlists, from all four start states. The final netlists
-were not simulated, because that build had no layout.
+were not simulated, because that build had no layout. Run 19's sign-offs (a8b7a03) then ran
+gatesim on both final netlists as well, 24 of 24 items for each configuration.
 
 The completion buffer is checked on a quiet block with the time base frozen. A single
 completion is followed 0 to 8 cycles later by a pair, so that one pair arrives just as the

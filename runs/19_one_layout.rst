@@ -41,8 +41,9 @@ two differed, in orientation alone:
    [INFO DPL-0022] HPWL after           409564.2 u
 
 ``optimize_mirroring`` after the stage's repairs chooses differently from one run to the
-next on the same input, and the detailed route then routes two different layouts. The HPWL
-figures above are those of the other machine's log, so it ran the same command. Placement
+next on the same input, and the detailed route then routes two different layouts. The other
+machine's repair log gave the same two HPWL figures, so the command had the same input
+there. Placement
 and the clock tree call it too, and repeated their digests, as their databases had repeated
 their checksums in runs 10 and 11. The repair stage now goes without it (e2bfda5), for 1.2%
 more HPWL (414,596.7 um), and three runs of it gave one digest. Global route repeated its
@@ -61,7 +62,7 @@ scan flush. This is not a clean call of ``make signoff``.
 .. code-block:: text
 
    global route   Before repair: setup 0.099 ps, hold 8.65 ps; 44 hold buffers
-   detailed route 0 violations after 10 iterations, 40 min 41 s, peak 25.7 GB, 489,279 um
+   detailed route violations 23138, 3681, 2582, 66, 9, 3, 0; 40 min 41 s, peak 25.7 GB, 489,279 um
    frozen ECO     Routed: setup 10.2 ps, hold -3.9 ps (scan_en free); 0 swaps; 5 cells,
                   10 nets; after: setup 10.5 ps, hold 3.4 ps; 68 frozen nets rerouted
    SIGNOFF PASS eudora_sch: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
@@ -133,6 +134,16 @@ final version, which added the block pins.
    5_4_fill.odb           996408fc894d6ff1 (370560)  dc8e9775204965cb (64036)  5f0dccbfba3f0b8a (63913)
    6_final.odb            996408fc894d6ff1 (370560)  dc8e9775204965cb (64036)  5f0dccbfba3f0b8a (63913)
 
+The late change's stages (``make digests FLOW_BUILD=build/eco/flow``):
+
+.. code-block:: text
+
+   stage                  cells (count)             nets (count)              wires (routed nets)
+   5_3_patch.odb          3125a1ae03f0a44e (68600)  9169372b1fdd4e57 (65755)  fd2661604318b9d6 (65632)
+   5_3_eco.odb            9c6839fada57e028 (68825)  7c5393da2ed3eaf1 (65980)  2608c6884cdd6445 (65857)
+   5_4_fill.odb           2a13a858b6ac90f2 (363810) 7c5393da2ed3eaf1 (65980)  2608c6884cdd6445 (65857)
+   6_final.odb            2a13a858b6ac90f2 (363810) 7c5393da2ed3eaf1 (65980)  2608c6884cdd6445 (65857)
+
 Time
 ----
 
@@ -178,7 +189,7 @@ margin on the routed patch's extraction whose driver is frozen or cannot change 
                                  (274.5 to 374.3 ps extracted)
    hold cells of the patch out   13; scan inputs given a delay cell: 113
    after repair, as estimated    setup +30.6 ps, hold +5.1 ps
-   route session 1               3,330 nets, no DRT-1231; violations 10598, 1240, 798, ...,
+   route session 1               3,330 nets, no DRT-1231; violations 10598, 1240, 798, 48,
                                  14, 14, 0; 39.5 min, peak 27.6 GB
    Vt step, extracted            before: setup -36.8 ps, hold -2.4 ps; 13 slew swaps,
                                  program_flag[59] and [102] refused for hold; 207 setup swaps;
