@@ -236,6 +236,11 @@ slew nets but changed neither, and put in 3 hold buffers (hold +4.6 ps on its es
 was stopped before its route, to keep memory for the sign-off beside it. So that stage as it
 stands would not close the slew misses either.
 
+With both misses listed in signoff/pending (5ba4afb), ``signoff run signoff/eudora_sch_eco.toml
+-j 6`` on the same build, into a folder of its own, took 37 minutes and ended ``SIGNOFF OPEN
+eudora_sch_eco (not signed off): 28 passed; open: slack, electrical; not applicable: antenna,
+rebuilt, levels, faults`` (record passes against the rows of this run).
+
 What failed or went unchecked
 -----------------------------
 

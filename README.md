@@ -20,7 +20,7 @@ then sign-off and `make eco-signoff` at a8b7a03.
 | configuration | verdict (run 19, a8b7a03) |
 |---|---|
 | `eudora_sch` (frozen) | `SIGNOFF PASS eudora_sch: 28 passed`; own clock check fails on insertion (listed) |
-| `eudora_sch_eco` (late change) | `SIGNOFF FAIL`: electrical (slew at 8 pins) and slack (hold -1.4 ps at one endpoint), both listed |
+| `eudora_sch_eco` (late change) | `SIGNOFF FAIL`: electrical (slew at 8 pins) and slack (hold -1.4 ps at one endpoint); with both listed, `SIGNOFF OPEN eudora_sch_eco: 28 passed; open: slack, electrical` (5ba4afb) |
 
 Runs 11 and 15 built two layouts from one flow because the repair stage's
 `optimize_mirroring` flipped 2 of 24,708 cells differently from run to run on the same input.
