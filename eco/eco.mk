@@ -27,13 +27,14 @@ ROUTE_SETTINGS = flow/config/common.tcl flow/config/route.tcl flow/config/place.
   flow/config/scan.tcl flow/config/scan_chains.tcl flow/config/floorplan.tcl
 export FLOW_THREADS
 
-.PHONY: eco-tree eco-synth eco-cones eco-patch eco-route eco-final eco-report eco-clock eco-clean FORCE
+.PHONY: eco-tree eco-synth eco-cones eco-patch eco-route eco-fix eco-final eco-report eco-clock eco-clean FORCE
 
 eco-tree: $(T)/.patched
 eco-synth: $(E)/1_synth.v
 eco-cones: $(E)/eco_1_cones.json
 eco-patch: $(E)/5_3_patch.odb
 eco-route: $(E)/5_3_eco.odb
+eco-fix: $(E)/5_3_fix.odb
 eco-final: $(E)/6_final.gds
 eco-report: $(E)/eco_report.rpt
 eco-clock: $(E)/6_final_clock.rpt
@@ -57,7 +58,11 @@ $(E)/5_3_patch.sig: $(E)/eco_1_cones.json FORCE
 $(E)/5_3_eco.sig: $(E)/5_3_patch.sig FORCE
 	@$(SIGN) $@ $< eco/flow/extract.tcl eco/flow/repair_route.tcl eco/flow/detail_route.tcl eco/flow/vt_swap.tcl eco/flow/changes.tcl eco/flow/config.tcl eco/flow/route.tcl flow/eco_route.tcl \
 	  flow/eco_wires.tcl flow/load.tcl $(ROUTE_SETTINGS) constraints/eudora_sch_func.sdc
-$(E)/5_4_fill.sig: $(E)/5_3_eco.sig FORCE
+$(E)/5_3_fix.sig: $(E)/5_3_eco.sig FORCE
+	@$(SIGN) $@ $< eco/flow/fix_route.tcl eco/flow/extract.tcl eco/flow/detail_route.tcl eco/flow/vt_swap.tcl \
+	  eco/flow/changes.tcl eco/flow/config.tcl eco/flow/route.tcl flow/eco_route.tcl flow/eco_wires.tcl flow/load.tcl \
+	  $(ROUTE_SETTINGS) constraints/eudora_sch_func.sdc
+$(E)/5_4_fill.sig: $(E)/5_3_fix.sig FORCE
 	@$(SIGN) $@ $< flow/fill.tcl
 $(E)/6_final.sig: $(E)/5_4_fill.sig FORCE
 	@$(SIGN) $@ $< flow/final.tcl flow/load.tcl flow/report.tcl
@@ -124,9 +129,37 @@ $(E)/5_3_eco.odb: $(E)/5_3_eco.sig | $(E)/5_3_patch.odb
 	  ECO_VT_REPORT=$(E)/eco_vt_swaps.txt $(RUN_TCL) eco/flow/vt_swap.tcl > $(E)/5_3_vt_swap.log 2>&1 || (tail -20 $(E)/5_3_vt_swap.log; exit 1)
 	$(DIGEST)
 
+# LAST REPAIR ON THE EXTRACTED ROUTE
+# From the Vt step's database and the extraction that it read (the swaps change no wire):
+# buffers on nets still over the slew margin and hold cells at endpoints under the hold
+# target (eco/flow/fix_route.tcl), in a folder of its own, fix/, where the repair round's
+# route, extraction and Vt scripts run again as they are. The nets of both rounds and
+# of this stage are listed in eco_final_nets.txt, which the report reads.
+F := $(E)/fix
+$(E)/5_3_fix.odb: $(E)/5_3_fix.sig | $(E)/5_3_eco.odb
+	rm -rf $(F)
+	mkdir -p $(F)
+	cp $(E)/eco_nets.txt $(F)/eco_patch_nets.txt
+	ECO_FIX_INPUT=$(E)/5_3_eco.odb ECO_FIX_SPEF=$(E)/5_3_repair.spef ECO_FIX_CELLS=$(E)/eco_cells.txt \
+	  FLOW_BUILD=$(F) $(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) eco/flow/fix_route.tcl > $(E)/5_3_fix.log 2>&1 \
+	  || (tail -20 $(E)/5_3_fix.log; exit 1)
+	attempt=1; \
+	until FLOW_BUILD=$(F) $(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) eco/flow/detail_route.tcl > $(E)/5_3_fix_route_$$attempt.log 2>&1; do \
+	  tail -20 $(E)/5_3_fix_route_$$attempt.log; \
+	  [ -f $(F)/eco_route_retry.txt ] && [ $$(wc -l < $(F)/eco_route_retry.txt) -eq $$attempt ] || exit 1; \
+	  attempt=$$((attempt + 1)); \
+	done
+	ECO_EXTRACT_STAGE=5_3_repair FLOW_BUILD=$(F) $(OPENROAD) -no_init -exit -threads $(FLOW_THREADS) eco/flow/extract.tcl \
+	  > $(E)/5_3_fix_extract.log 2>&1 || (tail -20 $(E)/5_3_fix_extract.log; exit 1)
+	ECO_VT_INPUT=$(F)/5_3_repair.odb ECO_VT_SPEF=$(F)/5_3_repair.spef ECO_VT_OUTPUT=$(E)/5_3_fix.odb \
+	  ECO_VT_REPORT=$(E)/eco_vt_swaps_fix.txt $(RUN_TCL) eco/flow/vt_swap.tcl > $(E)/5_3_fix_vt_swap.log 2>&1 \
+	  || (tail -20 $(E)/5_3_fix_vt_swap.log; exit 1)
+	cp $(F)/eco_nets.txt $(E)/eco_final_nets.txt
+	$(DIGEST)
+
 # FILL, FINAL DATABASE AND GDS
-$(E)/5_4_fill.odb: $(E)/5_4_fill.sig | $(E)/5_3_eco.odb
-	$(RUN_TCL) flow/fill.tcl > $(E)/5_4_fill.log 2>&1 || (tail -20 $(E)/5_4_fill.log; exit 1)
+$(E)/5_4_fill.odb: $(E)/5_4_fill.sig | $(E)/5_3_fix.odb
+	FILL_INPUT=$(E)/5_3_fix.odb $(RUN_TCL) flow/fill.tcl > $(E)/5_4_fill.log 2>&1 || (tail -20 $(E)/5_4_fill.log; exit 1)
 	$(DIGEST)
 
 $(E)/6_final.odb: $(E)/6_final.sig | $(E)/5_4_fill.odb

@@ -41,6 +41,12 @@ Its fill is removed first and laid again by the fill stage.
        ``eco_cells.txt`` and ``eco_nets.txt`` (the touched nets of both rounds); then
        ``5_3_eco.odb``, the same layout extracted again with LVT gates on the last failing
        paths swapped for SLVT (``eco_vt_swaps.txt``)
+   * - ``eco-fix``
+     - ``5_3_fix.odb``: from ``5_3_eco.odb`` and the extraction that the Vt step read, a
+       buffer at the driver of each net still over the slew margin and a hold cell at each
+       endpoint under the hold floor, only the touched nets routed again, extracted again
+       and the Vt step run once more (``eco_fix_cells.txt``, ``eco_vt_swaps_fix.txt``;
+       ``eco_final_nets.txt`` lists the touched nets of all rounds)
    * - ``eco-final``
      - ``6_final.odb``, ``.def``, ``.v``, ``.spef`` and ``.gds``
    * - ``eco-report``
@@ -220,6 +226,38 @@ one round swapped 376 gates and took the update stage's paths from the latency t
 the dispatch unit's (-24.7 ps) over the margin; the paths into the die-state macros, whose
 gates were SLVT already, stayed at -79.4 ps.
 
+Last repair on the extracted route
+----------------------------------
+
+``eco/flow/fix_route.tcl`` starts from the Vt step's database and the extraction that the
+step read, which its swaps leave valid. On run 19's ECO that extraction gave the same worst
+slew as sign-off (342.0 ps) and hold within 1 ps (-2.4 ps against -1.4 ps). The stage mends
+only what is still near a limit there:
+
+- a signal net whose worst pin slew at SS is over 2% under the 320 ps limit (313.6 ps)
+  takes a ``BUFx4`` at its driver's pin, where the driver has at least 60 ps of setup slack
+  at SS. The Vt step has already given every driver it could its SLVT twin. Tie cells' nets
+  are constant and are left out, since sign-off judges no slew on them (the stage's first
+  try buffered one at 488.1 ps in its own figures). The frozen layout's worst net, 308.6 ps
+  in run 19, lies under the threshold and stays as it is;
+- an endpoint under 2 ps of hold at any corner takes a hold cell (``HB1`` to ``HB4``) in
+  front of its pin, grown until it has 10 ps on estimates, where the pin has at least 60 ps
+  of setup slack at SS. Endpoints of the frozen layout with 6.3 ps at FF stay as they are.
+
+The new cells are legalized with every other cell locked, the touched nets and the signal
+nets of cells with a touched pin (as in the repair round) lose their wires and take guides
+from an incremental global route, and the repair round's detailed route, extraction and Vt
+scripts then run again as they are, in the stage's folder ``fix/``. The stage fails if a cell
+that stood before moved, changed or went.
+
+On run 19's ECO database (run 20) the stage buffered the ``QN`` nets of ``program_flag[59]``
+and ``program_flag[102]`` (342.0 and 335.0 ps, setup slack at the driver 271.0 and 286.6 ps;
+44 ps on estimates after) and put an ``HB1`` at three scan inputs (-2.4, -1.4 and +1.1 ps).
+Five cells and 28 nets: the route took 48 minutes at 6 threads, almost all of it in its first
+two passes over the whole die (21.6 and 19.9 minutes), and ended with 0 violations. Extracted
+again: setup +15.1 ps, hold +5.2 ps, worst slew 311.0 ps with no pin over; the Vt step then
+found nothing to swap.
+
 Limits
 ------
 
@@ -233,8 +271,9 @@ State
 The stages run end to end from make. From run 11's frozen layout they built an ECO layout that
 gives SIGNOFF PASS (run 14 call 2, commit 1f20050: 29 passed, setup +11.7 ps at SS, hold +7.7
 ps at FF). From run 15's the ECO missed slack by 3.0 ps of setup and 0.087 ps of hold (run 17,
-commit ecd74b4). The frozen flow now gives one layout (run 19), and on it the ECO misses slew
-by 22.0 ps at 8 pins and hold by 1.4 ps at one endpoint, both listed.
+commit ecd74b4). The frozen flow now gives one layout (run 19), and on it the ECO missed slew
+by 22.0 ps at 8 pins and hold by 1.4 ps at one endpoint. The last repair on the extracted
+route mended both on the same database (run 20).
 
 Margins on the extracted wires
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -260,9 +299,9 @@ figure is not a bound for port paths. Setup has a margin now, where runs 17 and 
 15 ps target, because the guard keeps it off paths near missing setup, and the route took
 6.5 ps more. The Vt step cannot mend hold, since a swap only makes a path faster. Nor is
 the slew margin of 15% enough for a net that the round edits and routes again: two new
-flops' nets went from 161.7 and 271.0 ps on the routed patch to 334.8 and 322.5 ps. The next
-measure is a repair of hold and slew on the routed, extracted ECO itself, with only the
-touched nets routed again, as the frozen flow's own ECO stage does.
+flops' nets went from 161.7 and 271.0 ps on the routed patch to 334.8 and 322.5 ps. The last repair on
+the extracted route (above) mends hold and slew on the routed, extracted ECO itself, with
+only the touched nets routed again, as the frozen flow's own ECO stage does.
 
 - Run 07's database, first cone comparison: sign-off's equiv found 161 differing points,
   setup -179.9 ps at SS, 128 frozen nets lost their wires and the router's check found 1,176

@@ -55,6 +55,15 @@ set eco_route_hold_setup_guard 40      ;# ps
 # the cell costs nothing.
 set eco_si_hold_target 35              ;# ps
 
+# PATCH ROUTE
+# The patch's route ends after this many iterations (-droute_end_iter), and
+# may leave up to this many markers, which the repair round's route takes
+# (eco/flow/route.tcl). Run 19's patch route had 53 markers after six (the
+# initial route and five more), and its last five of eleven took 20 minutes at
+# about 1.3 of 12 threads.
+set eco_patch_route_end_iteration 6
+set eco_patch_route_markers 300
+
 # ROUTE ATTEMPTS
 # Routes of the ECO that may stop on a pin without access point (DRT-1231)
 # before the stage fails (eco/flow/route.tcl)

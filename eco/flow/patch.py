@@ -775,7 +775,10 @@ tcl("set eco_nets [lsort -unique [concat $eco_nets $eco_crossing_nets]]")
 # ROUTE
 tcl("set eco_added {}")
 tcl("foreach name [dict get $changes added] { dict set eco_added $name 1 }")
+tcl("set eco_route_end_iteration $eco_patch_route_end_iteration")
+tcl("set eco_route_marker_allowance $eco_patch_route_markers")
 tcl("source eco/flow/route.tcl")
+tcl("unset eco_route_end_iteration")
 tcl("""set file [open $out/eco_nets.txt w]
 puts $file [join [lsort [concat $eco_nets $removed_nets]] \\n]
 close $file""")

@@ -27,7 +27,7 @@ set changes [cell_changes [placed_cells $frozen_block] [placed_cells $block]]
 write_wire_listing $frozen_block $out/eco_wires_frozen.txt
 odb::dbDatabase_destroy $frozen_db
 write_wire_listing $block $out/eco_wires_final.txt
-set outside [compare_wire_listings $out/eco_wires_frozen.txt $out/eco_wires_final.txt $out/eco_nets.txt]
+set outside [compare_wire_listings $out/eco_wires_frozen.txt $out/eco_wires_final.txt $out/eco_final_nets.txt]
 
 set before [read_wire_listing $out/eco_wires_frozen.txt]
 set after [read_wire_listing $out/eco_wires_final.txt]
@@ -39,7 +39,7 @@ set gone 0
 foreach name [dict keys $before] {
   if {![dict exists $after $name]} { incr gone }
 }
-set file [open $out/eco_nets.txt]
+set file [open $out/eco_final_nets.txt]
 set listed [llength [split [string trim [read $file]] \n]]
 close $file
 

@@ -52,6 +52,12 @@ if {[info commands eco_detailed_route_once] eq ""} {
 }
 proc detailed_route {args} {
   set block [ord::get_db_block]
+  # A route that the next round routes again may stop early (the patch route, below).
+  if {[info exists ::eco_route_end_iteration]} {
+    set index [lsearch -exact $args -droute_end_iter]
+    if {$index < 0} { error "ECO: detailed_route called without -droute_end_iter" }
+    lset args [expr {$index + 1}] $::eco_route_end_iteration
+  }
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {eco_detailed_route_once {*}$args} message options]
@@ -89,7 +95,25 @@ proc detailed_route {args} {
 set eco_cell_nets [nets_on_rerouted_cells [ord::get_db_block] $eco_added]
 puts "Signal nets on frozen cells with a rerouted pin, rerouted too: [llength $eco_cell_nets]"
 set eco_nets [lsort -unique [concat $eco_nets $eco_cell_nets]]
-source flow/eco_route.tcl
+# EARLY END
+# The patch's route is read only by the repair round, which extracts it, and
+# whose own route then takes every marker left on the die in its passes and
+# must end with none. In run 19 the patch route had 53 markers after six of its
+# eleven iterations and spent 20 of its 56 minutes on the last five, at about
+# 1.3 of 12 threads. Where $eco_route_end_iteration is set, the route stops there, and
+# up to $eco_route_marker_allowance markers are left to the next round; an
+# unrouted net or more markers still stop the stage.
+if {[info exists eco_route_end_iteration]} {
+  if {[catch {source flow/eco_route.tcl} message options]} {
+    if {![regexp {^ECO: detailed route left ([0-9]+) violations and 0 unrouted nets$} $message -> markers] ||
+        $markers > $eco_route_marker_allowance} {
+      return -options $options $message
+    }
+    puts "ECO route: ended at iteration $eco_route_end_iteration with $markers markers, which the repair round's route takes"
+  }
+} else {
+  source flow/eco_route.tcl
+}
 
 # Nets that a retry rerouted must have wires again
 foreach name [lsort -unique $eco_access_nets] {
