@@ -6,7 +6,7 @@ PYTHON ?= python3
 THREADS ?= 12
 FLOW_THREADS ?= $(THREADS)
 
-.PHONY: tools tools-case eco-design eco-function eco-layout eco-signoff ci test-model function early-ci check-floorplan-ci own-checks-ci unit-map clean signoff own-cases views
+.PHONY: tools tools-case eco-design eco-function eco-layout eco-layout-done eco-signoff eco-signoff-checks signoff-frozen ci test-model function early-ci check-floorplan-ci own-checks-ci unit-map clean signoff own-cases views
 
 # CI: the model's tests, the function checks, and the flow through global placement with its
 # own checks and the early sign-off. The function checks and the flow run side by side (make -j2).
@@ -40,12 +40,22 @@ own-checks-ci:
 # SIGN-OFF
 # The design from a clean checkout to GDS, the whole sign-off run, and the
 # project's own checks. Runs outside CI. Every step runs, and the target fails
-# if any of them did.
+# if any of them did. The ECO layout is built while the frozen block is signed
+# off (make -j 2): it reads only the frozen final database and netlists. The
+# ECO's sign-off waits for both, since each sign-off's --record rewrites
+# runs/signoff.csv.
 SIGNOFF_OUT := build/signoff/eudora_sch
+
+signoff: tools $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final_power.rpt
+	@rm -f build/eco/layout.done; status=0; \
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=target signoff-frozen eco-layout-done || status=1; \
+	if [ -f build/eco/layout.done ]; then $(MAKE) --no-print-directory eco-signoff-checks || status=1; \
+	else echo "FAIL the ECO layout was not built, so it was not signed off"; status=1; fi; \
+	exit $$status
 
 # signoff/eudora_sch.power.toml is a copy of what flow/power_grid.tcl writes for the final
 # database, and must still match it.
-signoff: tools $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final_power.rpt
+signoff-frozen:
 	@status=0; \
 	cmp $(FLOW_BUILD)/6_final_power_sources.toml signoff/eudora_sch.power.toml || \
 	  { echo "FAIL signoff/eudora_sch.power.toml differs from $(FLOW_BUILD)/6_final_power_sources.toml"; status=1; }; \
@@ -58,8 +68,10 @@ signoff: tools $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final_power.rpt
 	echo "own checks:    $(CHECKS_BUILD)"; \
 	echo "scan flush:    $(SCAN_BUILD)/final.log"; \
 	echo "layout:        $(FLOW_BUILD)/6_final.gds, $(FLOW_BUILD)/6_final.png, stage reports $(FLOW_BUILD)/*.rpt"; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
+
+eco-layout-done: eco-layout
+	@touch build/eco/layout.done
 
 # TOOLS
 # make signoff stops at once, naming each tool it calls that this machine lacks.
@@ -111,13 +123,16 @@ eco-function: eco-design
 	  printf '# No ECO layout in this build (make eco-function)\n[frozen]\nexcept = []\n' > $(ECO_FLOW)/frozen_except.toml; }
 	signoff run signoff/eudora_sch_eco.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/eco_function
 
-# The ECO layout from the frozen final database, its sign-off with --record and the own checks
-# on the patched RTL and the ECO layout.
+# The ECO layout from the frozen final database, then its sign-off and own checks.
 eco-layout: eco-design $(FLOW_BUILD)/6_final.odb
 	$(MAKE) --no-print-directory -f eco/eco.mk eco-final eco-report eco-clock FROZEN_BUILD=$(FLOW_BUILD) \
 	  FLOW_THREADS=$(FLOW_THREADS)
 
 eco-signoff: eco-layout
+	@$(MAKE) --no-print-directory eco-signoff-checks
+
+# The ECO's sign-off with --record and the own checks on the patched RTL and the ECO layout
+eco-signoff-checks:
 	@status=0; \
 	signoff run signoff/eudora_sch_eco.toml -j $(THREADS) --record --out $(ECO_SIGNOFF_OUT) > build/signoff_eco.log 2>&1 || status=1; \
 	tail -1 build/signoff_eco.log; \

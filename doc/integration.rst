@@ -658,9 +658,10 @@ The README gives the current state of each item below and the latest figures.
   has no antenna rules.
 * The ``clk`` insertion delay (459.0 ps at SS in run 19, late arrival) is over the plan's
   300 ps.
-* The late change (``eudora_sch_eco``) on run 19's frozen layout misses slew by 22.0 ps at 8
-  pins of two new flops' outputs and hold by 1.4 ps at the scan input of one new flop, both
-  listed in signoff/pending; setup passes. Its ports, outline, pins and macro placement are
+* The late change (``eudora_sch_eco``) passes sign-off on run 19's frozen layout with the
+  ECO flow's last repair on the extracted route (run 20 call 1, on run 19's ECO database:
+  setup +7.3 ps, hold +5.7 ps, worst slew 311.0 ps); the whole ECO flow with that stage has
+  not yet run by ``make`` alone from a frozen layout to sign-off. Its ports, outline, pins and macro placement are
   those of the frozen block. Its die-state macros' write clocks are delayed by pad buffers
   (127 and 147 ps at SS after the read clocks, run 12, extracted), which the top sees only
   inside the block.

@@ -306,3 +306,13 @@ of that run.
      - 3e351e5
      - new leaf buffers beside the leaves they relieve: slack passes (+0.66 / +6.3 ps), slew
        362.6 ps at 11 pins of a new flop's net whose SLVT swap the hold guard refused.
+   * - 19
+     - a8b7a03
+     - on run 19's frozen layout: slack passes for setup (+8.8 ps), hold -1.4 ps at one new
+       flop's scan input, slew 342.0 ps at 8 pins of two new flops' nets after the repair
+       round's own route.
+   * - 20
+     - fe86367
+     - a last repair on the extracted route (two slew buffers, three hold cells, 28 nets
+       routed again) on run 19's ECO database: SIGNOFF PASS (28), setup +7.3 ps, hold +5.7 ps,
+       worst slew 311.0 ps.

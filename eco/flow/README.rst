@@ -250,13 +250,14 @@ from an incremental global route, and the repair round's detailed route, extract
 scripts then run again as they are, in the stage's folder ``fix/``. The stage fails if a cell
 that stood before moved, changed or went.
 
-On run 19's ECO database (run 20) the stage buffered the ``QN`` nets of ``program_flag[59]``
+On run 19's ECO database (run 20 call 1) the stage buffered the ``QN`` nets of ``program_flag[59]``
 and ``program_flag[102]`` (342.0 and 335.0 ps, setup slack at the driver 271.0 and 286.6 ps;
 44 ps on estimates after) and put an ``HB1`` at three scan inputs (-2.4, -1.4 and +1.1 ps).
 Five cells and 28 nets: the route took 48 minutes at 6 threads, almost all of it in its first
 two passes over the whole die (21.6 and 19.9 minutes), and ended with 0 violations. Extracted
 again: setup +15.1 ps, hold +5.2 ps, worst slew 311.0 ps with no pin over; the Vt step then
-found nothing to swap.
+found nothing to swap. Sign-off then passed (setup +7.3 ps at SS, hold +5.7 ps at FF, worst
+slew 311.0 ps; runs/20_eco_fix.rst).
 
 Limits
 ------
@@ -273,7 +274,7 @@ gives SIGNOFF PASS (run 14 call 2, commit 1f20050: 29 passed, setup +11.7 ps at 
 ps at FF). From run 15's the ECO missed slack by 3.0 ps of setup and 0.087 ps of hold (run 17,
 commit ecd74b4). The frozen flow now gives one layout (run 19), and on it the ECO missed slew
 by 22.0 ps at 8 pins and hold by 1.4 ps at one endpoint. The last repair on the extracted
-route mended both on the same database (run 20).
+route mended both on the same database, and sign-off passed (run 20 call 1).
 
 Margins on the extracted wires
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -289,6 +290,15 @@ route then takes a large part of that back. In run 19 the figures were:
    after the Vt step, extracted                 setup  +15.4 ps   hold -2.4 ps
    sign-off                                     setup  +8.8 ps   hold -1.4 ps at FF
 
+and with the last repair on the extracted route on the same database (run 20 call 1):
+
+.. code-block:: text
+
+   Vt step's database, extracted                setup +15.4 ps   hold -2.4 ps   slew 342.0 ps
+   after the last repair, as it estimates       setup +15.4 ps   hold +4.6 ps   slew 310.8 ps
+   its route, extracted, after the Vt step      setup +15.1 ps   hold +5.2 ps   slew 311.0 ps
+   sign-off                                     setup  +7.3 ps   hold +5.7 ps   slew 311.0 ps
+
 The Vt step works on the same extraction as sign-off, and on the same worst path its figures
 matched sign-off's to within 0.1 ps of setup (runs 17 and 18). In run 19 sign-off read
 +8.8 ps on an input-port path (``disp_ready``) where the step had read +15.4 ps as its worst.
@@ -302,6 +312,15 @@ the slew margin of 15% enough for a net that the round edits and routes again: t
 flops' nets went from 161.7 and 271.0 ps on the routed patch to 334.8 and 322.5 ps. The last repair on
 the extracted route (above) mends hold and slew on the routed, extracted ECO itself, with
 only the touched nets routed again, as the frozen flow's own ECO stage does.
+
+What carries the ECO now is that its last judgement is made on the wires that sign-off
+reads. The last stage's extraction gave sign-off's slew to 0.1 ps and its hold within 1 ps,
+and the few nets that the stage routes again are extracted and judged once more before
+sign-off. The margins left are 9.0 ps of slew (2.8% of the limit), 5.7 ps of hold at FF and
+7.3 ps of setup at SS. What the stages do not bound is the input-port setup figure, which
+sign-off read 7.8 ps under the Vt step in run 20 and 6.6 ps under it in run 19. The Vt step
+swaps to a 10 ps margin on its own figure, so a port path is covered while that gap stays
+under 10 ps; the gap's cause is not traced.
 
 - Run 07's database, first cone comparison: sign-off's equiv found 161 differing points,
   setup -179.9 ps at SS, 128 frozen nets lost their wires and the router's check found 1,176
@@ -403,3 +422,8 @@ only the touched nets routed again, as the frozen flow's own ECO stage does.
   scan inputs a delay cell. Its route ran in one session with no ``DRT-1231`` (3,330 nets,
   39.5 minutes). Sign-off: setup passes, hold -1.4 ps at ``program_flag[113]`` SI, slew
   342.0 ps at 8 pins of ``program_flag[59]`` and ``program_flag[102]`` (runs/19_one_layout.rst).
+
+- Run 20 call 1, the last repair on the extracted route (fe86367) on a copy of run 19's ECO
+  build: two slew buffers and three hold cells, 28 nets routed again (48 minutes at 6
+  threads), and SIGNOFF PASS eudora_sch_eco, 28 passed: setup +7.3 ps at SS, hold +5.7 ps at
+  FF, worst slew 311.0 ps (runs/20_eco_fix.rst).

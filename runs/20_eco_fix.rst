@@ -1,0 +1,80 @@
+Run 20: last repair on the extracted route
+==========================================
+
+Run 19's late change missed two items on the frozen layout that ``make`` now builds: slew
+342.0 ps at SS (limit 320) at 8 pins on the ``QN`` nets of the new flops ``program_flag[59]``
+and ``program_flag[102]``, and hold -1.4 ps at FF into ``program_flag[113]``'s scan input.
+The Vt step's extraction had read the same slew as sign-off, so the misses could be seen
+and mended on the routed, extracted ECO itself. This run adds that stage
+(``eco/flow/fix_route.tcl``, ``make -f eco/eco.mk eco-fix``; eco/flow/README.rst, section
+Last repair on the extracted route) and cuts the patch route's tail.
+
+.. image:: 20_eco_fix_layout.png
+
+The picture is call 1's ECO layout.
+
+Call 1: the new stage on run 19's ECO database
+----------------------------------------------
+
+A copy of run 19's ECO build (its ``5_3_eco.odb`` and ``5_3_repair.spef``, on run 19's frozen
+layout), with the stage's scripts as committed in fe86367. The stage's first session ran by
+hand with the rule's environment, at 4 threads; its route, extraction and Vt step ran by hand
+with the rule's commands at 6 threads, since the make rule was written alongside; fill, final
+database, GDS, report and clock report then ran from ``make -f eco/eco.mk`` (3 threads).
+Sign-off at -j 5 (``--record``) in a work
+tree of 799f1a1 with the stage's files and the two ECO rows taken out of signoff/pending.
+The work tree had no ``../shared``, so the ``lock`` check was not applicable there.
+
+.. code-block:: text
+
+   Vt step's database, extracted     setup +15.4 ps, hold -2.4 ps; worst slew 342.0 ps, 8 pins over
+   slew buffers (BUFx4 at driver)    program_flag[102] QN net 335.0 ps (setup at driver 286.6 ps),
+                                     program_flag[59] QN net 342.0 ps (271.0 ps); 44 ps estimated after
+   hold cells (HB1)                  u_output_queue.data[0][401] SI -2.4 ps, program_flag[113] SI
+                                     -1.4 ps, program_flag[102] SI +1.1 ps; 15 to 18 ps estimated after
+   after the edits, estimated        setup +15.4 ps, hold +4.6 ps
+   legalization                      5 cells, largest move 8.5 um
+   route                             28 nets (10 touched, 18 on cells with a touched pin), 0 DRT-1231;
+                                     violations 216, 56, 58, ..., 9, 0; 48 min at 6 threads, of which
+                                     21.6 and 19.9 min in the first two passes over the whole die;
+                                     peak 25.1 GB
+   extracted again, Vt step          setup +15.1 ps, hold +5.2 ps, worst slew 311.0 ps, 0 pins over;
+                                     no swap
+   ECO report                        3,063 cells added, 1,114 removed, 265 resized, 0 moved;
+                                     13,572 nets rerouted, 118 frozen nets changed outside the
+                                     list; 0 markers
+
+The stage's first try buffered a tie cell's net (``u_cmd_store/_0803_``, 488.1 ps in the
+session's figures, none in sign-off's, since the net is constant). Tie nets are now left out.
+
+Sign-off:
+
+.. code-block:: text
+
+   SIGNOFF PASS eudora_sch_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels,
+   faults, record
+   setup at SS     +7.3 ps   disp_ready to u_dispatch/u_output_queue.data[0][169]_reg/D
+   hold at FF      +5.7 ps   u_heap/g_level[3].u_counts.free_slots[53]_reg QN to
+                             u_intake/u_free_map.free[2][20]_reg SI
+   worst slew      311.0 ps at SS (limit 320), 0 pins over
+   clock-pin slew  50.8 ps at TT; port skew 39.9 ps at SS
+   IR drop         1.67% VDD, 1.70% VSS; power 95.5 mW at TT
+   wire            547,823 um; cells 57,091 (buffers and ties aside)
+
+Own checks on the same build: utilization 62.0%, SLVT 2.4%, reset clean (2,472 samples,
+0 faults), scan flush 16 of 16 chains, clock insertion 573.2 ps at SS and 368.1 ps at FF
+(fails, listed as ``clock_insertion``), worst port spread 25.6 ps.
+
+Stage digests (``5_3_fix.odb`` digest computed by hand with the rule's command):
+
+.. code-block:: text
+
+   5_3_fix.odb    cells a5c6b6759dc779a1 (68830)   nets b1e3056ea50ff238 (65985)  wires 1bc53855f3c66716 (65862)
+   6_final.odb    cells 9c688d5a15dfbf0c (363804)  nets b1e3056ea50ff238 (65985)  wires 1bc53855f3c66716 (65862)
+
+Setup at sign-off came 7.8 ps under the Vt step's extracted worst (+15.1 ps), on an
+input-port path, as in run 19 (+8.8 against +15.4): the port budgets count from the mean clock
+arrival at the port registers, which the step's session places differently (not traced).
+
+runs/signoff.csv holds this call's ``--record`` rows for ``eudora_sch_eco`` and run 19's for
+``eudora_sch``.

@@ -13,14 +13,16 @@ doc/integration.rst.
 
 ## Status
 
-The block is not signed off. Run 19 (runs/19_one_layout.rst) built both designs in one build
-folder, though not in one clean call: the frozen flow by `make` from empty (flow of e2bfda5),
-then sign-off and `make eco-signoff` at a8b7a03.
+Both designs pass sign-off on one frozen layout, but not yet from one clean call, so
+Release 1.0 is not made (below). Run 19 (runs/19_one_layout.rst) built the frozen layout by
+`make` from empty (flow of e2bfda5) and its late change at a8b7a03. Run 20
+(runs/20_eco_fix.rst) added a last repair on the extracted route to the ECO flow and ran it
+on run 19's ECO database (fe86367).
 
-| configuration | verdict (run 19, a8b7a03) |
+| configuration | verdict |
 |---|---|
-| `eudora_sch` (frozen) | `SIGNOFF PASS eudora_sch: 28 passed`; own clock check fails on insertion (listed) |
-| `eudora_sch_eco` (late change) | `SIGNOFF FAIL`: electrical (slew at 8 pins) and slack (hold -1.4 ps at one endpoint); with both listed, `SIGNOFF OPEN eudora_sch_eco: 28 passed; open: slack, electrical` (5ba4afb) |
+| `eudora_sch` (frozen) | `SIGNOFF PASS eudora_sch: 28 passed` (run 19, a8b7a03); own clock check fails on insertion (listed) |
+| `eudora_sch_eco` (late change) | `SIGNOFF PASS eudora_sch_eco: 28 passed` (run 20 call 1, fe86367, on run 19's ECO database; `lock` not applicable in that work tree); own clock check fails on insertion (listed) |
 
 Runs 11 and 15 built two layouts from one flow because the repair stage's
 `optimize_mirroring` flipped 2 of 24,708 cells differently from run to run on the same input.
@@ -29,45 +31,44 @@ their digests exactly (run 19), and the next clean call's digests will show the 
 
 ## Targets and results
 
-Both columns come from run 19's build, signed off at a8b7a03. Timing is routed and extracted,
-with 5% OCV, at SS for setup and FF for hold.
+The frozen column comes from run 19 (a8b7a03), the ECO column from run 20 call 1 (fe86367),
+on the same frozen layout. Timing is routed and extracted, with 5% OCV, at SS for setup and
+FF for hold.
 
 | target | limit | `eudora_sch` | `eudora_sch_eco` |
 |---|---|---|---|
-| main clock at SS, 30 ps uncertainty | 1.25 ns, WNS >= 0 | +10.5 ps | +8.8 ps |
-| hold, every corner | >= 0 | +6.3 ps | -1.4 ps at FF, 1 endpoint (listed) |
-| slew, capacitance | every limit | worst slew 308.6 ps (limit 320) | slew 342.0 ps at 8 pins of two new flops' nets (fails, listed) |
-| clock-pin slew at TT, port skew at SS | 60 ps, 62.5 ps | 52.3 ps, 24.2 ps | 50.8 ps, 40.0 ps |
-| clock insertion (own check) | under 300 ps | 459.0 ps at SS, 315.3 ps at FF (fails, listed) | 572.6 ps at SS, 367.4 ps at FF (fails, listed; the write clock pads) |
+| main clock at SS, 30 ps uncertainty | 1.25 ns, WNS >= 0 | +10.5 ps | +7.3 ps |
+| hold, every corner | >= 0 | +6.3 ps | +5.7 ps |
+| slew, capacitance | every limit | worst slew 308.6 ps (limit 320) | worst slew 311.0 ps |
+| clock-pin slew at TT, port skew at SS | 60 ps, 62.5 ps | 52.3 ps, 24.2 ps | 50.8 ps, 39.9 ps |
+| clock insertion (own check) | under 300 ps | 459.0 ps at SS, 315.3 ps at FF (fails, listed) | 573.2 ps at SS, 368.1 ps at FF (fails, listed; the write clock pads) |
 | sustained rate | <= 4.0 cycles per insert and per dispatch | 4.0 and 4.0 | 4.0 and 4.0 |
 | parked order, latency bounds | as the interface states | bench passes, 12 of 12 runs | bench passes, 12 of 12 runs |
 | static IR drop, power at TT | <= 2% per rail | 1.70%, 94.9 mW | 1.70%, 95.5 mW |
-| routing, DRC, LVS | clean | 0 violations, 489,300 um; 0 markers in 70 of 350 windows; clean | 0 violations, 547,942 um; 0 markers in 70 of 350 windows; clean |
-| placed cells, utilization, SLVT | about 50,000; 52% at start; <= 32% | 62,876, 61.1%, 1.8% | 64,820, 62.0%, 2.4% |
+| routing, DRC, LVS | clean | 0 violations, 489,300 um; 0 markers in 70 of 350 windows; clean | 0 violations, 547,823 um; 0 markers in 70 of 350 windows; clean |
+| placed cells, utilization, SLVT | about 50,000; 52% at start; <= 32% | 62,876, 61.1%, 1.8% | 64,825, 62.0%, 2.4% |
 | scan, reset | 16 chains flushed; no unknown control output | 16 of 16; clean | 16 of 16; clean |
 | coverage (lines, branches), mutants (all, control) | 90%, 90%; 26 of 30, 14 of 20 | 99.8%, 99.4%; 30 of 30, 18 of 20 | 99.8%, 99.4%; 30 of 30, 18 of 20 |
-| gate-level simulation, equiv, frozen cells | every run; equal; only listed changes | 24 of 24; pass; not applicable | 24 of 24; pass; 3,058 cells added, 1,114 removed, 265 resized, 13,553 nets rerouted (pass) |
+| gate-level simulation, equiv, frozen cells | every run; equal; only listed changes | 24 of 24; pass; not applicable | 24 of 24; pass; 3,063 cells added, 1,114 removed, 265 resized, 13,572 nets rerouted (pass) |
 
 The figures marked as estimates in the run records rest on the SRAM macros' typical-only
 views (power, drop, and paths through the macros).
 
 ## Open
 
-- Late change, slew: 342.0 ps at SS (limit 320) at 8 pins on the `QN` nets of the new flops
-  `program_flag[59]` and `[102]` (run 19, listed). They read 161.7 and 271.0 ps on the routed
-  patch, under the repair round's 272 ps margin, then took a scan delay cell and a new route
-  in the round, and the Vt step refused their SLVT swap for hold.
-- Late change, hold: -1.4 ps at FF into the scan input of the new flop `program_flag[113]`
-  (run 19, listed). The round's hold repair stops near setup-critical paths and reached only
-  +5.1 ps on its estimates, and its route took the rest. Both misses need a repair on the
-  routed, extracted ECO with only the touched nets routed again (eco/flow/README.rst).
+- Late change: run 19's two misses (slew 342.0 ps at 8 pins, hold -1.4 ps at one endpoint)
+  are mended by the last repair on the extracted route, shown on run 19's ECO database (run 20
+  call 1). The whole ECO flow with that stage and the shorter patch route has not yet run
+  from a frozen layout to sign-off by `make` alone.
 - Clock insertion: 459.0 ps at SS and 315.3 ps at FF against the plan's 300 ps (run 19,
   listed as `clock_insertion`). The trunk from the west pin across 346 um costs about 240 ps,
   and the builder puts two or three levels below every tap or gate; three tree designs missed
   (runs 07 to 11). The ECO's pads delay its die-state write clocks on purpose, so it reads more.
 - Release 1.0 needs one clean call that passes both designs (below).
-- The patch route spends about 25 of its 56 minutes on its last eight iterations, at about
-  1.3 of 12 threads (run 19). Nothing cuts that yet.
+- The patch route now ends after six iterations and leaves its markers (53 in run 19) to the
+  repair round's route, which must end with none; that saves about 20 of its 56 minutes. The
+  last repair's route took 48 minutes at 6 threads for 28 nets, almost all in two passes over
+  the whole die (run 20).
 - DRC runs on 70 of the die's 350 windows, the kit has no antenna rules, and the bump
   positions are assumed. Mutants 102 and 106 survive, argued equivalent (doc/verification.rst).
 - A command accepted after a channel's first release, with an earlier deadline than commands
@@ -77,9 +78,10 @@ views (power, drop, and paths through the macros).
 
 Release 1.0 has not been made. It needs one clean call of plain `make signoff` at one commit
 that passes both designs, then `signoff run --release` on each from that build, with the
-call's digests in runs/ and runs/signoff.csv from its `--record`. Run 19's late change misses
-two items, so the call was not started. Earlier `--release` passes (runs 13, 14 and 15) came
-from layouts that the flow no longer builds.
+call's digests in runs/ and runs/signoff.csv from its `--record`. The late change passed only
+in run 20, too late in that session for a clean call, which takes about five hours here.
+Earlier `--release` passes (runs 13, 14 and 15) came from layouts that the flow no longer
+builds.
 
 ## Commands
 
@@ -88,9 +90,10 @@ from layouts that the flow no longer builds.
   on their bad inputs, and the flow through detailed placement with `signoff run --early`.
 - `make signoff` builds both designs from a clean checkout to GDS and signs them off, with the
   own checks and the scan flush. It first stops, naming them, if any tools are missing. It uses
-  12 threads, the count at which its layouts repeat, and a detailed route peaks at about 27 GB.
-  Run 19 took about 1 h 50 min for the frozen flow, 17 min for its sign-off (run 17) and 2 h
-  for the late change up to its sign-off (runs/19_one_layout.rst).
+  12 threads, the count at which its layouts repeat, and a detailed route peaks at about 31 GB.
+  The late change's layout is built while the frozen block is signed off. Run 19 took about
+  1 h 50 min for the frozen flow, 17 min for its sign-off (run 17) and 2 h for the late change
+  up to its sign-off (runs/19_one_layout.rst); the last repair adds about half an hour.
 - `make eco-signoff` rebuilds only the late change on a frozen build, and `make views` writes
   the hand-off views (doc/integration.rst, section Hand-off views).
 - `make digests` lists the digests that each stage wrote to its log, so that two builds can
