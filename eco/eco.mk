@@ -56,10 +56,11 @@ $(E)/5_3_patch.sig: $(E)/eco_1_cones.json FORCE
 	  eco/flow/changes.tcl eco/flow/config.tcl eco/flow/route.tcl flow/settings.py flow/eco_route.tcl flow/eco_wires.tcl \
 	  $(ROUTE_SETTINGS) constraints/eudora_sch_func.sdc
 $(E)/5_3_eco.sig: $(E)/5_3_patch.sig FORCE
-	@$(SIGN) $@ $< eco/flow/extract.tcl eco/flow/repair_route.tcl eco/flow/detail_route.tcl eco/flow/vt_swap.tcl eco/flow/changes.tcl eco/flow/config.tcl eco/flow/route.tcl flow/eco_route.tcl \
+	@$(SIGN) $@ $< eco/flow/extract.tcl eco/flow/repair_route.tcl eco/flow/defer_route.tcl eco/flow/detail_route.tcl eco/flow/vt_swap.tcl eco/flow/load_extracted.tcl eco/flow/changes.tcl eco/flow/config.tcl eco/flow/route.tcl flow/eco_route.tcl \
 	  flow/eco_wires.tcl flow/load.tcl $(ROUTE_SETTINGS) constraints/eudora_sch_func.sdc
 $(E)/5_3_fix.sig: $(E)/5_3_eco.sig FORCE
-	@$(SIGN) $@ $< eco/flow/fix_route.tcl eco/flow/extract.tcl eco/flow/detail_route.tcl eco/flow/vt_swap.tcl \
+	@$(SIGN) $@ $< eco/flow/fix_route.tcl eco/flow/defer_route.tcl eco/flow/legalize.tcl eco/flow/extract.tcl eco/flow/detail_route.tcl eco/flow/vt_swap.tcl \
+	  eco/flow/load_extracted.tcl \
 	  eco/flow/changes.tcl eco/flow/config.tcl eco/flow/route.tcl flow/eco_route.tcl flow/eco_wires.tcl flow/load.tcl \
 	  $(ROUTE_SETTINGS) constraints/eudora_sch_func.sdc
 $(E)/5_4_fill.sig: $(E)/5_3_fix.sig FORCE

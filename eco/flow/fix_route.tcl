@@ -28,15 +28,8 @@ source eco/flow/config.tcl
 source eco/flow/changes.tcl
 set out $::env(FLOW_BUILD)
 set stage_input $::env(ECO_FIX_INPUT)
-source flow/load.tcl
-set ::clock_tree_built 1
-read_sdc constraints/eudora_sch_func.sdc
-set_propagated_clock [all_clocks]
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-foreach corner $corners {
-  read_spef -corner $corner $::env(ECO_FIX_SPEF)
-}
+set stage_spef $::env(ECO_FIX_SPEF)
+source eco/flow/load_extracted.tcl
 # Nets edited here get placement estimates, the others keep their extracted wires.
 est::set_parasitics_src placement
 set block [ord::get_db_block]
@@ -209,19 +202,7 @@ global_connect
 
 # LEGALIZATION
 # Every cell that stood before this stage is locked, so that only the new cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set_placement_padding -global -left $place_pad -right $place_pad
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+source eco/flow/legalize.tcl
 
 # CHANGES
 set changes [cell_changes $cells_before [cell_state $block]]
@@ -237,32 +218,8 @@ foreach name [lsort [dict get $changes added]] {
 close $file
 
 # ROUTE
-# As in the repair round: the touched nets lose their wires and take guides
-# from the incremental global route, and the database is written for the
-# detailed route's own session.
-set eco_route_deferred "ECO: detailed route deferred to eco/flow/detail_route.tcl"
-proc write_lines {path lines} {
-  set file [open $path w]
-  if {[llength $lines]} { puts $file [join $lines \n] }
-  close $file
-}
-proc eco_detailed_route_once {args} {
-  if {[info exists ::held_nets] && [llength $::held_nets]} {
-    error "ECO: held nets stand on special stand-ins, which the database must not keep"
-  }
-  write_lines $::out/eco_route_nets.txt [lsort -unique $::eco_nets]
-  write_db $::out/5_3_pre_detail.odb
-  error $::eco_route_deferred
-}
-write_lines $out/eco_route_nets.txt {}
-if {[llength $eco_nets]} {
-  set eco_added $added
-  if {![catch {source eco/flow/route.tcl} message options]} {
-    error "ECO: eco/flow/route.tcl ended without reaching the detailed route"
-  }
-  if {$message ne $eco_route_deferred} { error $message [dict get $options -errorinfo] }
-} else {
-  puts "ECO fix: no touched nets"
-  write_db $out/5_3_pre_detail.odb
-}
+# As in the repair round: the detailed route runs in sessions of its own
+# (eco/flow/defer_route.tcl).
+set eco_added $added
+source eco/flow/defer_route.tcl
 puts "ECO fix: database for the detailed route written"

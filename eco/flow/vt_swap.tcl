@@ -18,15 +18,8 @@ source flow/config/common.tcl
 source eco/flow/config.tcl
 set out $::env(FLOW_BUILD)
 set stage_input $::env(ECO_VT_INPUT)
-source flow/load.tcl
-set ::clock_tree_built 1
-read_sdc constraints/eudora_sch_func.sdc
-set_propagated_clock [all_clocks]
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
-foreach corner $corners {
-  read_spef -corner $corner $::env(ECO_VT_SPEF)
-}
+set stage_spef $::env(ECO_VT_SPEF)
+source eco/flow/load_extracted.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
