@@ -56,11 +56,11 @@ set eco_route_hold_setup_guard 40      ;# ps
 set eco_si_hold_target 35              ;# ps
 
 # PATCH ROUTE
-# The patch's route ends after this many iterations (-droute_end_iter), and
-# may leave up to this many markers, which the repair round's route takes
-# (eco/flow/route.tcl). Run 19's patch route had 53 markers after six (the
-# initial route and five more), and its last five of eleven took 20 minutes at
-# about 1.3 of 12 threads.
+# The patch's route ends with this iteration (-droute_end_iter; the initial
+# route is iteration 0), and may leave up to this many markers, which the
+# repair round's route takes (eco/flow/route.tcl). Run 19's patch route had 42
+# markers after iteration 6, and iterations 7 to 10 took 16 minutes at about
+# 1.3 of 12 threads; run 20 call 2 stopped there with the same 42.
 set eco_patch_route_end_iteration 6
 set eco_patch_route_markers 300
 

@@ -98,9 +98,9 @@ set eco_nets [lsort -unique [concat $eco_nets $eco_cell_nets]]
 # EARLY END
 # The patch's route is read only by the repair round, which extracts it, and
 # whose own route then takes every marker left on the die in its passes and
-# must end with none. In run 19 the patch route had 53 markers after six of its
-# eleven iterations and spent 20 of its 56 minutes on the last five, at about
-# 1.3 of 12 threads. Where $eco_route_end_iteration is set, the route stops there, and
+# must end with none. In run 19 the patch route had 42 markers after iteration
+# 6 and spent 16 of its 56 minutes on iterations 7 to 10, at about 1.3 of 12
+# threads. Where $eco_route_end_iteration is set, the route stops there, and
 # up to $eco_route_marker_allowance markers are left to the next round; an
 # unrouted net or more markers still stop the stage.
 if {[info exists eco_route_end_iteration]} {

@@ -65,8 +65,8 @@ views (power, drop, and paths through the macros).
   and the builder puts two or three levels below every tap or gate; three tree designs missed
   (runs 07 to 11). The ECO's pads delay its die-state write clocks on purpose, so it reads more.
 - Release 1.0 needs one clean call that passes both designs (below).
-- The patch route now ends after six iterations and leaves its markers (53 in run 19) to the
-  repair round's route, which must end with none; that saves about 20 of its 56 minutes. The
+- The patch route now ends with iteration 6 and leaves its markers (42 in runs 19 and 20) to
+  the repair round's route, which must end with none; that saves about 16 of its 56 minutes. The
   last repair's route took 48 minutes at 6 threads for 28 nets, almost all in two passes over
   the whole die (run 20).
 - DRC runs on 70 of the die's 350 windows, the kit has no antenna rules, and the bump
