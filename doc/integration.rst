@@ -660,8 +660,9 @@ The README gives the current state of each item below and the latest figures.
   300 ps.
 * The late change (``eudora_sch_eco``) passes sign-off on run 19's frozen layout with the
   ECO flow's last repair on the extracted route (run 20 call 1, on run 19's ECO database:
-  setup +7.3 ps, hold +5.7 ps, worst slew 311.0 ps); the whole ECO flow with that stage has
-  not yet run by ``make`` alone from a frozen layout to sign-off. Its ports, outline, pins and macro placement are
+  setup +7.3 ps, hold +5.7 ps, worst slew 311.0 ps), and the whole ECO flow by ``make`` on
+  the same frozen layout passed every check (run 20 call 2: setup +8.0 ps, hold +6.2 ps).
+  Neither is yet a clean call of both designs. Its ports, outline, pins and macro placement are
   those of the frozen block. Its die-state macros' write clocks are delayed by pad buffers
   (127 and 147 ps at SS after the read clocks, run 12, extracted), which the top sees only
   inside the block.

@@ -76,5 +76,83 @@ Setup at sign-off came 7.8 ps under the Vt step's extracted worst (+15.1 ps), on
 input-port path, as in run 19 (+8.8 against +15.4): the port budgets count from the mean clock
 arrival at the port registers, which the step's session places differently (not traced).
 
-runs/signoff.csv holds this call's ``--record`` rows for ``eudora_sch_eco`` and run 19's for
+Call 2: the whole ECO flow by make on run 19's frozen layout
+------------------------------------------------------------
+
+.. image:: 20_eco_make_layout.png
+
+``make eco-signoff`` at fe86367 (12 threads) in a new build folder holding a copy of run 19's
+frozen build, with no stage run by hand. fe86367 has the last repair and the patch route's
+early end (``-droute_end_iter 6``); the later commits of this run share the route deferral,
+the loading of an extracted database and the legalization among the ECO scripts, and on run
+19's databases those scripts wrote databases with the same digests as before (8f58687).
+``flow/fill.tcl`` takes its input from the make rule now, so the frozen fill and final stages
+ran again: their digests equal run 19's.
+
+A first try of this call was killed by the kernel for memory in the patch route, beside two
+sign-off runs; the call was started again from the patch stage. The times below are the
+second try's.
+
+.. code-block:: text
+
+   stage                                     wall time (12 threads)
+   frozen fill and final database again      1.5 min (first try)
+   ECO tree, synthesis and cones             8 min in the first try, beside other runs;
+                                             the second try reused them
+   patch, placement and route                41 min; the route 36.8 min, ended after
+                                             iteration 6 with 42 markers (run 19: 56 min,
+                                             0 markers after iteration 10); peak 30.7 GB
+   repair round                              2 min: 4 clock leaves split, 34 slew buffers,
+                                             13 hold cells of the patch out, 113 scan hold
+                                             cells; setup +30.6 ps, hold +5.1 ps estimated
+   its route                                 38 min: 3,330 nets, violations 10480, 1300, 795,
+                                             69, ..., 12, 2, 0; no DRT-1231; peak 27.9 GB
+   extraction and Vt step                    3 min: setup -47.8 ps, hold +4.6 ps, slew
+                                             330.0 ps at 4 pins before; 10 slew swaps,
+                                             244 setup swaps
+   last repair on the extracted route        4 min: setup +13.3 ps, hold +4.6 ps, worst slew
+                                             293.3 ps read afresh, so nothing to mend and no
+                                             route; extraction and Vt step again, no swap
+   fill, final database, GDS, report, clock  7 min
+   ECO sign-off (-j 12) and own checks       about 25 min
+
+The Vt step's own line after its swaps read setup -1,121.1 ps, while its worst-path report
+in the same session, and the last repair's fresh session on the same database, read
++13.3 ps; the in-session figure after swaps is not reliable (not traced).
+
+ECO report: 3,058 cells added, 1,114 removed, 299 resized, 0 moved; 13,556 nets rerouted,
+106 frozen nets changed outside the list; 0 markers.
+
+Sign-off at fe86367, whose signoff/pending still listed the two ECO rows:
+
+.. code-block:: text
+
+   SIGNOFF FAIL eudora_sch_eco (not signed off): 26 passed; failed: slack, electrical
+   slack        every item passes; fails only on "nothing fails under the pending row
+                eudora_sch_eco:slack: remove the row"
+   electrical   every item passes; the same for the row eudora_sch_eco:electrical
+   setup at SS     +8.0 ps   disp_ready to u_dispatch/u_output_queue.data[0][169]_reg/D
+   hold at FF      +6.2 ps   u_heap/g_level[3].u_counts.free_slots[53]_reg QN to
+                             u_intake/u_free_map.free[2][20]_reg SI
+   worst slew      287.1 ps at SS (limit 320)
+   clock-pin slew  51.5 ps at TT; port skew 31.2 ps at SS
+   IR drop         1.70%; power 95.5 mW at TT; wire 547,020 um; 64,820 placed cells
+
+Own checks: utilization 62.0%, SLVT 2.5%, reset clean, scan flush 16 of 16 chains, clock
+insertion 572.8 ps at SS and 367.5 ps at FF (fails, listed), worst port spread 24.7 ps.
+
+Stage digests:
+
+.. code-block:: text
+
+   5_3_patch.odb  cells 3125a1ae03f0a44e (68600)   nets 9169372b1fdd4e57 (65755)  wires b2c232fe204956fc (65632)
+   5_3_eco.odb    cells 0a072e4f0540bad2 (68825)   nets 44e8baf255b5e64b (65980)  wires 7f6a4631a4fdabf3 (65857)
+   5_3_fix.odb    cells 0a072e4f0540bad2 (68825)   nets 44e8baf255b5e64b (65980)  wires 7f6a4631a4fdabf3 (65857)
+   6_final.odb    cells 0a600f17451e49cc (363810)  nets 44e8baf255b5e64b (65980)  wires 7f6a4631a4fdabf3 (65857)
+
+With the patch route ended early, the repair round's own route gave a layout that needed no
+last repair here; on run 19's route (call 1) the last repair was what passed. Both paths of
+the stage have now run.
+
+runs/signoff.csv holds call 1's ``--record`` rows for ``eudora_sch_eco`` and run 19's for
 ``eudora_sch``.

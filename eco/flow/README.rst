@@ -427,3 +427,10 @@ under 10 ps; the gap's cause is not traced.
   build: two slew buffers and three hold cells, 28 nets routed again (48 minutes at 6
   threads), and SIGNOFF PASS eudora_sch_eco, 28 passed: setup +7.3 ps at SS, hold +5.7 ps at
   FF, worst slew 311.0 ps (runs/20_eco_fix.rst).
+
+- Run 20 call 2, ``make eco-signoff`` of fe86367 on run 19's frozen layout, with the patch
+  route ended after iteration 6 (42 markers, 37 minutes against 56): the repair round's route
+  took the markers and ended clean, and the last repair found nothing to mend (setup +13.3
+  ps, hold +4.6 ps, slew 293.3 ps extracted). Every sign-off check passed (setup +8.0 ps at
+  SS, hold +6.2 ps at FF, worst slew 287.1 ps); the verdict was FAIL only on the two pending
+  rows that no longer had a miss under them.

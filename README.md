@@ -17,7 +17,8 @@ Both designs pass sign-off on one frozen layout, but not yet from one clean call
 Release 1.0 is not made (below). Run 19 (runs/19_one_layout.rst) built the frozen layout by
 `make` from empty (flow of e2bfda5) and its late change at a8b7a03. Run 20
 (runs/20_eco_fix.rst) added a last repair on the extracted route to the ECO flow and ran it
-on run 19's ECO database (fe86367).
+on run 19's ECO database (call 1), then ran the whole ECO flow by `make eco-signoff` on run
+19's frozen layout (call 2), both at fe86367.
 
 | configuration | verdict |
 |---|---|
@@ -58,17 +59,18 @@ views (power, drop, and paths through the macros).
 
 - Late change: run 19's two misses (slew 342.0 ps at 8 pins, hold -1.4 ps at one endpoint)
   are mended by the last repair on the extracted route, shown on run 19's ECO database (run 20
-  call 1). The whole ECO flow with that stage and the shorter patch route has not yet run
-  from a frozen layout to sign-off by `make` alone.
+  call 1). The whole ECO flow by `make eco-signoff` on run 19's frozen layout (run 20 call 2,
+  with the shorter patch route) passed every check (setup +8.0 ps, hold +6.2 ps, worst slew
+  287.1 ps); its verdict was FAIL only because signoff/pending still listed the two rows.
 - Clock insertion: 459.0 ps at SS and 315.3 ps at FF against the plan's 300 ps (run 19,
   listed as `clock_insertion`). The trunk from the west pin across 346 um costs about 240 ps,
   and the builder puts two or three levels below every tap or gate; three tree designs missed
   (runs 07 to 11). The ECO's pads delay its die-state write clocks on purpose, so it reads more.
 - Release 1.0 needs one clean call that passes both designs (below).
-- The patch route now ends with iteration 6 and leaves its markers (42 in runs 19 and 20) to
-  the repair round's route, which must end with none; that saves about 16 of its 56 minutes. The
-  last repair's route took 48 minutes at 6 threads for 28 nets, almost all in two passes over
-  the whole die (run 20).
+- Time: the patch route now ends with iteration 6 and leaves its markers (42 in runs 19 and
+  20) to the repair round's route, which must end with none (37 minutes, was 56). Where the
+  last repair acts, its route takes about as long as the others, almost all in two passes
+  over the whole die (48 minutes at 6 threads for 28 nets in run 20 call 1).
 - DRC runs on 70 of the die's 350 windows, the kit has no antenna rules, and the bump
   positions are assumed. Mutants 102 and 106 survive, argued equivalent (doc/verification.rst).
 - A command accepted after a channel's first release, with an earlier deadline than commands
@@ -92,8 +94,9 @@ builds.
   own checks and the scan flush. It first stops, naming them, if any tools are missing. It uses
   12 threads, the count at which its layouts repeat, and a detailed route peaks at about 31 GB.
   The late change's layout is built while the frozen block is signed off. Run 19 took about
-  1 h 50 min for the frozen flow, 17 min for its sign-off (run 17) and 2 h for the late change
-  up to its sign-off (runs/19_one_layout.rst); the last repair adds about half an hour.
+  1 h 50 min for the frozen flow and 17 min for its sign-off (run 17); the late change took
+  1 h 38 min to its sign-off and 25 min for that (run 20 call 2), about 45 min more where the
+  last repair has to route. A clean call takes about four to four and a half hours here.
 - `make eco-signoff` rebuilds only the late change on a frozen build, and `make views` writes
   the hand-off views (doc/integration.rst, section Hand-off views).
 - `make digests` lists the digests that each stage wrote to its log, so that two builds can
