@@ -236,6 +236,18 @@ uncertainty, ideal clocks before the tree) and FF (hold). Cells are placed cells
      - 0 markers (70 of 350 windows)
      - 62,876 (frozen)
      - 29,860 core
+   * - :doc:`20_eco_fix`
+     - fe86367 (last repair on the extracted route, patch route ended early)
+     - call 1, on run 19's ECO database: SIGNOFF PASS eudora_sch_eco (28); call 2, the whole
+       ECO flow by make on run 19's frozen layout: every check passes (the verdict failed only
+       on the two pending rows, which no longer had a miss under them)
+     - +7.3 (call 1), +8.0 (call 2)
+     - 0
+     - +5.7 (call 1), +6.2 (call 2)
+     - 0
+     - 0 markers (70 of 350 windows)
+     - 64,825 (call 1), 64,820 (call 2)
+     - 29,860 core
 
 History
 -------
@@ -315,4 +327,5 @@ of that run.
      - fe86367
      - a last repair on the extracted route (two slew buffers, three hold cells, 28 nets
        routed again) on run 19's ECO database: SIGNOFF PASS (28), setup +7.3 ps, hold +5.7 ps,
-       worst slew 311.0 ps.
+       worst slew 311.0 ps; the whole ECO flow by make on run 19's frozen layout passed every
+       check (setup +8.0 ps, hold +6.2 ps).
