@@ -154,5 +154,31 @@ With the patch route ended early, the repair round's own route gave a layout tha
 last repair here; on run 19's route (call 1) the last repair was what passed. Both paths of
 the stage have now run.
 
-runs/signoff.csv holds call 1's ``--record`` rows for ``eudora_sch_eco`` and run 19's for
-``eudora_sch``.
+Call 3: make signoff on call 2's build
+--------------------------------------
+
+Plain ``make signoff`` in call 2's build folder, with the Makefile and signoff/pending of
+886b5cf (both ECO rows out; the ECO layout built while the frozen block is signed off),
+from 09:30 to 10:17 UTC. The frozen picture, GDS and power grid ran again after the fill
+stage's rerun, the ECO's tree and synthesis ran again (the Makefile is part of the tree)
+and gave the same netlist, and no other ECO stage ran. Its work tree had no ``../shared``,
+so ``lock`` was not applicable.
+
+.. code-block:: text
+
+   SIGNOFF PASS eudora_sch: 27 passed; not applicable: lock, frozen, antenna, rebuilt,
+   levels, faults, record
+     setup +10.5 ps at SS, hold +6.3 ps at FF, worst slew 308.6 ps (run 19's figures)
+   SIGNOFF PASS eudora_sch_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels,
+   faults, record
+     setup +8.0 ps at SS, hold +6.2 ps at FF, worst slew 287.1 ps (call 2's figures)
+   own checks, both designs: reset clean, scan flush 16 of 16 chains, the own checks' bad
+     inputs rejected as expected, utilization and Vt share within their bars; clock insertion
+     fails (listed): 459.0 / 315.3 ps (frozen), 572.8 / 367.5 ps (ECO) at SS / FF
+
+The target exits 1, since the own clock check fails on the listed insertion. runs/signoff.csv
+is this call's ``--record``: the frozen rows equal run 19's, the ECO rows are call 2's.
+
+This is one build folder with both designs signed off, but not a clean call: the frozen
+layout is run 19's (its flow restarted at the repair stage), and the ECO came from
+fe86367's scripts.

@@ -25,6 +25,12 @@ on run 19's ECO database (call 1), then ran the whole ECO flow by `make eco-sign
 | `eudora_sch` (frozen) | `SIGNOFF PASS eudora_sch: 28 passed` (run 19, a8b7a03); own clock check fails on insertion (listed) |
 | `eudora_sch_eco` (late change) | `SIGNOFF PASS eudora_sch_eco: 28 passed` (run 20 call 1, fe86367, on run 19's ECO database; `lock` not applicable in that work tree); own clock check fails on insertion (listed) |
 
+Run 20 call 3, plain `make signoff` of 886b5cf in the build folder of call 2 (run 19's frozen
+layout, the ECO made by `make eco-signoff` of fe86367), gave `SIGNOFF PASS eudora_sch: 27
+passed` and `SIGNOFF PASS eudora_sch_eco: 28 passed` (`lock` not applicable there, since that
+work tree had no copy of the specification's lock), with every own check passing but the
+listed clock insertion. That is one build of both designs, but not a clean call.
+
 Runs 11 and 15 built two layouts from one flow because the repair stage's
 `optimize_mirroring` flipped 2 of 24,708 cells differently from run to run on the same input.
 Without it, the stages probed (detailed placement, clock tree, repair, global route) repeated
@@ -32,25 +38,25 @@ their digests exactly (run 19), and the next clean call's digests will show the 
 
 ## Targets and results
 
-The frozen column comes from run 19 (a8b7a03), the ECO column from run 20 call 1 (fe86367),
-on the same frozen layout. Timing is routed and extracted, with 5% OCV, at SS for setup and
-FF for hold.
+Both columns come from run 20 call 3: `make signoff` of 886b5cf on one build, whose frozen
+layout is run 19's and whose ECO `make eco-signoff` of fe86367 built (call 2). Timing is
+routed and extracted, with 5% OCV, at SS for setup and FF for hold.
 
 | target | limit | `eudora_sch` | `eudora_sch_eco` |
 |---|---|---|---|
-| main clock at SS, 30 ps uncertainty | 1.25 ns, WNS >= 0 | +10.5 ps | +7.3 ps |
-| hold, every corner | >= 0 | +6.3 ps | +5.7 ps |
-| slew, capacitance | every limit | worst slew 308.6 ps (limit 320) | worst slew 311.0 ps |
-| clock-pin slew at TT, port skew at SS | 60 ps, 62.5 ps | 52.3 ps, 24.2 ps | 50.8 ps, 39.9 ps |
-| clock insertion (own check) | under 300 ps | 459.0 ps at SS, 315.3 ps at FF (fails, listed) | 573.2 ps at SS, 368.1 ps at FF (fails, listed; the write clock pads) |
+| main clock at SS, 30 ps uncertainty | 1.25 ns, WNS >= 0 | +10.5 ps | +8.0 ps |
+| hold, every corner | >= 0 | +6.3 ps | +6.2 ps |
+| slew, capacitance | every limit | worst slew 308.6 ps (limit 320) | worst slew 287.1 ps |
+| clock-pin slew at TT, port skew at SS | 60 ps, 62.5 ps | 52.3 ps, 24.2 ps | 51.5 ps, 31.2 ps |
+| clock insertion (own check) | under 300 ps | 459.0 ps at SS, 315.3 ps at FF (fails, listed) | 572.8 ps at SS, 367.5 ps at FF (fails, listed; the write clock pads) |
 | sustained rate | <= 4.0 cycles per insert and per dispatch | 4.0 and 4.0 | 4.0 and 4.0 |
 | parked order, latency bounds | as the interface states | bench passes, 12 of 12 runs | bench passes, 12 of 12 runs |
 | static IR drop, power at TT | <= 2% per rail | 1.70%, 94.9 mW | 1.70%, 95.5 mW |
-| routing, DRC, LVS | clean | 0 violations, 489,300 um; 0 markers in 70 of 350 windows; clean | 0 violations, 547,823 um; 0 markers in 70 of 350 windows; clean |
-| placed cells, utilization, SLVT | about 50,000; 52% at start; <= 32% | 62,876, 61.1%, 1.8% | 64,825, 62.0%, 2.4% |
+| routing, DRC, LVS | clean | 0 violations, 489,300 um; 0 markers in 70 of 350 windows; clean | 0 violations, 547,020 um; 0 markers in 70 of 350 windows; clean |
+| placed cells, utilization, SLVT | about 50,000; 52% at start; <= 32% | 62,876, 61.1%, 1.8% | 64,820, 62.0%, 2.5% |
 | scan, reset | 16 chains flushed; no unknown control output | 16 of 16; clean | 16 of 16; clean |
 | coverage (lines, branches), mutants (all, control) | 90%, 90%; 26 of 30, 14 of 20 | 99.8%, 99.4%; 30 of 30, 18 of 20 | 99.8%, 99.4%; 30 of 30, 18 of 20 |
-| gate-level simulation, equiv, frozen cells | every run; equal; only listed changes | 24 of 24; pass; not applicable | 24 of 24; pass; 3,063 cells added, 1,114 removed, 265 resized, 13,572 nets rerouted (pass) |
+| gate-level simulation, equiv, frozen cells | every run; equal; only listed changes | 24 of 24; pass; not applicable | 24 of 24; pass; 3,058 cells added, 1,114 removed, 299 resized, 13,556 nets rerouted (pass) |
 
 The figures marked as estimates in the run records rest on the SRAM macros' typical-only
 views (power, drop, and paths through the macros).
@@ -61,7 +67,8 @@ views (power, drop, and paths through the macros).
   are mended by the last repair on the extracted route, shown on run 19's ECO database (run 20
   call 1). The whole ECO flow by `make eco-signoff` on run 19's frozen layout (run 20 call 2,
   with the shorter patch route) passed every check (setup +8.0 ps, hold +6.2 ps, worst slew
-  287.1 ps); its verdict was FAIL only because signoff/pending still listed the two rows.
+  287.1 ps), and `make signoff` on that build passed both designs (call 3). Only a clean
+  call is missing.
 - Clock insertion: 459.0 ps at SS and 315.3 ps at FF against the plan's 300 ps (run 19,
   listed as `clock_insertion`). The trunk from the west pin across 346 um costs about 240 ps,
   and the builder puts two or three levels below every tap or gate; three tree designs missed
@@ -80,8 +87,8 @@ views (power, drop, and paths through the macros).
 
 Release 1.0 has not been made. It needs one clean call of plain `make signoff` at one commit
 that passes both designs, then `signoff run --release` on each from that build, with the
-call's digests in runs/ and runs/signoff.csv from its `--record`. The late change passed only
-in run 20, too late in that session for a clean call, which takes about five hours here.
+call's digests in runs/ and runs/signoff.csv from its `--record`. The late change first
+passed in run 20, and no clean call (about four to four and a half hours here) has run since.
 Earlier `--release` passes (runs 13, 14 and 15) came from layouts that the flow no longer
 builds.
 
