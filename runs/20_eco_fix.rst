@@ -179,6 +179,18 @@ so ``lock`` was not applicable.
 The target exits 1, since the own clock check fails on the listed insertion. runs/signoff.csv
 is this call's ``--record``: the frozen rows equal run 19's, the ECO rows are call 2's.
 
+``signoff run --release`` on each configuration from that build then (-j 6 each, side by
+side, about 34 minutes):
+
+.. code-block:: text
+
+   SIGNOFF PASS eudora_sch: 28 passed; not applicable: lock, frozen, antenna, rebuilt,
+   levels, faults
+   SIGNOFF PASS eudora_sch_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels,
+   faults
+   mutants on the own bench: survivors 102 and 106 only, in both (argued equivalent in
+   doc/verification.rst)
+
 This is one build folder with both designs signed off, but not a clean call: the frozen
 layout is run 19's (its flow restarted at the repair stage), and the ECO came from
 fe86367's scripts.

@@ -29,7 +29,8 @@ Run 20 call 3, plain `make signoff` of 886b5cf in the build folder of call 2 (ru
 layout, the ECO made by `make eco-signoff` of fe86367), gave `SIGNOFF PASS eudora_sch: 27
 passed` and `SIGNOFF PASS eudora_sch_eco: 28 passed` (`lock` not applicable there, since that
 work tree had no copy of the specification's lock), with every own check passing but the
-listed clock insertion. That is one build of both designs, but not a clean call.
+listed clock insertion; `signoff run --release` then passed both from that build (28 and 29
+passed). That is one build of both designs, but not a clean call.
 
 Runs 11 and 15 built two layouts from one flow because the repair stage's
 `optimize_mirroring` flipped 2 of 24,708 cells differently from run to run on the same input.
