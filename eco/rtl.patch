@@ -417,7 +417,7 @@
  );
  
    localparam logic [31:0] IDENTIFICATION = 32'h5C4E_0001;
-@@ -78,6 +79,7 @@
+@@ -80,6 +81,7 @@
    logic        select_die_index;
    logic        select_die_vt;
    logic        select_die_busy;
@@ -425,7 +425,7 @@
    logic        select_rate;
    logic        select_credit;
    logic [4:0]  select_counter;
-@@ -96,6 +98,8 @@
+@@ -98,6 +100,8 @@
    logic [4:0]  counter_clear;
    logic        window_access;
    logic        window_done;
@@ -434,7 +434,7 @@
    logic [31:0] execute_read;
    logic [31:0] read_data;
  
-@@ -182,6 +186,7 @@
+@@ -200,6 +204,7 @@
        select_die_index <= (address == 6'd10);
        select_die_vt <= (address == 6'd11);
        select_die_busy <= (address == 6'd12);
@@ -442,7 +442,7 @@
        select_rate <= (address[5:4] == 2'd1);
        select_credit <= (address[5:4] == 2'd2);
        for (int i = 0; i < 5; i++) begin
-@@ -306,7 +311,8 @@
+@@ -324,7 +329,8 @@
    end
  
    // WINDOWS
@@ -452,7 +452,7 @@
    assign window_done = (table_request & table_done) | (die_request & die_done);
  
    always_ff @(posedge clk) begin
-@@ -325,7 +331,7 @@
+@@ -343,7 +349,7 @@
        end else if (table_done) begin
          table_request <= 1'b0;
        end
@@ -461,7 +461,7 @@
          die_request <= 1'b1;
        end else if (die_done) begin
          die_request <= 1'b0;
-@@ -334,6 +340,8 @@
+@@ -352,6 +358,8 @@
    end
  
    // READS
@@ -470,7 +470,7 @@
    // The selects are one-hot, so the read is a flat AND-OR rather than a priority chain.
    always_comb begin
      execute_read = '0;
-@@ -361,7 +369,7 @@
+@@ -379,7 +387,7 @@
      end else if ((state == WINDOW) && table_request && table_done) begin
        read_data <= {16'd0, table_read_data};
      end else if ((state == WINDOW) && die_request && die_done) begin
@@ -479,7 +479,7 @@
      end
    end
  
-@@ -372,6 +380,7 @@
+@@ -390,6 +398,7 @@
      if (rst_n) begin
        assert (!(table_request && die_request));
        assert (!(request_accept && (state != IDLE)));

@@ -116,10 +116,10 @@ module sch_ahb (
           end
         end
         WAIT: begin
-          if (acknowledge_event) begin
-            state <= IDLE;
-          end else if (!crossing_ready) begin
+          if (!crossing_ready) begin
             state <= ERROR;
+          end else if (acknowledge_event) begin
+            state <= IDLE;
           end
         end
         default: begin
@@ -146,10 +146,10 @@ module sch_ahb (
           end
         end
         WAIT: begin
-          if (acknowledge_event) begin
-            hreadyout <= 1'b1;
-          end else if (!crossing_ready) begin
+          if (!crossing_ready) begin
             hresp <= 1'b1;
+          end else if (acknowledge_event) begin
+            hreadyout <= 1'b1;
           end
         end
         default: begin
@@ -168,30 +168,37 @@ module sch_ahb (
   end
 
   // CROSSING
-  // Read data is taken straight from the synchronizer output, a cycle ahead of
-  // the response. The event that ends the access is registered under the
-  // crossing reset, so the clearing of both toggles by rst_n never looks like
-  // an acknowledge.
+  // Only request_toggle is cleared by the crossing reset, so that the two
+  // toggles clear together. The acknowledge path is cleared by hresetn alone,
+  // as are its readers, and takes the clearing of acknowledge_toggle by rst_n
+  // for one more toggle. Such an event can come one cycle before
+  // crossing_ready falls, and WAIT reads it a cycle later with crossing_ready
+  // first, so the access ends with ERROR. Read data is taken straight from the
+  // synchronizer output, a cycle ahead of the response.
   sch_sync u_acknowledge_sync (
     .clk   (hclk),
-    .rst_n (crossing_rst_n),
+    .rst_n (fabric_rst_n),
     .d     (acknowledge_toggle),
     .q     (acknowledge_seen)
   );
 
   assign acknowledge_arrived = acknowledge_seen ^ acknowledge_last;
 
-  always_ff @(posedge hclk or negedge crossing_rst_n) begin
-    if (!crossing_rst_n) begin
-      request_toggle <= 1'b0;
+  always_ff @(posedge hclk or negedge fabric_rst_n) begin
+    if (!fabric_rst_n) begin
       acknowledge_last <= 1'b0;
       acknowledge_event <= 1'b0;
     end else begin
-      if (issue) begin
-        request_toggle <= !request_toggle;
-      end
       acknowledge_last <= acknowledge_seen;
       acknowledge_event <= acknowledge_arrived;
+    end
+  end
+
+  always_ff @(posedge hclk or negedge crossing_rst_n) begin
+    if (!crossing_rst_n) begin
+      request_toggle <= 1'b0;
+    end else if (issue) begin
+      request_toggle <= !request_toggle;
     end
   end
 

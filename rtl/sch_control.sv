@@ -63,7 +63,7 @@ module sch_control (
   logic [31:0] response_data;
 
   // RESETS
-  // Both halves of the crossing are cleared by either reset, each released on its own clock.
+  // Both toggles of the crossing are cleared by either reset, each released on its own clock.
   assign either_reset_n = rst_n & hresetn;
 
   sch_reset_sync u_main_reset (

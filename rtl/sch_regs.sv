@@ -54,7 +54,9 @@ module sch_regs (
 
   // CROSSING
   logic        request_seen;
+  logic        request_taken;                   // request toggle of the last request taken
   logic        request_active;                  // taken from the crossing, not yet acknowledged
+  logic        fabric_ready;                    // crossing out of reset, seen on clk
   logic        request_accept;
   logic        running;                         // low in reset and the cycle after
   state_t      state;
@@ -100,31 +102,47 @@ module sch_regs (
   logic [31:0] read_data;
 
   // REQUEST FROM THE FABRIC SIDE
+  // Only acknowledge_toggle is cleared by the crossing reset. The request path
+  // is cleared by rst_n alone and sees hresetn through fabric_ready. The
+  // clearing of request_toggle by hresetn can be taken as a request one cycle
+  // before fabric_ready falls, so the sequencer starts only while fabric_ready
+  // is high.
   sch_sync u_request_sync (
     .clk   (clk),
-    .rst_n (crossing_rst_n),
+    .rst_n (rst_n),
     .d     (request_toggle),
     .q     (request_seen)
   );
 
+  sch_sync u_fabric_ready_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (crossing_rst_n),
+    .q     (fabric_ready)
+  );
+
   // A request is only taken when the main domain is out of reset and the
   // sweep has ended, so a write can never be overwritten by the sweep.
-  assign request_accept = (request_seen != acknowledge_toggle) & !request_active & running & !sweep_busy & (state == IDLE);
+  assign request_accept = (request_seen != request_taken) & !request_active & running & !sweep_busy & (state == IDLE);
   assign finish = ((state == EXECUTE) & !window_access) | ((state == WINDOW) & window_done);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !fabric_ready) begin
+      request_taken <= 1'b0;
+      request_active <= 1'b0;
+    end else if (request_accept) begin
+      request_taken <= request_seen;
+      request_active <= 1'b1;
+    end else if (finish) begin
+      request_active <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or negedge crossing_rst_n) begin
     if (!crossing_rst_n) begin
-      request_active <= 1'b0;
       acknowledge_toggle <= 1'b0;
-    end else begin
-      if (request_accept) begin
-        request_active <= 1'b1;
-      end else if (finish) begin
-        request_active <= 1'b0;
-      end
-      if (finish && request_active) begin
-        acknowledge_toggle <= !acknowledge_toggle;
-      end
+    end else if (finish && request_active) begin
+      acknowledge_toggle <= !acknowledge_toggle;
     end
   end
 
@@ -147,7 +165,7 @@ module sch_regs (
       running <= 1'b1;
       case (state)
         IDLE: begin
-          if (request_active) begin
+          if (request_active && fabric_ready) begin
             state <= EXECUTE;
           end
         end

@@ -80,7 +80,7 @@ reason = "rst_n asserts asynchronously and is released through the reset synchro
 scheme = "reset"
 from = ["hresetn"]
 modes = ["func"]
-reason = "hresetn asserts asynchronously and is released through the reset synchronizers of hclk and of the crossing"
+reason = "hresetn asserts asynchronously and is released through the reset synchronizers of hclk and of the crossing, and reaches the clk side only through its own synchronizer"
 
 [[crossing]]
 scheme = "qualified"
