@@ -54,8 +54,9 @@ README.
      - A reset of one domain alone repeated a held AHB write or completed the next access
        with stale data.
      - high
-     - Every crossing flop is reset by both resets, an access during either reset gets ERROR,
-       and the minimum reset length covers the other clock's synchronizer (refined by SR-4).
+     - Both toggles of the crossing are reset by both resets, an access during either reset
+       gets ERROR, and the minimum reset length covers the other clock's synchronizer
+       (refined by SR-4).
      - bench ``test=reset``
    * - DR-07
      - AHB writes during the post-reset sweep were lost or overwritten with OKAY.
@@ -118,9 +119,9 @@ README.
      - ``rst_n`` alone lost a waiting AHB access, and its release, synchronized to ``clk``,
        also released ``hclk`` flops.
      - high
-     - Each side of the crossing is reset from both resets, released by a synchronizer on its
-       own clock. The response state stays on ``hresetn``, and a waiting access ends with
-       ERROR.
+     - Each toggle of the crossing is reset from both resets, released by a synchronizer on
+       its own clock. The response state stays on ``hresetn`` and sees ``rst_n`` only through
+       synchronizers, and a waiting access ends with ERROR.
      - bench ``test=reset``
    * - SR-5
      - A parked command could be overtaken by a newer pop of its channel that met the

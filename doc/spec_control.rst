@@ -24,14 +24,14 @@ signal between them is held stable while a toggle is in flight.
      - slave state machine, response flops, held transfer, fabric half of the crossing
    * - ``sch_regs``
      - ``clk``
-     - 531
+     - 534
      - main half of the crossing, sequencer, registers, counters, window requests
    * - four ``sch_reset_sync``
      - both
      - 8
      - main, main crossing, fabric and fabric crossing resets
 
-Yosys counts 634 flops and about 2,500 generic cells for the unit.
+Yosys counts 637 flops and about 2,500 generic cells for the unit.
 
 AHB-Lite slave
 --------------
@@ -60,8 +60,8 @@ that takes the address phase.
        flips. Otherwise the state is kept. ``hwdata`` is stored on every edge in this state.
    * - ``WAIT``
      - wait
-     - ``IDLE`` with ready and the read data on the acknowledge. ``ERROR`` when the crossing
-       was cleared under the access.
+     - ``ERROR`` when ``crossing_ready`` is low, even on an acknowledge. Otherwise ``IDLE``
+       with ready and the read data on the acknowledge.
    * - ``ERROR``
      - wait, ERROR
      - ``IDLE``, with ready and ERROR for the second cycle of the response.
@@ -97,10 +97,11 @@ One plain register access runs as below. ``H0`` is the edge that takes the addre
      - legality checked, ``hwdata`` stored, ``request_toggle`` flips, state ``WAIT``
    * - ``C1``, ``C2``
      - ``u_regs.u_request_sync`` passes the toggle, which then differs from
-       ``acknowledge_toggle``
+       ``request_taken``
    * - ``C3``
-     - the transfer is copied into ``clk`` flops and ``request_active`` is set, provided the
-       sequencer is idle and out of reset and the sweep has ended
+     - the transfer is copied into ``clk`` flops, ``request_active`` is set and
+       ``request_taken`` takes the toggle, provided the sequencer is idle and out of reset
+       and the sweep has ended
    * - ``C4``
      - address decoded into one-hot selects, rate and credit of the addressed channel
        preselected, state ``EXECUTE``
@@ -184,8 +185,8 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-flop reset synchronizer on
-the clock of the flops that it clears. The crossing is cleared from both halves by either
-reset, and each half is released on its own clock.
+the clock of the flops that it clears. The two toggles of the crossing are cleared by either
+reset, each released on its own clock, so they clear together for a pulse of any length.
 
 .. list-table::
    :header-rows: 1
@@ -198,40 +199,47 @@ reset, and each half is released on its own clock.
    * - ``u_main_reset``
      - ``rst_n``
      - ``clk``
-     - ``main_rst_n``: the datapath, the registers, counters and sequencer
+     - ``main_rst_n``: the datapath, the registers, counters and sequencer, the request
+       synchronizer, ``u_regs.u_fabric_ready_sync``, ``request_taken``, ``request_active``
    * - ``u_main_crossing_reset``
      - ``rst_n & hresetn``
      - ``clk``
-     - request synchronizer, ``request_active``, ``acknowledge_toggle``
+     - ``acknowledge_toggle``
    * - ``u_fabric_reset``
      - ``hresetn``
      - ``hclk``
-     - the slave state machine and its response flops
+     - the slave state machine, its response flops, the acknowledge synchronizer and the
+       acknowledge event
    * - ``u_fabric_crossing_reset``
      - ``rst_n & hresetn``
      - ``hclk``
-     - acknowledge synchronizer, ``request_toggle``, acknowledge event
+     - ``request_toggle``
 
 The slave sees the main domain through two synchronizers of its own, both cleared by the
 fabric reset alone. ``u_ahb.u_main_down_sync`` samples the level of ``rst_n`` and gives
 ``main_down``. ``u_ahb.u_crossing_ready_sync`` samples the fabric crossing reset and gives
 ``crossing_ready``. Because both read as "main up, crossing not ready" after ``hresetn``
-alone, an access then waits instead of failing.
+alone, an access then waits instead of failing. In the same way the sequencer sees the
+fabric side through ``u_regs.u_fabric_ready_sync``, which samples the ``clk`` crossing reset,
+is cleared by ``rst_n`` alone and gives ``fabric_ready``.
 
-Asynchronous resets are used only on the synchronizers, the crossing flops, ``hreadyout``,
-``hresp``, ``hrdata`` and the four request and write pulses towards the datapath
-(``table_request``, ``die_request``, ``now_write``, ``credit_write``). Other control flops
-have a synchronous reset, and data flops that are written before they are read have none.
+Asynchronous resets are used only on the synchronizers, the two toggles, the acknowledge
+flops of the slave, ``hreadyout``, ``hresp``, ``hrdata`` and the four request and write
+pulses towards the datapath (``table_request``, ``die_request``, ``now_write``,
+``credit_write``). Other control flops have a synchronous reset, and data flops that are
+written before they are read have none.
 
 ``rst_n`` low
-   The main domain and both halves of the crossing clear at once, so a request or an
-   acknowledge in flight disappears on both sides and neither half can see a toggle after
-   the release. An access in ``WAIT`` ends with ERROR when ``crossing_ready`` falls, two
-   ``hclk`` edges later, and an access in ``DECODE`` ends with ERROR when ``main_down`` rises.
-   An access whose acknowledge was lost may already have made its write, but the same reset
-   returns every register, counter, credit, ``now`` and table entry to its reset or swept
-   value, so the write leaves no trace. An acknowledge that had already reached
-   ``acknowledge_event`` completes with OKAY, and its effect came before the reset.
+   The main domain and both toggles clear at once, so a request in flight disappears, and
+   neither half sees a toggle after the release. The slave learns of the reset two or three
+   ``hclk`` edges later. An access in ``DECODE`` then ends with ERROR when ``main_down``
+   rises, and one in ``WAIT`` ends with ERROR when ``crossing_ready`` falls. An acknowledge
+   that the ``clk`` side sent before the reset can still end the access with OKAY until
+   ``crossing_ready`` falls, and its effect came before the reset. The clearing of
+   ``acknowledge_toggle`` reaches the slave as one more acknowledge, which never ends an
+   access (see Reset-domain hazards). An access whose acknowledge was lost may already have
+   made its write, but the same reset returns every register, counter, credit, ``now`` and
+   table entry to its reset or swept value, so the write leaves no trace.
 
 ``rst_n`` rises
    ``main_down`` falls two ``hclk`` edges after the rise and ``crossing_ready`` rises two
@@ -241,13 +249,14 @@ have a synchronous reset, and data flops that are written before they are read h
    the sweep on the main side and completes.
 
 ``hresetn`` low
-   The slave returns to ``IDLE`` with ``hreadyout`` high and OKAY, and both halves of the
-   crossing clear. The sequencer and the registers are not reset. A request still in the
-   request synchronizer disappears and has no effect. A transfer that the sequencer has
-   already taken runs to its end, with any window request held until its done, and takes
-   effect once. Since ``request_active`` was cleared, its end does not flip the acknowledge,
-   and it cannot answer an access made after the release. The next access waits until the
-   sequencer has finished the old one.
+   The slave returns to ``IDLE`` with ``hreadyout`` high and OKAY, and both toggles clear.
+   The sequencer and the registers are not reset. ``fabric_ready`` falls two or three
+   ``clk`` edges later and clears ``request_active`` and ``request_taken``, so a request
+   that the sequencer has not yet started has no effect. A transfer that it has started runs
+   to its end, with any window request held until its done, and takes effect once. Since
+   ``request_active`` was cleared, its end does not flip the acknowledge, and it cannot
+   answer an access made after the release. The next access waits until the sequencer has
+   finished the old one.
 
 ``hresetn`` rises
    ``u_fabric_reset`` releases the slave on the second ``hclk`` edge after the rise, and the
@@ -264,8 +273,10 @@ Minimum reset length
 Every synchronizer that a reset must clear is cleared asynchronously, and each synchronized
 reset stays low for two edges of its clock after the input rises. The flops with a
 synchronous reset behind ``main_rst_n`` or the fabric reset therefore see at least two
-active edges for a pulse of any length. The one place where a reset is sampled as data is
-``u_main_down_sync``. It must see ``rst_n`` low on two rising ``hclk`` edges, so that one
+active edges for a pulse of any length. ``crossing_ready`` and ``fabric_ready`` sample a
+synchronized reset, which is released on their own clock, so each of them is low for at
+least one cycle after a pulse of any length. The one place where a reset pin is sampled as
+data is ``u_main_down_sync``. It must see ``rst_n`` low on two rising ``hclk`` edges, so that one
 clean sample remains if the first goes metastable, which takes 2 x 2.5 ns plus setup and
 hold, about 5.1 ns. ``hresetn`` is sampled by nothing as data, and needs only the flops'
 minimum reset pulse width. The block's minimum of 20 ns (8 ``hclk`` and 16 ``clk``
@@ -316,6 +327,9 @@ Instance paths are given below ``sch_control``.
    * - ``u_ahb.u_crossing_ready_sync``
      - ``hclk``
      - ``hclk`` crossing reset, asserted asynchronously
+   * - ``u_regs.u_fabric_ready_sync``
+     - ``clk``
+     - ``clk`` crossing reset, asserted asynchronously
 
 .. list-table::
    :header-rows: 1
@@ -334,8 +348,25 @@ Instance paths are given below ``sch_control``.
 Reset-domain hazards
 ~~~~~~~~~~~~~~~~~~~~
 
-When ``rst_n`` clears the toggles, the XOR of two flops that fall together can glitch. The
-flops that end an access therefore look only at flops inside the crossing reset: the
-sequencer starts on ``request_active`` and the slave completes on ``acknowledge_event``,
-both of which are held at 0 while the reset is active. A glitch can at worst load a data
-flop (``hrdata`` or the ``clk`` copy of the transfer) that nothing uses afterwards.
+A flop that is cleared by an asynchronous reset changes at the asserting edge of that
+reset, between clock edges. Every flop that reads it must share the reset, or two readers
+with different cone delays can take different values on the next edge. In the control unit
+the only flops under the crossing resets are the two toggles, and each is read only by its
+own logic and by the synchronizer of the other side. The slave and the sequencer read the
+other half through ``u_acknowledge_sync`` and ``u_request_sync`` and the state of its reset
+through ``crossing_ready`` and ``fabric_ready``, all cleared by their own domain's reset,
+so they see every change on a clock edge.
+
+Clearing a toggle can look like a flip to the other side, and its synchronizer can pass it
+one cycle before the reset view falls, since either can resolve a cycle late. The design
+covers both directions.
+
+- ``rst_n`` alone: the false acknowledge sets ``acknowledge_event`` at most one cycle before
+  ``crossing_ready`` falls. ``WAIT`` reads the event a cycle after it is set and gives
+  ``crossing_ready`` priority, so the access ends with the two-cycle ERROR.
+- ``hresetn`` alone: the false request can be taken into ``request_active`` at most one cycle
+  before ``fabric_ready`` falls. The sequencer leaves ``IDLE`` only while ``fabric_ready`` is
+  high, and the low ``fabric_ready`` then clears ``request_active``.
+
+A data flop that has no reset and is written before it is read (``hrdata``, the ``clk`` copy
+of the transfer) can load a wrong value in such a cycle, and nothing uses it afterwards.

@@ -345,7 +345,7 @@
         registered lateness and pushed into the miss queue.
 --- a/doc/spec_control.rst
 +++ b/doc/spec_control.rst
-@@ -115,9 +115,9 @@
+@@ -116,9 +116,9 @@
       - ``hreadyout`` high and state ``IDLE``, so the data phase ends on the next edge
  
  A register access therefore has a data phase of 7 or 8 ``hclk`` cycles, depending on the
@@ -358,7 +358,7 @@
  1.25 ns to the data phase.
  
  The sequencer takes a request only while ``sweep_busy`` is low. An access that arrives
-@@ -159,8 +159,8 @@
+@@ -160,8 +160,8 @@
     * - ``LAT_DATA``
       - latency table, through the window
       - ``table_request`` with ``table_write`` and bits 15:0
