@@ -31,10 +31,11 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/scan.mk
 
-# The four-state reset simulation on the RTL, and each own check on its bad input
+# The four-state reset and AHB reset-edge simulations on the RTL, and each own check on its bad input
 own-checks-ci:
 	@mkdir -p $(CHECKS_BUILD)
 	$(CHECK_PYTHON) scripts/check_reset_x.py --work $(CHECKS_BUILD)/reset_x
+	$(CHECK_PYTHON) scripts/check_ahb_reset_edge.py --work $(CHECKS_BUILD)/ahb_reset_edge
 	$(MAKE) --no-print-directory own-checks-cases scan-flush-case tools-case
 
 # SIGN-OFF
@@ -115,13 +116,15 @@ eco-design:
 	$(MAKE) --no-print-directory -f eco/eco.mk eco-tree
 	$(PYTHON) eco/design_json.py build/eco/tree $(ECO_DESIGN)
 
-# The function checks need no layout. The configuration includes the list of frozen cells
-# that the ECO layout removed, so an empty list stands in when no ECO layout has been built.
+# The function checks and the AHB reset-edge check need no layout. The configuration includes
+# the list of frozen cells that the ECO layout removed, so an empty list stands in when no ECO
+# layout has been built.
 eco-function: eco-design
 	cd build/eco/tree && $(PYTHON) -m pytest -q tests
 	@test -f $(ECO_FLOW)/frozen_except.toml || { mkdir -p $(ECO_FLOW); \
 	  printf '# No ECO layout in this build (make eco-function)\n[frozen]\nexcept = []\n' > $(ECO_FLOW)/frozen_except.toml; }
 	signoff run signoff/eudora_sch_eco.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/eco_function
+	cd build/eco/tree && $(CHECK_PYTHON) scripts/check_ahb_reset_edge.py --work $(abspath $(ECO_CHECKS))/ahb_reset_edge
 
 # The ECO layout from the frozen final database, then its sign-off and own checks.
 eco-layout: eco-design $(FLOW_BUILD)/6_final.odb
@@ -137,6 +140,7 @@ eco-signoff-checks:
 	signoff run signoff/eudora_sch_eco.toml -j $(THREADS) --record --out $(ECO_SIGNOFF_OUT) > build/signoff_eco.log 2>&1 || status=1; \
 	tail -1 build/signoff_eco.log; \
 	(cd build/eco/tree && $(CHECK_PYTHON) scripts/check_reset_x.py --work $(abspath $(ECO_CHECKS))/reset_x) || status=1; \
+	(cd build/eco/tree && $(CHECK_PYTHON) scripts/check_ahb_reset_edge.py --work $(abspath $(ECO_CHECKS))/ahb_reset_edge) || status=1; \
 	$(MAKE) --no-print-directory own-checks-layout FLOW_BUILD=$(ECO_FLOW) CHECKS_BUILD=$(ECO_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory scan-flush SCAN_NETLIST=$(ECO_FLOW)/6_final.v SCAN_REPORT=$(ECO_FLOW)/eco_scan_chains.rpt \
 	  SCAN_BUILD=$(ECO_FLOW)/scan_flush || status=1; \

@@ -202,6 +202,11 @@ Own checks
      - a control output is X or Z after both resets, through 600 idle cycles and a read of
        every register (Icarus, four states, flops not initialized)
      - ``tests/cases/reset_x``: a unit with one register left out of its reset
+   * - ``scripts/check_ahb_reset_edge.py``
+     - an AHB access gets a response that AHB-Lite or the interface (Reset) does not allow when
+       ``rst_n`` alone falls near the end of a read's wait (below)
+     - ``tests/cases/ahb_reset_edge``: the slave with its acknowledge event cleared by the
+       crossing reset, under readers that do not share that reset
    * - ``scripts/scan_flush.py``
      - a chain of the final netlist shifts at another length or polarity than its trace and
        the flow's report, or shows X after it has filled
@@ -219,7 +224,49 @@ Own checks
 
 The port-register spread is printed by the clock check but judged by sign-off's clocks
 check, which holds the final layout to it at every corner. The latency bounds are asserted by
-the bench. ``make own-checks-ci`` runs the reset check and every bad input in CI, and
-``make signoff`` runs all of them on the final database. The patches in
+the bench. ``make own-checks-ci`` runs the reset checks and every bad input in CI, and
+``make signoff`` runs all of them on the final database. The AHB reset-edge check also runs on
+the late change's tree, in ``make eco-function`` and ``make eco-signoff``. The patches in
 ``tests/cases/completion_ready_stuck``, ``credit_no_saturation``, ``scan_mode_ignored`` and
 ``window_with_dispatch`` each made the bench fail when applied to a copy of the RTL.
+
+AHB reset edge
+--------------
+
+A zero-delay simulation cannot show a reset that clears a flop just before a clock edge while
+two registers read it through cones of different delay. The check therefore synthesizes
+``sch_control`` with Yosys into generic gates and plain flops, with enables and synchronous
+resets turned into logic in front of the D pin, and simulates that netlist in Icarus at 1 ps
+resolution. Inputs from the rest of the block are tied low, so no sweep runs. The flops are
+placed in two groups:
+
+* the response group, every flop that drives a bit of ``hreadyout``, ``hresp`` or ``hrdata``,
+  directly or through buffers and inverters
+* every other flop on ``hclk``
+
+The check fails if a response port has no flop behind it or no other flop is on ``hclk``.
+Each D pin of a group is fed through a transport delay, and the same sweep runs with no
+delay, with the response group 50 ps late and with the other group 50 ps late. Each of its
+147 scenarios starts from a power-on reset of both domains:
+
+* The master reads ``ID`` and has already placed a write of 0x0321 to ``TICK_DIV`` behind it,
+  and a read of ``TICK_DIV`` behind that.
+* A first scenario without a main reset finds Hd, the ``hclk`` edge after which ``hreadyout``
+  ends the first read's wait.
+* ``rst_n`` alone falls from 120 ps before to 20 ps after each edge from Hd - 2 to Hd + 2, in
+  5 ps steps, and once half a cycle before Hd. It rises 30 ns later.
+* Reads of ``TICK_DIV`` and ``ID`` follow 30 cycles after Hd.
+
+Every access is judged by these rules:
+
+* An ERROR is two cycles of ``hresp`` high with ``hreadyout`` low in the first. With no
+  transfer in its data phase the slave answers OKAY at once.
+* An access whose address phase comes 4 ``hclk`` cycles or more after the fall, while
+  ``rst_n`` is still low, ends with ERROR.
+* An access started 4 cycles or more after a rise, with ``rst_n`` high to its end, ends OKAY.
+* A read of ``ID`` that ends OKAY returns 0x5C4E_0001, and a read of ``TICK_DIV`` a value
+  that the ``tick_div`` output held during the access.
+* A write that ends OKAY has set ``tick_div`` to 0x0321 exactly once by its end, and one that
+  ends with ERROR never did.
+
+The check takes about 5 s.

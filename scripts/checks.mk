@@ -9,11 +9,12 @@ OPENROAD_NOISE = -e '^\[INFO' -e '^swig/python detected a memory leak'
 .PHONY: own-checks own-checks-layout own-checks-cases
 
 # OWN CHECKS
-# All three run, and the target fails if any of them does.
+# All of them run, and the target fails if any of them does.
 own-checks:
 	@mkdir -p $(CHECKS_BUILD)
 	@status=0; \
 	$(CHECK_PYTHON) scripts/check_reset_x.py --work $(CHECKS_BUILD)/reset_x || status=1; \
+	$(CHECK_PYTHON) scripts/check_ahb_reset_edge.py --work $(CHECKS_BUILD)/ahb_reset_edge || status=1; \
 	$(MAKE) --no-print-directory own-checks-layout || status=1; \
 	exit $$status
 
@@ -39,12 +40,14 @@ define expect_failure
 endef
 
 CASE_RESET_X = $(CHECK_PYTHON) scripts/check_reset_x.py --work $(CHECKS_BUILD)/reset_x_case --replace tests/cases/reset_x/sch_completion.sv
+CASE_AHB_RESET_EDGE = $(CHECK_PYTHON) scripts/check_ahb_reset_edge.py --work $(CHECKS_BUILD)/ahb_reset_edge_case --replace tests/cases/ahb_reset_edge/sch_ahb.sv
 CASE_LAYOUT = $(CHECK_ODB_PYTHON) scripts/check_layout_figures.py tests/cases
 CASE_CLOCK = $(CHECK_PYTHON) scripts/check_clock_spread.py tests/cases
 
 own-checks-cases:
 	@mkdir -p $(CHECKS_BUILD)
 	$(call expect_failure,reset_x,$(CASE_RESET_X),"FAIL cpl_ready is x")
+	$(call expect_failure,ahb_reset_edge,$(CASE_AHB_RESET_EDGE),"ERROR without its first cycle (hreadyout low)" "TICK_DIV took 0x0321 0 times")
 	$(call expect_failure,slvt_heavy,$(CASE_LAYOUT)/slvt_heavy/eudora_sch.def,"FAIL SLVT share 75.0% of 8 cells is over 32.0%")
 	$(call expect_failure,utilization_over,$(CASE_LAYOUT)/utilization_over/eudora_sch.def,"FAIL utilization 77.5% is over 70.0%")
 	$(call expect_failure,clock_insertion_over,$(CASE_CLOCK)/clock_insertion_over/4_1_cts_clock.rpt,"FAIL insertion delay of clk at ss is 318.4 ps")

@@ -118,7 +118,8 @@ The project needs the `signoff` command (sign-off 1.6d), OpenROAD, Yosys with `r
 Verilator, Icarus Verilog, KLayout with its Python module, Python 3 with pytest and python-sat,
 and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`. Only `signoff` gives a sign-off
 verdict, and only SIGNOFF PASS counts. The own checks (doc/verification.rst) cover what it
-does not measure: scan flush, four-state reset, utilization and Vt share, clock insertion.
+does not measure: scan flush, four-state reset, AHB responses at a main reset near an `hclk`
+edge, utilization and Vt share, clock insertion.
 
 ## Layout of the repository
 
