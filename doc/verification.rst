@@ -255,7 +255,7 @@ delay, with the response group 50 ps late and with the other group 50 ps late. E
   ends the first read's wait.
 * ``rst_n`` alone falls from 120 ps before to 20 ps after each edge from Hd - 2 to Hd + 2, in
   5 ps steps, and once half a cycle before Hd. It rises 30 ns later.
-* Reads of ``TICK_DIV`` and ``ID`` follow 30 cycles after Hd.
+* Reads of ``TICK_DIV`` and ``ID`` follow 20 ``hclk`` cycles after ``rst_n`` rises.
 
 Every access is judged by these rules:
 

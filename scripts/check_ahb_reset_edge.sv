@@ -6,6 +6,7 @@ module check_ahb_reset_edge_tb;
   localparam int          CLK_HALF_PS = 625;
   localparam int          RESET_PS = 30000;       // over the 20 ns minimum
   localparam int          SETTLE_CYCLES = 4;      // hclk cycles for a reset edge to reach the fabric side
+  localparam int          RECOVERY_CYCLES = 20;   // from the rise of rst_n to the reads that follow
   localparam int          WATCHDOG_CYCLES = 400;
   localparam logic [31:0] IDENTIFICATION = 32'h5C4E_0001;
   localparam logic [15:0] WRITTEN = 16'h0321;
@@ -289,7 +290,7 @@ module check_ahb_reset_edge_tb;
           rst_n = 1'b1;
         end
       join_none
-    run_bus(base + (hd_edge + 30) * HCLK_PS + (with_fall ? RESET_PS : 0));
+    run_bus(base + (with_fall ? fall_delay + RESET_PS : hd_edge * HCLK_PS) + RECOVERY_CYCLES * HCLK_PS);
     wait (rst_n === 1'b1);
     if (with_fall && !(fell && fall_time == base + fall_delay))
       fault("rst_n did not fall at the planned time");
