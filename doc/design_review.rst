@@ -24,8 +24,8 @@ README.
      - A die idle for more than 2^31 ticks reads as busy far in the future, and every later
        command to it gets a false miss warning.
      - high
-     - A background scrub visits one die every ``SCRUB_INTERVAL`` cycles and rewrites stale
-       times to ``now`` (rule changed by SR-6).
+     - A background scrub visits the dies in turn and rewrites stale times to ``now`` (rule
+       changed by SR-6).
      - bench ``test=die_state``
    * - DR-02
      - A parked command kept a prediction made before its credit wait and left late with no

@@ -183,8 +183,9 @@ from tick boundaries or accepts either neighbouring value.
 Operations on one die take effect one at a time, each on the result of the ones before it,
 so none is lost. Their order is free where they reach the block within a few cycles of each
 other (an intake, a dispatch and a completion of one die, and the scrub). The scrub visits one
-die every ``SCRUB_INTERVAL`` cycles, dies 0 to 127 in turn, so a time never falls more than
-about 2^30 ticks behind ``now`` and a recent time is left for the completion to correct.
+die every ``SCRUB_INTERVAL`` + 1 cycles, later when a visit waits, dies 0 to 127 in turn, so a
+time never falls more than about 2^30 ticks behind ``now`` and a recent time is left for the
+completion to correct.
 
 The miss warning. At dispatch the lateness is ``p - deadline`` as a signed 32-bit number,
 against the full deadline of the descriptor. When it is greater than ``MISS_THRESHOLD``, a
@@ -222,7 +223,8 @@ Credits. Each channel has an 8-bit credit count, ``CREDIT[c]``, 8 after reset. A
 ``credit_return`` is registered at the port and adds one credit in the next cycle (the count
 saturates at 255). A dispatch takes one. A write to ``CREDIT[c]`` sets the count, and a return
 or take that would count in the same cycle is then dropped. Firmware writes it only while the
-channel is idle.
+channel is idle: no command of the channel is held in the block (heap, parked list, pipeline or
+output queue), and no ``credit_return`` pulse of the channel comes until the write completes.
 
 Capacity. The store holds 1,024 commands and the heap 1,023 keys. ``cmd_ready`` is low while
 either would overflow, counting the commands that are accepted and not yet in the heap, so an
@@ -284,12 +286,13 @@ in the ``clk`` domain.
      - ``SCRUB_INTERVAL``
      - RW
      - 4096
-     - [15:0] cycles between scrub visits; values below 8 act as 8
+     - [15:0] a scrub visit every ``SCRUB_INTERVAL`` + 1 cycles; values below 8 act as 8
    * - 0x018
      - ``DEFAULT_LATENCY``
      - RW
      - 100
-     - [15:0] table entry written by the sweep, sampled once when the sweep starts
+     - [15:0] table entry written by the sweep. ``rst_n`` returns it to 100 before the sweep
+       samples it, so the sweep always writes 100.
    * - 0x020
      - ``LAT_INDEX``
      - RW
@@ -361,6 +364,8 @@ in the ``clk`` domain.
      - 0
      - [9:0] keys in the heap now
 
+Bits outside a register's field read 0.
+
 The counters are 32 bits and wrap. A write of any value clears a counter (WC), and an event
 in the same cycle is counted after the clear. A ``LAT_DATA`` write is used by every
 prediction that starts after the write completes; a prediction already in flight may use
@@ -388,8 +393,9 @@ that every synchronizer of the other clock sees it. ``scan_mode`` high holds bot
        sees the main domain in reset, ends with ERROR and has no effect.
    * - ``rst_n`` rises
      - The sweep runs for 256 cycles. ``cmd_ready`` and ``cpl_ready``
-       rise when it ends. An AHB access started within 4 ``hclk`` cycles after the rise may
-       get ERROR, with no effect. A later one waits until the sweep ends and then completes.
+       rise when it ends. An AHB access started within 4 ``hclk`` cycles after the rise (5
+       when a synchronizer resolves late) may get ERROR, with no effect. A later one waits
+       until the sweep ends and then completes.
    * - ``hresetn`` low
      - The AHB slave and both sides of the crossing clear; ``hreadyout`` is high and
        ``hresp`` OKAY. The main domain keeps running and keeps its registers. A write that

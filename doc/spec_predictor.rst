@@ -247,9 +247,10 @@ Scrub
 -----
 
 A timer counts ``SCRUB_INTERVAL`` cycles (values below 8 act as 8) and then raises a scrub
-request for the next die, 0 to 127 in turn. The timer stops while the request waits, so no
-visit is skipped, and a visit can come late by the few cycles of its wait. The scrub reads copy
-A and goes through the update pipeline like any other operation.
+request for the next die, 0 to 127 in turn. The timer stops while the request waits and also in
+the cycle in which the visit is admitted, so no visit is skipped, and a visit can come late by
+the few cycles of its wait. The scrub reads copy A and goes through the update pipeline like
+any other operation.
 
 Completion unit
 ---------------

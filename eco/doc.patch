@@ -316,7 +316,7 @@
  
  Scrub
  -----
-@@ -271,9 +476,9 @@
+@@ -272,9 +477,9 @@
  Reset and clocks
  ----------------
  
@@ -345,6 +345,15 @@
         registered lateness and pushed into the miss queue.
 --- a/doc/spec_control.rst
 +++ b/doc/spec_control.rst
+@@ -69,7 +69,7 @@
+ The legality check runs in ``DECODE`` on the stored address, so the AHB inputs only reach
+ the enables of flops and the input budget of half a cycle is kept. An access is legal when
+ ``hsize`` is 2, ``haddr[1:0]`` is 0, ``haddr[11:8]`` is 0 and the word address
+-``haddr[7:2]`` is 0 to 6, 8 to 12 or 16 to 54. Any other access ends with the two-cycle
++``haddr[7:2]`` is 0 to 6, 8 to 13 or 16 to 54. Any other access ends with the two-cycle
+ ERROR from the fabric side alone and never crosses.
+ 
+ Crossing
 @@ -115,9 +115,9 @@
       - ``hreadyout`` high and state ``IDLE``, so the data phase ends on the next edge
  
@@ -414,9 +423,9 @@
  
  Each operation uses the value of ``now`` in one cycle of its pipeline. For a dispatch that is
  a cycle between its pop and the first rise of ``disp_valid`` for the command, one of the six
-@@ -186,10 +196,50 @@
- die every ``SCRUB_INTERVAL`` cycles, dies 0 to 127 in turn, so a time never falls more than
- about 2^30 ticks behind ``now`` and a recent time is left for the completion to correct.
+@@ -187,10 +197,50 @@
+ time never falls more than about 2^30 ticks behind ``now`` and a recent time is left for the
+ completion to correct.
  
 +Program suspend. Each die has a program flag, which is set while a program that started at
 +its dispatch is in flight. The dispatch of a program (class 4 or 5) sets it when the die's
@@ -466,7 +475,7 @@
  
  Order
  -----
-@@ -234,7 +284,7 @@
+@@ -236,7 +286,7 @@
  cycles, indefinitely. Without contention a command is eligible (poppable) at most 5 cycles
  after the cycle of its accept, and ``disp_valid`` rises at most 6 cycles after its pop, so at
  most 12 cycles after the accept at the ports (one cycle allows for the even-cycle start of
@@ -475,7 +484,7 @@
  
  Registers
  ---------
-@@ -315,6 +365,11 @@
+@@ -318,6 +368,11 @@
       - RO
       - n/a
       - busy-until of die ``DIE_INDEX``
@@ -483,11 +492,11 @@
 +     - ``DIE_FLAG``
 +     - RO
 +     - 0
-+     - bit 0 is the program flag of die ``DIE_INDEX``, and bits 31:1 read 0
++     - bit 0 is the program flag of die ``DIE_INDEX``
     * - 0x040 + 4c
       - ``RATE[c]``
       - RW
-@@ -364,8 +419,9 @@
+@@ -369,8 +424,9 @@
  The counters are 32 bits and wrap. A write of any value clears a counter (WC), and an event
  in the same cycle is counted after the clear. A ``LAT_DATA`` write is used by every
  prediction that starts after the write completes; a prediction already in flight may use
@@ -499,7 +508,7 @@
  
  Reset
  -----
-@@ -382,18 +438,18 @@
+@@ -387,10 +443,10 @@
       - outcome
     * - ``rst_n`` low
       - The main domain clears: heap, store, parked lists, pipelines, queues, counters,
@@ -513,8 +522,9 @@
 +       fabric side sees the main domain in reset, ends with ERROR and has no effect.
     * - ``rst_n`` rises
       - The sweep runs for 256 cycles. ``cmd_ready`` and ``cpl_ready``
-        rise when it ends. An AHB access started within 4 ``hclk`` cycles after the rise may
-        get ERROR, with no effect. A later one waits until the sweep ends and then completes.
+        rise when it ends. An AHB access started within 4 ``hclk`` cycles after the rise (5
+@@ -398,8 +454,8 @@
+        until the sweep ends and then completes.
     * - ``hresetn`` low
       - The AHB slave and both sides of the crossing clear; ``hreadyout`` is high and
 -       ``hresp`` OKAY. The main domain keeps running and keeps its registers. A write that
