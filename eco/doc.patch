@@ -1,3 +1,159 @@
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -117,7 +117,10 @@
+ bits 127:96.
+ 
+ Completion (``cpl_data``): bits 21:0 are the actual service time in ticks, bits 24:22 the
+-latency class, bits 31:25 the die.
++latency class, bits 31:25 the die. The dispatch prediction already counts the suspend and the
++resume of a suspended program (see Program suspend below). The actual time of a read that
++suspended a program is therefore the read's own time, as for any read, and that of a program
++leaves out the time it spent suspended.
+ 
+ Miss warning (``miss_data``): bits 15:0 are the predicted lateness in ticks, saturated at
+ 65,535, and bits 31:16 the tag.
+@@ -143,7 +146,10 @@
+      - 6
+      - 7
+ 
+-Classes 2 and 3 are spare. A descriptor with the reserved operation is predicted with them.
++Class 2 holds the die's program-suspend latency and class 3 its resume latency, the same
++for SLC and TLC reads. The reserved operation still selects classes 2 and 3 and is predicted
++from them like any other class, so its prediction has no meaning now, and firmware must not
++use it.
+ 
+ Predictions
+ -----------
+@@ -164,13 +170,17 @@
+    * - dispatch
+      - ``p = max(now, bu) + lat + transfer``, then ``bu = p`` and ``vt = max(vt, p)``;
+        ``p`` goes out in ``disp_data[127:96]``
++   * - dispatch of a suspended read
++     - ``D = lat[die][2] + lat + lat[die][3] + transfer``, ``p = now + D``, then
++       ``bu = max(now, bu) + D`` and ``vt = max(vt, bu)``; ``p`` goes out in
++       ``disp_data[127:96]``
+    * - completion
+      - ``c = actual - lat[die][class]`` (signed), then ``bu = max(now, bu + c)`` and
+        ``vt = max(now, vt + c)``
+    * - scrub
+      - each time ``t`` of the die for which bits 31 and 30 of ``now - t`` differ is set to ``now``
+    * - sweep
+-     - ``vt = bu = now`` and every entry ``= DEFAULT_LATENCY``
++     - ``vt = bu = now`` and every entry ``= DEFAULT_LATENCY``, suspend and resume included
+ 
+ Each operation uses the value of ``now`` in one cycle of its pipeline. For a dispatch that is
+ a cycle between its pop and the first rise of ``disp_valid`` for the command, one of the six
+@@ -187,10 +197,50 @@
+ time never falls more than about 2^30 ticks behind ``now`` and a recent time is left for the
+ completion to correct.
+ 
++Program suspend. Each die has a program flag, which is set while a program that started at
++its dispatch is in flight. The dispatch of a program (class 4 or 5) sets it when the die's
++``bu`` is not later than ``now``, so that the program starts at once. A program queued behind
++other work of the die leaves the flag as it was. A completion of class 4 or 5 for the same die
++clears it. No other event changes it: an intake, a dispatch or completion of any other class,
++the scrub, the windows, the sweep and ``hresetn`` all leave it as it was. ``rst_n`` clears
++every flag. A read (class 0 or 1) dispatched while its die's flag is set is a suspended read,
++predicted by the rule in the table above. It starts from ``now``, because the program is
++interrupted, and the program's predicted end in ``bu`` moves out by the whole suspend, read
++and resume. A read dispatched while the flag is clear, and every intake, are predicted as
++before.
++
++* Each read dispatched during one program suspends it on its own. Two such reads in a row are
++  each predicted from the ``now`` of their own dispatch, and ``bu`` takes both addends. The
++  second prediction leaves out the first read, so every read after the first in one program
++  has its prediction and its lateness underestimated. Firmware must take them as lower
++  bounds, because such a read can miss its deadline without a warning.
++* A program and a read of one die are applied in dispatch order. The read is suspended when
++  the program was dispatched first and started at once.
++* An erase and then a program on one die, as in a block reclaim, leave the flag clear, and a
++  read dispatched behind them is predicted behind both.
++* A read dispatched within a few cycles of its die's program completion may take effect
++  after the completion (predicted as before) or before it (suspended, then corrected by the
++  completion). Either outcome is correct. Counted to the rise of ``disp_valid`` with the read
++  from an empty output queue, a completion transferred at ``cpl`` 5 cycles before or later
++  always comes after the read. One transferred 6 or more cycles before comes first when no
++  other completion, intake, window, scrub or dispatch is in the predictor.
++* With two programs of one die in flight, the first completion of class 4 or 5 clears the
++  flag, and later reads of the die are predicted as before.
++* A parked read is predicted at its actual dispatch, against its die's flag at that moment.
++* The flag of die ``DIE_INDEX`` reads in ``DIE_FLAG``. The die window only reads, and no
++  register writes die state or a flag, so firmware can see a wrong flag but cannot clear it.
++  A flag left set by a lost or misclassified completion, or cleared by a duplicated one, stays
++  wrong until the next completion of class 4 or 5 for the die or ``rst_n``. While it is wrongly
++  set, reads of the die are predicted as suspended and can be early by all the work queued on
++  the die, with no warning. A completion of class 4 or 5 whose actual time equals the die's
++  entry has a zero correction, so it clears the flag and moves ``bu`` and ``vt`` at most up to
++  ``now``.
++
+ The miss warning. At dispatch the lateness is ``p - deadline`` as a signed 32-bit number,
+ against the full deadline of the descriptor. When it is greater than ``MISS_THRESHOLD``, a
+ warning with the tag and the saturated lateness joins a four-entry queue towards
+-``miss_valid``. A warning and its command leave on their two ports in either order.
++``miss_valid``. A warning and its command leave on their two ports in either order. The
++lateness of a suspended read is taken on its ``p``, suspend and resume included.
+ 
+ Order
+ -----
+@@ -236,7 +286,7 @@
+ cycles, indefinitely. Without contention a command is eligible (poppable) at most 5 cycles
+ after the cycle of its accept, and ``disp_valid`` rises at most 6 cycles after its pop, so at
+ most 12 cycles after the accept at the ports (one cycle allows for the even-cycle start of
+-heap operations).
++heap operations). A suspended read takes the same cycles as any other dispatch.
+ 
+ Registers
+ ---------
+@@ -318,6 +368,11 @@
+      - RO
+      - n/a
+      - busy-until of die ``DIE_INDEX``
++   * - 0x034
++     - ``DIE_FLAG``
++     - RO
++     - 0
++     - bit 0 is the program flag of die ``DIE_INDEX``
+    * - 0x040 + 4c
+      - ``RATE[c]``
+      - RW
+@@ -369,8 +424,9 @@
+ The counters are 32 bits and wrap. A write of any value clears a counter (WC), and an event
+ in the same cycle is counted after the clear. A ``LAT_DATA`` write is used by every
+ prediction that starts after the write completes; a prediction already in flight may use
+-either value. ``DIE_VT`` and ``DIE_BUSY`` are read through the die-state pipeline, so each
+-read returns the field as it stood between two operations on that die.
++either value. ``DIE_VT``, ``DIE_BUSY`` and ``DIE_FLAG`` are read through the die-state
++pipeline, so each read returns the field as it stood between two operations on that die. The
++program flags have no counter, and no register writes them.
+ 
+ Reset
+ -----
+@@ -387,10 +443,10 @@
+      - outcome
+    * - ``rst_n`` low
+      - The main domain clears: heap, store, parked lists, pipelines, queues, counters,
+-       registers (to their reset values), credits (to 8) and ``now`` (to 0). ``cmd_ready``,
+-       ``cpl_ready``, ``disp_valid`` and ``miss_valid`` are low. Commands held in the block
+-       are lost. An AHB access waiting for the ``clk`` side, or started while the fabric side
+-       sees the main domain in reset, ends with ERROR and has no effect.
++       registers (to their reset values), credits (to 8), program flags and ``now`` (to 0).
++       ``cmd_ready``, ``cpl_ready``, ``disp_valid`` and ``miss_valid`` are low. Commands held
++       in the block are lost. An AHB access waiting for the ``clk`` side, or started while the
++       fabric side sees the main domain in reset, ends with ERROR and has no effect.
+    * - ``rst_n`` rises
+      - The sweep runs for 256 cycles. ``cmd_ready`` and ``cpl_ready``
+        rise when it ends. An AHB access started within 4 ``hclk`` cycles after the rise (5
+@@ -398,8 +454,8 @@
+        until the sweep ends and then completes.
+    * - ``hresetn`` low
+      - The AHB slave and both sides of the crossing clear; ``hreadyout`` is high and
+-       ``hresp`` OKAY. The main domain keeps running and keeps its registers. A write that
+-       was in flight takes effect once or not at all.
++       ``hresp`` OKAY. The main domain keeps running and keeps its registers and program
++       flags. A write that was in flight takes effect once or not at all.
+    * - ``hresetn`` rises
+      - The slave leaves reset through a two-flop synchronizer on ``hclk``, on the second
+        rising edge of ``hclk`` after the rise. The master keeps ``htrans`` idle until then, as a
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
 @@ -34,8 +34,9 @@
@@ -12,6 +168,55 @@
     * - ``sch_dispatch``
       - pop control, store read, credits, parked lists, dispatch prediction, miss-warning
         queue and output register
+--- a/doc/spec_control.rst
++++ b/doc/spec_control.rst
+@@ -69,7 +69,7 @@
+ The legality check runs in ``DECODE`` on the stored address, so the AHB inputs only reach
+ the enables of flops and the input budget of half a cycle is kept. An access is legal when
+ ``hsize`` is 2, ``haddr[1:0]`` is 0, ``haddr[11:8]`` is 0 and the word address
+-``haddr[7:2]`` is 0 to 6, 8 to 12 or 16 to 54. Any other access ends with the two-cycle
++``haddr[7:2]`` is 0 to 6, 8 to 13 or 16 to 54. Any other access ends with the two-cycle
+ ERROR from the fabric side alone and never crosses.
+ 
+ Crossing
+@@ -116,9 +116,9 @@
+      - ``hreadyout`` high and state ``IDLE``, so the data phase ends on the next edge
+ 
+ A register access therefore has a data phase of 7 or 8 ``hclk`` cycles, depending on the
+-phase between the clocks. ``LAT_DATA``, ``DIE_VT`` and ``DIE_BUSY`` leave ``C5`` with the
+-window request raised and state ``WINDOW``. The request is held until its done, and on that
+-edge ``read_data`` is loaded and the acknowledge flips. Each cycle of window latency adds
++phase between the clocks. ``LAT_DATA``, ``DIE_VT``, ``DIE_BUSY`` and ``DIE_FLAG`` leave ``C5``
++with the window request raised and state ``WINDOW``. The request is held until its done, and
++on that edge ``read_data`` is loaded and the acknowledge flips. Each cycle of window latency adds
+ 1.25 ns to the data phase.
+ 
+ The sequencer takes a request only while ``sweep_busy`` is low. An access that arrives
+@@ -160,8 +160,8 @@
+    * - ``LAT_DATA``
+      - latency table, through the window
+      - ``table_request`` with ``table_write`` and bits 15:0
+-   * - ``DIE_VT``, ``DIE_BUSY``
+-     - die state, through the window
++   * - ``DIE_VT``, ``DIE_BUSY``, ``DIE_FLAG``
++     - die state and program flag, through the window (``die_flag`` in bit 0 of ``DIE_FLAG``)
+      - ignored, no window request
+    * - ``RATE[c]``
+      - gated flops, ``rate[8c+7:8c]``
+--- a/doc/spec_datapath.rst
++++ b/doc/spec_datapath.rst
+@@ -209,8 +209,9 @@
+    * - P3
+      - the predictor works. The command is held in one register through P3 and P4.
+    * - P4
+-     - ``dispatch_done`` with ``dispatch_prediction``. The command with its prediction is
+-       pushed into the output queue, and ``lateness = prediction - deadline`` is registered.
++     - ``dispatch_done`` with ``dispatch_prediction`` and ``dispatch_suspend_resume``. Their
++       sum is the prediction. The command with its prediction is pushed into the output
++       queue, and ``lateness = prediction - deadline`` is registered.
+    * - P5
+      - ``disp_valid`` when the output queue was empty. The warning is judged from the
+        registered lateness and pushed into the miss queue.
 --- a/doc/spec_predictor.rst
 +++ b/doc/spec_predictor.rst
 @@ -1,10 +1,10 @@
@@ -316,7 +521,7 @@
  
  Scrub
  -----
-@@ -271,9 +476,9 @@
+@@ -272,9 +477,9 @@
  Reset and clocks
  ----------------
  
@@ -329,198 +534,3 @@
  
  Two clock gates (``sch_clock_gate``) stop the data registers where they idle: one for the update
  pipeline (open while an operation is admitted or in U or W) and one for the slots and the table
---- a/doc/spec_datapath.rst
-+++ b/doc/spec_datapath.rst
-@@ -209,8 +209,9 @@
-    * - P3
-      - the predictor works. The command is held in one register through P3 and P4.
-    * - P4
--     - ``dispatch_done`` with ``dispatch_prediction``. The command with its prediction is
--       pushed into the output queue, and ``lateness = prediction - deadline`` is registered.
-+     - ``dispatch_done`` with ``dispatch_prediction`` and ``dispatch_suspend_resume``. Their
-+       sum is the prediction. The command with its prediction is pushed into the output
-+       queue, and ``lateness = prediction - deadline`` is registered.
-    * - P5
-      - ``disp_valid`` when the output queue was empty. The warning is judged from the
-        registered lateness and pushed into the miss queue.
---- a/doc/spec_control.rst
-+++ b/doc/spec_control.rst
-@@ -116,9 +116,9 @@
-      - ``hreadyout`` high and state ``IDLE``, so the data phase ends on the next edge
- 
- A register access therefore has a data phase of 7 or 8 ``hclk`` cycles, depending on the
--phase between the clocks. ``LAT_DATA``, ``DIE_VT`` and ``DIE_BUSY`` leave ``C5`` with the
--window request raised and state ``WINDOW``. The request is held until its done, and on that
--edge ``read_data`` is loaded and the acknowledge flips. Each cycle of window latency adds
-+phase between the clocks. ``LAT_DATA``, ``DIE_VT``, ``DIE_BUSY`` and ``DIE_FLAG`` leave ``C5``
-+with the window request raised and state ``WINDOW``. The request is held until its done, and
-+on that edge ``read_data`` is loaded and the acknowledge flips. Each cycle of window latency adds
- 1.25 ns to the data phase.
- 
- The sequencer takes a request only while ``sweep_busy`` is low. An access that arrives
-@@ -160,8 +160,8 @@
-    * - ``LAT_DATA``
-      - latency table, through the window
-      - ``table_request`` with ``table_write`` and bits 15:0
--   * - ``DIE_VT``, ``DIE_BUSY``
--     - die state, through the window
-+   * - ``DIE_VT``, ``DIE_BUSY``, ``DIE_FLAG``
-+     - die state and program flag, through the window (``die_flag`` in bit 0 of ``DIE_FLAG``)
-      - ignored, no window request
-    * - ``RATE[c]``
-      - gated flops, ``rate[8c+7:8c]``
---- a/doc/interface.rst
-+++ b/doc/interface.rst
-@@ -117,7 +117,10 @@
- bits 127:96.
- 
- Completion (``cpl_data``): bits 21:0 are the actual service time in ticks, bits 24:22 the
--latency class, bits 31:25 the die.
-+latency class, bits 31:25 the die. The dispatch prediction already counts the suspend and the
-+resume of a suspended program (see Program suspend below). The actual time of a read that
-+suspended a program is therefore the read's own time, as for any read, and that of a program
-+leaves out the time it spent suspended.
- 
- Miss warning (``miss_data``): bits 15:0 are the predicted lateness in ticks, saturated at
- 65,535, and bits 31:16 the tag.
-@@ -143,7 +146,10 @@
-      - 6
-      - 7
- 
--Classes 2 and 3 are spare. A descriptor with the reserved operation is predicted with them.
-+Class 2 holds the die's program-suspend latency and class 3 its resume latency, the same
-+for SLC and TLC reads. The reserved operation still selects classes 2 and 3 and is predicted
-+from them like any other class, so its prediction has no meaning now, and firmware must not
-+use it.
- 
- Predictions
- -----------
-@@ -164,13 +170,17 @@
-    * - dispatch
-      - ``p = max(now, bu) + lat + transfer``, then ``bu = p`` and ``vt = max(vt, p)``;
-        ``p`` goes out in ``disp_data[127:96]``
-+   * - dispatch of a suspended read
-+     - ``D = lat[die][2] + lat + lat[die][3] + transfer``, ``p = now + D``, then
-+       ``bu = max(now, bu) + D`` and ``vt = max(vt, bu)``; ``p`` goes out in
-+       ``disp_data[127:96]``
-    * - completion
-      - ``c = actual - lat[die][class]`` (signed), then ``bu = max(now, bu + c)`` and
-        ``vt = max(now, vt + c)``
-    * - scrub
-      - each time ``t`` of the die for which bits 31 and 30 of ``now - t`` differ is set to ``now``
-    * - sweep
--     - ``vt = bu = now`` and every entry ``= DEFAULT_LATENCY``
-+     - ``vt = bu = now`` and every entry ``= DEFAULT_LATENCY``, suspend and resume included
- 
- Each operation uses the value of ``now`` in one cycle of its pipeline. For a dispatch that is
- a cycle between its pop and the first rise of ``disp_valid`` for the command, one of the six
-@@ -186,10 +196,50 @@
- die every ``SCRUB_INTERVAL`` cycles, dies 0 to 127 in turn, so a time never falls more than
- about 2^30 ticks behind ``now`` and a recent time is left for the completion to correct.
- 
-+Program suspend. Each die has a program flag, which is set while a program that started at
-+its dispatch is in flight. The dispatch of a program (class 4 or 5) sets it when the die's
-+``bu`` is not later than ``now``, so that the program starts at once. A program queued behind
-+other work of the die leaves the flag as it was. A completion of class 4 or 5 for the same die
-+clears it. No other event changes it: an intake, a dispatch or completion of any other class,
-+the scrub, the windows, the sweep and ``hresetn`` all leave it as it was. ``rst_n`` clears
-+every flag. A read (class 0 or 1) dispatched while its die's flag is set is a suspended read,
-+predicted by the rule in the table above. It starts from ``now``, because the program is
-+interrupted, and the program's predicted end in ``bu`` moves out by the whole suspend, read
-+and resume. A read dispatched while the flag is clear, and every intake, are predicted as
-+before.
-+
-+* Each read dispatched during one program suspends it on its own. Two such reads in a row are
-+  each predicted from the ``now`` of their own dispatch, and ``bu`` takes both addends. The
-+  second prediction leaves out the first read, so every read after the first in one program
-+  has its prediction and its lateness underestimated. Firmware must take them as lower
-+  bounds, because such a read can miss its deadline without a warning.
-+* A program and a read of one die are applied in dispatch order. The read is suspended when
-+  the program was dispatched first and started at once.
-+* An erase and then a program on one die, as in a block reclaim, leave the flag clear, and a
-+  read dispatched behind them is predicted behind both.
-+* A read dispatched within a few cycles of its die's program completion may take effect
-+  after the completion (predicted as before) or before it (suspended, then corrected by the
-+  completion). Either outcome is correct. Counted to the rise of ``disp_valid`` with the read
-+  from an empty output queue, a completion transferred at ``cpl`` 5 cycles before or later
-+  always comes after the read. One transferred 6 or more cycles before comes first when no
-+  other completion, intake, window, scrub or dispatch is in the predictor.
-+* With two programs of one die in flight, the first completion of class 4 or 5 clears the
-+  flag, and later reads of the die are predicted as before.
-+* A parked read is predicted at its actual dispatch, against its die's flag at that moment.
-+* The flag of die ``DIE_INDEX`` reads in ``DIE_FLAG``. The die window only reads, and no
-+  register writes die state or a flag, so firmware can see a wrong flag but cannot clear it.
-+  A flag left set by a lost or misclassified completion, or cleared by a duplicated one, stays
-+  wrong until the next completion of class 4 or 5 for the die or ``rst_n``. While it is wrongly
-+  set, reads of the die are predicted as suspended and can be early by all the work queued on
-+  the die, with no warning. A completion of class 4 or 5 whose actual time equals the die's
-+  entry has a zero correction, so it clears the flag and moves ``bu`` and ``vt`` at most up to
-+  ``now``.
-+
- The miss warning. At dispatch the lateness is ``p - deadline`` as a signed 32-bit number,
- against the full deadline of the descriptor. When it is greater than ``MISS_THRESHOLD``, a
- warning with the tag and the saturated lateness joins a four-entry queue towards
--``miss_valid``. A warning and its command leave on their two ports in either order.
-+``miss_valid``. A warning and its command leave on their two ports in either order. The
-+lateness of a suspended read is taken on its ``p``, suspend and resume included.
- 
- Order
- -----
-@@ -234,7 +284,7 @@
- cycles, indefinitely. Without contention a command is eligible (poppable) at most 5 cycles
- after the cycle of its accept, and ``disp_valid`` rises at most 6 cycles after its pop, so at
- most 12 cycles after the accept at the ports (one cycle allows for the even-cycle start of
--heap operations).
-+heap operations). A suspended read takes the same cycles as any other dispatch.
- 
- Registers
- ---------
-@@ -315,6 +365,11 @@
-      - RO
-      - n/a
-      - busy-until of die ``DIE_INDEX``
-+   * - 0x034
-+     - ``DIE_FLAG``
-+     - RO
-+     - 0
-+     - bit 0 is the program flag of die ``DIE_INDEX``, and bits 31:1 read 0
-    * - 0x040 + 4c
-      - ``RATE[c]``
-      - RW
-@@ -364,8 +419,9 @@
- The counters are 32 bits and wrap. A write of any value clears a counter (WC), and an event
- in the same cycle is counted after the clear. A ``LAT_DATA`` write is used by every
- prediction that starts after the write completes; a prediction already in flight may use
--either value. ``DIE_VT`` and ``DIE_BUSY`` are read through the die-state pipeline, so each
--read returns the field as it stood between two operations on that die.
-+either value. ``DIE_VT``, ``DIE_BUSY`` and ``DIE_FLAG`` are read through the die-state
-+pipeline, so each read returns the field as it stood between two operations on that die. The
-+program flags have no counter, and no register writes them.
- 
- Reset
- -----
-@@ -382,18 +438,18 @@
-      - outcome
-    * - ``rst_n`` low
-      - The main domain clears: heap, store, parked lists, pipelines, queues, counters,
--       registers (to their reset values), credits (to 8) and ``now`` (to 0). ``cmd_ready``,
--       ``cpl_ready``, ``disp_valid`` and ``miss_valid`` are low. Commands held in the block
--       are lost. An AHB access waiting for the ``clk`` side, or started while the fabric side
--       sees the main domain in reset, ends with ERROR and has no effect.
-+       registers (to their reset values), credits (to 8), program flags and ``now`` (to 0).
-+       ``cmd_ready``, ``cpl_ready``, ``disp_valid`` and ``miss_valid`` are low. Commands held
-+       in the block are lost. An AHB access waiting for the ``clk`` side, or started while the
-+       fabric side sees the main domain in reset, ends with ERROR and has no effect.
-    * - ``rst_n`` rises
-      - The sweep runs for 256 cycles. ``cmd_ready`` and ``cpl_ready``
-        rise when it ends. An AHB access started within 4 ``hclk`` cycles after the rise may
-        get ERROR, with no effect. A later one waits until the sweep ends and then completes.
-    * - ``hresetn`` low
-      - The AHB slave and both sides of the crossing clear; ``hreadyout`` is high and
--       ``hresp`` OKAY. The main domain keeps running and keeps its registers. A write that
--       was in flight takes effect once or not at all.
-+       ``hresp`` OKAY. The main domain keeps running and keeps its registers and program
-+       flags. A write that was in flight takes effect once or not at all.
-    * - ``hresetn`` rises
-      - The slave leaves reset through a two-flop synchronizer on ``hclk``, on the second
-        rising edge of ``hclk`` after the rise. The master keeps ``htrans`` idle until then, as a
