@@ -128,22 +128,27 @@
  
  Reset
  -----
-@@ -387,10 +443,10 @@
+@@ -387,12 +443,13 @@
       - outcome
     * - ``rst_n`` low
       - The main domain clears: heap, store, parked lists, pipelines, queues, counters,
 -       registers (to their reset values), credits (to 8) and ``now`` (to 0). ``cmd_ready``,
 -       ``cpl_ready``, ``disp_valid`` and ``miss_valid`` are low. Commands held in the block
--       are lost. An AHB access waiting for the ``clk`` side, or started while the fabric side
--       sees the main domain in reset, ends with ERROR and has no effect.
+-       are lost. An AHB access that the ``clk`` side has not acknowledged when ``rst_n``
+-       falls, or that starts while the fabric side sees the main domain in reset, ends with
+-       ERROR and has no effect. One whose acknowledge is already on its way can still end with
+-       OKAY, at most 3 ``hclk`` cycles after the fall (4 when a synchronizer resolves late).
 +       registers (to their reset values), credits (to 8), program flags and ``now`` (to 0).
 +       ``cmd_ready``, ``cpl_ready``, ``disp_valid`` and ``miss_valid`` are low. Commands held
-+       in the block are lost. An AHB access waiting for the ``clk`` side, or started while the
-+       fabric side sees the main domain in reset, ends with ERROR and has no effect.
++       in the block are lost. An AHB access that the ``clk`` side has not acknowledged when
++       ``rst_n`` falls, or that starts while the fabric side sees the main domain in reset,
++       ends with ERROR and has no effect. One whose acknowledge is already on its way can
++       still end with OKAY, at most 3 ``hclk`` cycles after the fall (4 when a synchronizer
++       resolves late).
     * - ``rst_n`` rises
       - The sweep runs for 256 cycles. ``cmd_ready`` and ``cpl_ready``
         rise when it ends. An AHB access started within 4 ``hclk`` cycles after the rise (5
-@@ -398,8 +454,8 @@
+@@ -400,8 +457,8 @@
         until the sweep ends and then completes.
     * - ``hresetn`` low
       - The AHB slave and both sides of the crossing clear; ``hreadyout`` is high and

@@ -106,9 +106,11 @@
     join
 
     // The write cut by the reset
-    if (kind == RESET_MAIN && result == AHB_OKAY && cut_end_time > asserted_at + 2.6)
-      fail($sformatf("%s at hclk cycle %0d: write waiting for the clk side ended with OKAY",
-                     reset_kind_name(kind), point));
+    // An acknowledge on its way can still end the write with OKAY until crossing_ready falls,
+    // two hclk edges after rst_n, and the master sees the response on the edge after that.
+    if (kind == RESET_MAIN && result == AHB_OKAY && cut_end_time > asserted_at + 6.0 * hclk_half_ns + 0.1)
+      fail($sformatf("%s at hclk cycle %0d: write waiting for the clk side ended with OKAY %.2f ns after the fall",
+                     reset_kind_name(kind), point, cut_end_time - asserted_at));
     if (kind == RESET_MAIN && tried_during && result_during != AHB_ERROR)
       fail($sformatf("access during rst_n ended with %s, ERROR expected", result_during.name()));
     if (kind != RESET_MAIN && result == AHB_ERROR)
