@@ -50,7 +50,7 @@
       "+test=capacity +seed=7",
       "+test=starved +seed=8 +then=random_starved:11",
       "+test=deadlines +seed=9",
-      "+test=die_state +seed=10",
+      "+test=die_state +seed=10 +then=intake_order",
       "+test=parked_deadline +then=release_worst:1"
     ]
   },

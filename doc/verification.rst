@@ -16,7 +16,8 @@ values, and tags are counted from 1 again. A test written as ``name:seed`` in ``
 reseeds ``$urandom`` with that seed, draws the ``hclk`` start offset from it and restarts
 ``hclk`` on a falling edge of ``clk``, as a run does at time 0. It then sees the stimulus of a
 run of its own with ``+seed=`` set so. Sign-off takes twelve runs at most, so the two long
-parked-order tests follow the two short runs of the same area.
+parked-order tests follow the two short runs of the same area, and ``intake_order`` follows
+``die_state``.
 
 .. list-table::
    :header-rows: 1
@@ -47,9 +48,15 @@ parked-order tests follow the two short runs of the same area.
        each list that starts empty must be its earliest key.
    * - ``test=deadlines``
      - overdue and far deadlines against the clamped keys
-   * - ``test=die_state``
-     - die-state operations in every order of offsets 0 to 8, the scrub, and the two-entry
-       completion buffer
+   * - ``test=die_state``, then ``intake_order``
+     - ``die_state``: die-state operations in every order of offsets 0 to 8, the scrub, and
+       the two-entry completion buffer. ``intake_order``: a ``DIE_BUSY`` read of die 107 whose
+       address phase starts 1 to 4 cycles before the accept of a program of the die, an erase
+       of the die 2 cycles after the program and a completion of the die 2 cycles after that,
+       at 12 ``hclk`` phases across one ``hclk`` period (``hclk`` is restarted with the bus
+       idle). Both predictions, the read and the final ``DIE_VT`` and ``DIE_BUSY`` must match
+       an order of the five die-state operations in which each intake comes ahead of its own
+       dispatch.
    * - ``test=parked_deadline``, then ``release_worst:1``
      - ``parked_deadline``: a command accepted after another of its channel was parked, with
        an earlier deadline, must leave first (design review SR-5). ``release_worst``: 1,024

@@ -133,6 +133,13 @@ module eudora_sch_tb;
     end
   endtask
 
+  task automatic hclk_restart();
+    hclk_epoch++;
+    fork
+      hclk_run(hclk_epoch);
+    join_none
+  endtask
+
   always @(posedge clk) cycle <= cycle + 1;
   always @(posedge hclk) hcycle <= hcycle + 1;
 
@@ -206,6 +213,7 @@ module eudora_sch_tb;
       "die_state":       return 9;
       "release_worst":   return 10;
       "random_starved":  return 11;
+      "intake_order":    return 12;
       default:           return -1;
     endcase
   endfunction
@@ -225,10 +233,7 @@ module eudora_sch_tb;
       if (entry[i] == ":") begin
         test_name = entry.substr(0, i - 1);
         seed_stimulus(entry.substr(i + 1, entry.len() - 1).atoi());
-        hclk_epoch++;
-        fork
-          hclk_run(hclk_epoch);
-        join_none
+        hclk_restart();
       end
     end
   endtask
@@ -279,5 +284,6 @@ module eudora_sch_tb;
   initial forever begin wait (chained == 9); test_die_state(); chained = -1; end
   initial forever begin wait (chained == 10); test_release_worst(); chained = -1; end
   initial forever begin wait (chained == 11); test_random_starved(); chained = -1; end
+  initial forever begin wait (chained == 12); test_intake_order(); chained = -1; end
 
 endmodule

@@ -210,3 +210,170 @@
       expect_die(first + k, now_value + 40 * (k + 1), now_value + 40 * (k + 1),
                  "after the completion burst");
   endtask
+
+  // INTAKE AHEAD OF ITS OWN DISPATCH
+  // A window read of die 107, a program and an erase of the die two cycles apart and a
+  // completion of the die compete for the predictor, at hclk phases across one hclk period and
+  // with the read 1 to 4 cycles ahead of the program. DIE_VT must come out of an order of the
+  // five operations in which each intake comes ahead of its own dispatch.
+  localparam int        INTAKE_DIE = 107;
+  localparam bit [31:0] INTAKE_NOW = 32'h00ED_0900;
+  localparam int        INTAKE_PHASES = 12;
+  localparam int        INTAKE_SPACINGS = 4;
+
+  // End states of the orders whose predictions and window read match those seen
+  function automatic void intake_orders(input bit [31:0] vt_start, input bit [31:0] bu_start,
+                                        input bit [31:0] now_value, input bit [31:0] service [2],
+                                        input bit [31:0] correction, input bit [31:0] busy_read,
+                                        input bit [31:0] prediction [2],
+                                        output bit [31:0] vt_end [$], output bit [31:0] bu_end [$]);
+    vt_end.delete();
+    bu_end.delete();
+    for (int code = 0; code < 3125; code++) begin
+      int rest = code;
+      bit [4:0] done = '0;
+      bit valid = 1'b1;
+      bit read_seen;
+      bit [31:0] vt = vt_start;
+      bit [31:0] bu = bu_start;
+      bit [31:0] p [2] = '{0, 0};
+      read_seen = (bu == busy_read);
+
+      // Operations 0 and 1 are the intakes of A and B, 2 and 3 their dispatches, 4 the completion
+      for (int step = 0; step < 5 && valid; step++) begin
+        int operation = rest % 5;
+        rest /= 5;
+        if (done[operation] || (operation inside {2, 3} && !done[operation - 2])) begin
+          valid = 1'b0;
+        end else begin
+          done[operation] = 1'b1;
+          case (operation)
+            0, 1: vt = smax(now_value, vt) + service[operation];
+            2, 3: begin
+              p[operation - 2] = smax(now_value, bu) + service[operation - 2];
+              bu = p[operation - 2];
+              vt = smax(vt, bu);
+            end
+            default: begin
+              bu = smax(now_value, bu + correction);
+              vt = smax(now_value, vt + correction);
+            end
+          endcase
+          if (bu == busy_read)
+            read_seen = 1'b1;
+        end
+      end
+      if (valid && read_seen && p[0] == prediction[0] && p[1] == prediction[1]) begin
+        vt_end.push_back(vt);
+        bu_end.push_back(bu);
+      end
+    end
+  endfunction
+
+  task automatic intake_order_case(input real start_ns, input int spacing,
+                                 output bit counted_twice);
+    bit [127:0] a = make_command(INTAKE_DIE, 1, 0, 1, INTAKE_NOW + 100_000);
+    bit [127:0] b = make_command(INTAKE_DIE, 2, 0, 3, INTAKE_NOW + 100_001);
+    bit [31:0] service [2];
+    bit [31:0] prediction [2];
+    bit [31:0] vt_start;
+    bit [31:0] bu_start;
+    bit [31:0] busy_read;
+    bit [31:0] vt_seen;
+    bit [31:0] bu_seen;
+    bit [31:0] vt_end [$];
+    bit [31:0] bu_end [$];
+    bit read_done = 1'b0;
+    bit matched = 1'b0;
+    int actual;
+    longint address_cycle;
+    string where = $sformatf("hclk start %.3f ns, read %0d cycles ahead", start_ns, spacing);
+    counted_twice = 1'b0;
+
+    // Die 107 idle, with vt and busy-until far behind now
+    power_on();
+    set_time(65535, INTAKE_NOW);
+    set_latency(INTAKE_DIE, 4, 477);
+    set_latency(INTAKE_DIE, 6, 522);
+    set_latency(INTAKE_DIE, 3, 400);
+    read_die(INTAKE_DIE, vt_start, bu_start);
+    service[0] = 32'(sb_lat[INTAKE_DIE][field_class(a)]) + transfer_ticks(a);
+    service[1] = 32'(sb_lat[INTAKE_DIE][field_class(b)]) + transfer_ticks(b);
+    actual = int'(sb_lat[INTAKE_DIE][3]) - 130;
+
+    // hclk restarts while the bus is idle, so only its phase to clk moves
+    @(negedge clk);
+    hclk_start_ns = start_ns;
+    hclk_restart();
+    repeat (4)
+      @(posedge hclk);
+
+    // Window read, then A, B and the completion at cycles 0, 2 and 4
+    fork
+      begin
+        reg_read(ADDR_DIE_BUSY, busy_read);
+        read_done = 1'b1;
+      end
+    join_none
+    wait (hsel && htrans == 2'b10);
+    address_cycle = cycle;
+    if (spacing > 1) begin
+      repeat (spacing - 1)
+        @(posedge clk);
+      @(negedge clk);
+    end
+    send_command(a);
+    repeat (2)
+      @(posedge clk);
+    @(negedge clk);
+    send_command(b);
+    repeat (2)
+      @(posedge clk);
+    @(negedge clk);
+    cpl_queue.push_back(make_completion(INTAKE_DIE, 3, actual));
+
+    wait_dispatched(field_tag(a), 400, "intake order A");
+    wait_dispatched(field_tag(b), 400, "intake order B");
+    wait (read_done);
+    wait_cycles(40);
+    read_die(INTAKE_DIE, vt_seen, bu_seen);
+    if (!dispatch_prediction.exists(field_tag(a)) || !dispatch_prediction.exists(field_tag(b)))
+      return;
+
+    if (accept_cycle_of[field_tag(a)] != address_cycle + spacing
+        || accept_cycle_of[field_tag(b)] != accept_cycle_of[field_tag(a)] + 2
+        || last_completion_cycle != accept_cycle_of[field_tag(a)] + 4)
+      fail($sformatf("%s: read at cycle %0d, A, B and the completion at %0d, %0d and %0d, off the schedule",
+                     where, address_cycle, accept_cycle_of[field_tag(a)],
+                     accept_cycle_of[field_tag(b)], last_completion_cycle));
+
+    prediction[0] = dispatch_prediction[field_tag(a)];
+    prediction[1] = dispatch_prediction[field_tag(b)];
+    intake_orders(vt_start, bu_start, INTAKE_NOW, service, 32'(actual) - 32'(sb_lat[INTAKE_DIE][3]),
+                  busy_read, prediction, vt_end, bu_end);
+    foreach (vt_end[i])
+      if (vt_end[i] == vt_seen && bu_end[i] == bu_seen)
+        matched = 1'b1;
+    if (vt_end.size() == 0)
+      fail($sformatf("%s: p_A 0x%08h, p_B 0x%08h and DIE_BUSY 0x%08h match no order of the operations",
+                     where, prediction[0], prediction[1], busy_read));
+    else if (!matched)
+      fail($sformatf("%s: p_A 0x%08h, p_B 0x%08h, then DIE_VT 0x%08h and DIE_BUSY 0x%08h; with each intake ahead of its dispatch they read 0x%08h and 0x%08h",
+                     where, prediction[0], prediction[1], vt_seen, bu_seen, vt_end[0], bu_end[0]));
+    counted_twice = !matched && vt_end.size() > 0 && vt_seen == vt_end[0] + service[1];
+  endtask
+
+  task automatic test_intake_order();
+    int twice = 0;
+    watchdog_cycles = cycle + 80_000;
+    for (int spacing = 1; spacing <= INTAKE_SPACINGS; spacing++)
+      for (int phase = 0; phase < INTAKE_PHASES; phase++) begin
+        bit counted_twice;
+        intake_order_case(0.05 + 2.0 * hclk_half_ns * real'(phase) / real'(INTAKE_PHASES),
+                          spacing, counted_twice);
+        twice += int'(counted_twice);
+      end
+    note($sformatf("B counted twice in DIE_VT in %0d of %0d cases", twice,
+                   INTAKE_SPACINGS * INTAKE_PHASES));
+    wait_drained(400, "intake order");
+  endtask
