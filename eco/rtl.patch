@@ -1,6 +1,6 @@
 --- a/rtl/eudora_sch.sv
 +++ b/rtl/eudora_sch.sv
-@@ -95,6 +95,7 @@
+@@ -96,6 +96,7 @@
    logic [7:0]  dispatch_size;
    logic        dispatch_done;
    logic [31:0] dispatch_prediction;
@@ -8,7 +8,7 @@
    logic        completion_request;
    logic [6:0]  completion_die;
    logic [2:0]  completion_class;
-@@ -111,6 +112,7 @@
+@@ -112,6 +113,7 @@
    logic        die_done;
    logic [31:0] die_vt;
    logic [31:0] die_busy;
@@ -16,7 +16,7 @@
  
    // EVENTS
    logic        event_accepted;
-@@ -202,6 +204,7 @@
+@@ -204,6 +206,7 @@
      .dispatch_size       (dispatch_size),
      .dispatch_done       (dispatch_done),
      .dispatch_prediction (dispatch_prediction),
@@ -24,7 +24,7 @@
      .completion_request  (completion_request),
      .completion_die      (completion_die),
      .completion_class    (completion_class),
-@@ -217,7 +220,8 @@
+@@ -219,7 +222,8 @@
      .die_index           (die_index),
      .die_done            (die_done),
      .die_vt              (die_vt),
@@ -34,7 +34,7 @@
    );
  
    sch_completion u_completion (
-@@ -257,6 +261,7 @@
+@@ -260,6 +264,7 @@
      .dispatch_size        (dispatch_size),
      .dispatch_done        (dispatch_done),
      .dispatch_prediction  (dispatch_prediction),
@@ -42,7 +42,7 @@
      .disp_valid           (disp_valid),
      .disp_ready           (disp_ready),
      .disp_data            (disp_data),
-@@ -336,7 +341,8 @@
+@@ -339,7 +344,8 @@
      .die_index            (die_index),
      .die_done             (die_done),
      .die_vt               (die_vt),
@@ -87,7 +87,7 @@
  endmodule
 --- a/rtl/sch_dispatch.sv
 +++ b/rtl/sch_dispatch.sv
-@@ -21,6 +21,7 @@
+@@ -22,6 +22,7 @@
    output logic [7:0]   dispatch_size,
    input  logic         dispatch_done,
    input  logic [31:0]  dispatch_prediction,
@@ -95,7 +95,7 @@
    output logic         disp_valid,
    input  logic         disp_ready,
    output logic [127:0] disp_data,
-@@ -265,6 +266,11 @@
+@@ -267,6 +268,11 @@
    logic        held_valid;
    logic [95:0] held_data;
    logic [9:0]  held_index;
@@ -107,7 +107,7 @@
    logic [31:0] lateness;
  
    always_ff @(posedge clk) begin
-@@ -282,7 +288,17 @@
+@@ -284,7 +290,17 @@
      end
    end
  
@@ -126,7 +126,7 @@
  
    // P5 OUTPUT
    logic       output_push;
-@@ -295,7 +311,7 @@
+@@ -297,7 +313,7 @@
      .clk       (clk),
      .rst_n     (rst_n),
      .push      (output_push),
@@ -135,7 +135,7 @@
      .pop       (dispatched),
      .out_valid (disp_valid),
      .out_data  ({output_index, disp_data}),
-@@ -404,6 +420,10 @@
+@@ -406,6 +422,10 @@
        end
        assert (!(dispatch_done && !output_push))
          else $error("prediction without a command in P4");

@@ -63,6 +63,7 @@ module eudora_sch #(
   logic        insert_taken;
   logic        insert_hold;
   logic        pop_request;
+  logic        pop_hold;
   logic        pop_taken;
   logic [31:0] pop_key;
   logic [9:0]  heap_entries;
@@ -134,6 +135,7 @@ module eudora_sch #(
     .intake_class      (intake_class),
     .intake_size       (intake_size),
     .intake_grant      (intake_grant),
+    .pop_hold          (pop_hold),
     .insert_valid      (insert_valid),
     .insert_key        (insert_key),
     .insert_taken      (insert_taken),
@@ -241,6 +243,7 @@ module eudora_sch #(
     .even                 (even),
     .pop_request          (pop_request),
     .insert_hold          (insert_hold),
+    .pop_hold             (pop_hold),
     .pop_taken            (pop_taken),
     .pop_key              (pop_key),
     .store_read_valid     (store_read_valid),

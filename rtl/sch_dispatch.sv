@@ -5,6 +5,7 @@ module sch_dispatch (
   input  logic         even,
   output logic         pop_request,
   output logic         insert_hold,
+  input  logic         pop_hold,
   input  logic         pop_taken,
   input  logic [31:0]  pop_key,
   output logic         store_read_valid,
@@ -102,7 +103,8 @@ module sch_dispatch (
 
   // P0 DECISION
   // Made in the odd cycle for the even cycle that follows. A channel with a credit and a parked
-  // command re-enters ahead of any pop, in round-robin order between channels.
+  // command re-enters ahead of any pop, in round-robin order between channels. No pop is
+  // requested while the intake raises pop_hold.
   logic [3:0] round_robin;
   logic       reentry_start;
   logic [3:0] reentry_channel;
@@ -126,7 +128,7 @@ module sch_dispatch (
       reentry_start <= 1'b0;
       round_robin <= '0;
     end else begin
-      pop_request <= !even && room && !(|eligible);
+      pop_request <= !even && room && !(|eligible) && !pop_hold;
       reentry_start <= !even && room && |eligible;
       if (!even && room && |eligible) begin
         round_robin <= chosen_channel + 4'd1;

@@ -13,6 +13,7 @@ module sch_intake (
   output logic [2:0]   intake_class,
   output logic [7:0]   intake_size,
   input  logic         intake_grant,
+  output logic         pop_hold,
   output logic         insert_valid,
   output logic [31:0]  insert_key,
   input  logic         insert_taken,
@@ -149,8 +150,6 @@ module sch_intake (
   logic        far;
   logic [21:0] far_offset;
   logic [21:0] offset;
-  logic [1:0]  operation;
-  logic [2:0]  command_class;
 
   assign deadline = skid_data[0][31:0];
   assign distance = deadline - now;
@@ -159,15 +158,73 @@ module sch_intake (
   assign far_offset = now[21:0] + 22'h0F_FFFF;
   assign offset = overdue ? now[21:0] : (far ? far_offset : deadline[21:0]);
 
-  // Operation codes 0 read, 1 program, 2 erase, 3 reserved map to class pairs 0, 2, 3, 1.
-  assign operation = skid_data[0][56:55];
-  assign command_class = {operation[1] ^ operation[0], operation[1], skid_data[0][57]};
+  // PREDICTOR REQUEST
+  // A request is loaded as its command enters entry 0, or when the request before it is granted,
+  // and the head moves on only after its own. Requests therefore go one at a time and in command
+  // order. The load is prepared with and without an accept, as cmd_ready is.
+  logic        head_from_skid;
+  logic [95:0] head_next;
+  logic [1:0]  operation;
+  logic [2:0]  command_class;
+  logic        request_free;
+  logic        request_load_kept;
+  logic        request_load_added;
+  logic        request_load;
+  logic        head_requested;
+  logic        key_owes;
+  logic        heap_owes;
+
+  assign request_free = !intake_request || intake_grant;
+  assign request_load_kept = request_free && (advance ? skid_valid[1] : (skid_valid[0] && !head_requested));
+  assign request_load_added = request_free && (advance || !head_requested);
+  assign request_load = accept ? request_load_added : request_load_kept;
+
+  // The head after this edge. Operation codes 0 read, 1 program, 2 erase, 3 reserved map to
+  // class pairs 0, 2, 3, 1.
+  assign head_from_skid = advance ? skid_valid[1] : skid_valid[0];
+  assign head_next = head_from_skid ? (advance ? skid_data[1] : skid_data[0]) : cmd_data[95:0];
+  assign operation = head_next[56:55];
+  assign command_class = {operation[1] ^ operation[0], operation[1], head_next[57]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      intake_request <= 1'b0;
+      head_requested <= 1'b0;
+    end else begin
+      intake_request <= request_load || (intake_request && !intake_grant);
+      head_requested <= request_load || (head_requested && !advance);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_load) begin
+      intake_die <= head_next[54:48];
+      intake_class <= command_class;
+      intake_size <= head_next[65:58];
+    end
+  end
+
+  // POP HOLD
+  // The heap can take a key before its intake is granted. Pops are held while it is there,
+  // because the command's dispatch would reach the die state ahead of its own intake and count
+  // it twice in vt.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      key_owes <= 1'b0;
+      heap_owes <= 1'b0;
+    end else begin
+      key_owes <= advance ? intake_request && !intake_grant : key_owes && !intake_grant && !insert_taken;
+      heap_owes <= (heap_owes || (key_owes && insert_taken)) && !intake_grant;
+    end
+  end
+
+  assign pop_hold = heap_owes && !intake_grant;
 
   // KEY STAGE
   logic        key_valid;
   logic [95:0] key_data;
 
-  assign advance = skid_valid[0] && next_valid && (!key_valid || insert_taken) && (!intake_request || intake_grant);
+  assign advance = skid_valid[0] && next_valid && (!key_valid || insert_taken) && head_requested;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -187,25 +244,6 @@ module sch_intake (
   end
 
   assign insert_valid = key_valid;
-
-  // PREDICTOR REQUEST
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      intake_request <= 1'b0;
-    end else if (advance) begin
-      intake_request <= 1'b1;
-    end else if (intake_grant) begin
-      intake_request <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      intake_die <= skid_data[0][54:48];
-      intake_class <= command_class;
-      intake_size <= skid_data[0][65:58];
-    end
-  end
 
   // STORE WRITE
   // The entry is written in the fourth cycle after its insert, the even cycle that its heap slot
@@ -282,6 +320,10 @@ module sch_intake (
         else $error("accept into a full skid buffer");
       assert (!(insert_taken && !key_valid))
         else $error("insert taken without a key");
+      assert (!(pop_taken && heap_owes))
+        else $error("pop while a key in the heap waits for its intake");
+      assert (!(key_owes && heap_owes) && !((key_owes || heap_owes) && !intake_request))
+        else $error("intake owed by two commands or without a request");
     end
   end
 
