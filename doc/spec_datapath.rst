@@ -43,18 +43,21 @@ buffer is always the head, so the clamp and the allocation work straight from fl
    * - cycle
      - work
    * - A0
-     - handshake. The descriptor (bits 95:0) is written into the skid buffer.
+     - handshake. The descriptor (bits 95:0) is written into the skid buffer. When no
+       predictor request is waiting, the command's request (die, class, size) is loaded at
+       the same edge.
    * - A1
      - the head is decoded and clamped: ``distance = deadline - now``, overdue when bit 31 is
        set, far when any of bits 30:20 is set. The offset is ``now[21:0]``,
        ``now[21:0] + 2^20 - 1`` or ``deadline[21:0]``. The store index is the free map's
-       precomputed next index. The head moves to the key stage when the key stage is empty or
-       inserting, the predictor request register is empty or granted, and a free index is
-       ready.
+       precomputed next index. The head moves to the key stage when it has raised its
+       predictor request, the key stage is empty or inserting, and a free index is ready.
+       The predictor reads the request's latency word.
    * - A2
      - ``insert_valid`` with ``insert_key = {offset, index}``, held until ``insert_taken``. The
-       predictor request (die, class, size) is loaded at the same edge and held until
-       ``intake_grant``.
+       predictor admits the intake (A2 or later).
+   * - A3
+     - ``intake_grant`` of an intake admitted in A2
    * - insert
      - the first even cycle from A2 on in which the heap takes the key (A2 or A3 without
        contention)
@@ -67,8 +70,29 @@ the operation codes 0 to 3.
 Without contention the key is presented in A2 and taken in A2 or A3, so the command is
 eligible 3 or 4 cycles after the accept. Contention means a full skid buffer, a key stage
 that waits on the heap (a pop won the alternation, the slot is held for a re-entry that
-unlinks a record, or the heap is full), a predictor request that is not yet granted, or the
-free map's one-cycle gap after an allocation.
+unlinks a record, or the heap is full), an earlier command's predictor request that is not
+yet granted, or the free map's one-cycle gap after an allocation.
+
+The predictor request is loaded from the command that becomes the head, at the edge on which
+it enters entry 0 or, when another request is waiting then, at the edge that ends that
+request's grant. It is held until ``intake_grant``. Requests are therefore raised one at a
+time and in command order, and a command reaches the key stage only after it has raised its
+own.
+
+A command's intake must reach the die state before its dispatch. The dispatch's prediction
+already holds the command's ``L``, and ``vt`` would otherwise count it twice. The heap can
+take a key before its intake is granted, and the intake holds pops rather than keys to keep
+the order, because holding the key until its grant would lose the insert slot whenever A2 is
+even:
+
+* While the heap holds a key whose intake is not yet granted, ``pop_hold`` is high and the P0
+  decision requests no pop. With one request at a time, at most one key is in that state.
+* A pop in slot ``s`` is decided in ``s - 1``. Every key in the heap then has its intake
+  admitted by ``s - 2``, and the popped command's dispatch is admitted in its P2, ``s + 2``.
+* Re-entries are not held, because a re-entering command was popped before.
+
+Without contention the grant comes in A3, no later than the decision cycle of the first slot
+that can pop the key, and the hold costs no slot.
 
 The entry is written four cycles after its insert, not earlier, because that even cycle is
 the one its slot owns in the store (see the port table below). The entry data shift through
@@ -230,7 +254,8 @@ Parked lists and records change only in even cycles, so nothing else can move be
 decision and its slot. A channel is eligible for re-entry when its list is not empty, no
 command of it is in transit and it has a credit. When any channel is eligible, one re-enters
 (round robin from the channel after the last one chosen) and ``pop_request`` stays low for
-that slot. Otherwise ``pop_request`` is raised. The heap may still give the slot to an
+that slot. Otherwise ``pop_request`` is raised, unless the intake raises ``pop_hold`` (see
+Intake). The heap may still give the slot to an
 insert, except when the re-entry is a record that leaves from behind the head. The decision
 then also registers ``insert_hold``, and the heap takes no insert in that slot.
 
@@ -438,9 +463,9 @@ The bounds follow from the tables above.
 * Pop to dispatch: the pipeline from P0 to the output queue is fixed at four cycles, and a
   command pushed into an empty queue is offered in the next cycle, so ``disp_valid`` rises 5
   cycles after the pop. The stated bound is 6.
-* Accept to dispatch: a key taken in cycle ``t`` can be popped from ``t + 2``, so without
-  contention ``disp_valid`` rises at most 4 + 1 + 5 = 10 cycles after the accept, against
-  the 12 of the interface.
+* Accept to dispatch: a key taken in cycle ``t`` can be popped from ``t + 2``, and the
+  command's intake is granted by then, so without contention ``disp_valid`` rises at most
+  4 + 1 + 5 = 10 cycles after the accept, against the 12 of the interface.
 
 The sustained rate is one accept and one dispatch every four cycles. With keys and pops both
 waiting, the heap alternates insert and pop slots. Each insert slot uses one store write and
@@ -451,7 +476,8 @@ most once per list between two empty states, so it does not lower the rate.
 
 RTL assertions check the bounds directly. The intake carries the accept cycle with each
 command and asserts, for a command that found the pipeline empty and lost no even cycle to the
-heap, that it is eligible within 5 cycles. The dispatch carries the pop cycle and asserts that
+heap, that it is eligible within 5 cycles. It also asserts that no pop is taken while a key
+in the heap waits for its intake grant. The dispatch carries the pop cycle and asserts that
 every push into the output queue comes exactly four cycles after it, and that a push into an
 empty queue is offered in the next cycle.
 
@@ -469,7 +495,7 @@ Flop counts from a generic synthesis (Yosys, assertions removed):
    * - free map and next-index search
      - 1,116
    * - skid buffer, key stage, predictor request, store write registers, admission
-     - 563
+     - 583
    * - parked lists (heads, tails, tail words, link register)
      - 928
    * - records (16 x 76 for state, index, key and predecessor)
@@ -485,7 +511,7 @@ Flop counts from a generic synthesis (Yosys, assertions removed):
    * - store port registers
      - 4
    * - total
-     - 4,795
+     - 4,815
 
 The total is about 2,000 flops over the plan's 2,800 for these units. The difference comes
 from the parked lists and their records (the tail words and the predecessor words are 512

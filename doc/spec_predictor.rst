@@ -136,6 +136,11 @@ cancels the choice. A candidate that loses waits whole and is read again in a la
 * A candidate on the die of a dispatch that is in U waits one cycle, because the dispatch
   finishes ``vt`` only in W.
 
+These rules alone do not put a command's intake ahead of its dispatch, since an intake can
+wait longer than its command takes from insert to dispatch. The intake unit keeps the order
+by holding pops while a key in the heap waits for its grant (see Command path, Intake). Every
+dispatch is admitted at least four cycles after the intake of its command.
+
 At the sustained rate (one intake, one dispatch and one completion every four cycles, scrub
 every 8 cycles) every intake and completion is served and the scrub waits at most 5 cycles in
 the unit testbench.

@@ -99,7 +99,7 @@
  
  The intake and the completion read their latency word one cycle ahead of admission, so ``L`` and
  ``c`` are ready in registers when U needs them. The dispatch cannot do that, because its die,
-@@ -168,6 +188,18 @@
+@@ -173,6 +193,18 @@
  is never a source. A dispatch in W is never a source for the next cycle's operation on its die,
  by the admission rule above, and an assertion checks it.
  
@@ -118,7 +118,7 @@
  The loop
  ~~~~~~~~
  
-@@ -180,7 +212,10 @@
+@@ -185,7 +217,10 @@
    from registers, so the compare again runs beside ``t + c``.
  * The dispatch adds latency and transfer to ``bu`` through one carry-save row and one adder.
    The multiply depends only on registers and is outside the loop.
@@ -130,7 +130,7 @@
  * The adders of the loop are 32-bit Kogge-Stone prefix adders (``sch_predictor_add``).
  
  The longest path in U starts at the copy B read data and ends in the W register: the forwarding
-@@ -190,6 +225,175 @@
+@@ -195,6 +230,175 @@
  1.19 ns required. These figures are estimates, because the macro model is typical only and the
  mapped adders came out partly as ripple chains, and they must be confirmed at placement.
  
@@ -306,7 +306,7 @@
  Memory ports
  ------------
  
-@@ -241,7 +445,8 @@
+@@ -246,7 +450,8 @@
  ``k`` of both copies with four copies of the default, and in cycles 128 to 255 it writes die
  ``k - 128`` of both die-state copies with ``{now, now}``. Intake, completion, windows and scrub
  wait for the end of the sweep, and the dispatch must not request during it (an assertion
@@ -316,7 +316,7 @@
  
  Scrub
  -----
-@@ -271,9 +476,9 @@
+@@ -276,9 +481,9 @@
  Reset and clocks
  ----------------
  
@@ -331,7 +331,7 @@
  pipeline (open while an operation is admitted or in U or W) and one for the slots and the table
 --- a/doc/spec_datapath.rst
 +++ b/doc/spec_datapath.rst
-@@ -209,8 +209,9 @@
+@@ -233,8 +233,9 @@
     * - P3
       - the predictor works. The command is held in one register through P3 and P4.
     * - P4
