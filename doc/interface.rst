@@ -181,11 +181,13 @@ other operations. A bench that needs an exact figure keeps its traffic away
 from tick boundaries or accepts either neighbouring value.
 
 Operations on one die take effect one at a time, each on the result of the ones before it,
-so none is lost. Their order is free where they reach the block within a few cycles of each
-other (an intake, a dispatch and a completion of one die, and the scrub). The scrub visits one
-die every ``SCRUB_INTERVAL`` + 1 cycles, later when a visit waits, dies 0 to 127 in turn, so a
-time never falls more than about 2^30 ticks behind ``now`` and a recent time is left for the
-completion to correct.
+so none is lost. An intake, a completion and a die-window read of one die that reach the block
+at most 76 cycles apart can take effect in either order, counting an intake from its accept, a
+completion from its transfer and a die-window read from its address phase. Operations further
+apart take effect in the order in which they reached the ports, and the dispatch of a command
+always comes after its own intake. The scrub visits one die every ``SCRUB_INTERVAL`` + 1
+cycles, later when a visit waits, dies 0 to 127 in turn, so a time never falls more than about
+2^30 ticks behind ``now`` and a recent time is left for the completion to correct.
 
 The miss warning. At dispatch the lateness is ``p - deadline`` as a signed 32-bit number,
 against the full deadline of the descriptor. When it is greater than ``MISS_THRESHOLD``, a
@@ -236,7 +238,8 @@ Rate and latency. With ``cmd_valid`` and ``disp_ready`` held high, credits avail
 cycles, indefinitely. Without contention a command is eligible (poppable) at most 5 cycles
 after the cycle of its accept, and ``disp_valid`` rises at most 6 cycles after its pop, so at
 most 12 cycles after the accept at the ports (one cycle allows for the even-cycle start of
-heap operations).
+heap operations). With contention (pops that win the heap slot, re-entries that hold it,
+predictor requests that wait) a command is eligible at most 68 cycles after its accept.
 
 Registers
 ---------

@@ -466,6 +466,21 @@ The bounds follow from the tables above.
 * Accept to dispatch: a key taken in cycle ``t`` can be popped from ``t + 2``, and the
   command's intake is granted by then, so without contention ``disp_valid`` rises at most
   4 + 1 + 5 = 10 cycles after the accept, against the 12 of the interface.
+* Accept to eligible with contention: at most 68 cycles, as follows.
+
+  * A presented key loses a slot only to a re-entry that holds it or to a pop that wins it,
+    and a pop wins at most once per key, since the heap then alternates. Re-entries and pops
+    are starts, and a slot starts only while fewer than three commands hold output places, so
+    at most five slots are lost in a row (a re-entry, a pop that parks, three re-entries). A
+    key presented in cycle ``p`` is taken by ``p + 11``.
+  * The command's request can be the third in a row (see Predictor, completion and time base,
+    Admission). The second is admitted at most 1 + 52 = 53 cycles after the accept and granted
+    in the next cycle. The command raises its request and moves to the key stage in the cycle
+    after the grant, so its key is presented at most 56 cycles after the accept, taken by 67
+    and eligible by 68.
+  * When the key ahead still waits for the heap instead, the command waits behind it. The
+    first request is then admitted by cycle 25 after the accept, and two keys of 11 cycles
+    each follow, so the command is eligible by 52.
 
 The sustained rate is one accept and one dispatch every four cycles. With keys and pops both
 waiting, the heap alternates insert and pop slots. Each insert slot uses one store write and

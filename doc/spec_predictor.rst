@@ -141,9 +141,90 @@ wait longer than its command takes from insert to dispatch. The intake unit keep
 by holding pops while a key in the heap waits for its grant (see Command path, Intake). Every
 dispatch is admitted at least four cycles after the intake of its command.
 
-At the sustained rate (one intake, one dispatch and one completion every four cycles, scrub
-every 8 cycles) every intake and completion is served and the scrub waits at most 5 cycles in
-the unit testbench.
+Waits under load. We bound the waits from the rate of each request kind and from the blocking
+rule. The rates are set outside the predictor:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - request
+     - rate into admission
+   * - dispatch
+     - even cycles only, at most three in any four slots. A slot is started only while fewer
+       than three commands hold output places, and a dispatched command holds its place until
+       the cycle after its handshake, which is at least six cycles after its pop.
+   * - intake
+     - one request at a time. A head that waits for the grant before it is a candidate 3
+       cycles after that admission (grant, new request, slot read), or 4 when a table write
+       holds copy A for the read.
+   * - completion
+     - one request at a time, the next a candidate at least 3 cycles after the admission
+       before it. Its slot read gives way to a dispatch and to the table window on copy B,
+       for at most 5 cycles in a row.
+   * - scrub
+     - a candidate ``SCRUB_INTERVAL`` + 1 cycles after the admission before it, at least 9
+   * - die window
+     - one AHB access at a time. The next die-window request comes at least 17 cycles after
+       the admission before it, with ``hclk`` at 400 MHz: 3 cycles to the acknowledge toggle,
+       5 ``hclk`` cycles (second synchronizer stage, event, ready, address phase, decode) and 4
+       cycles (second synchronizer stage, accept, execute, request).
+
+Three properties of the blocking rule matter:
+
+* Candidates blocked in one cycle share the die of the dispatch before it, and each candidate
+  keeps its die while it waits. The scrub moves to the next die at each visit, so only one
+  visit can share the die of a waiting intake.
+* Two dispatches on one die in consecutive slots need the second to be a pop. A channel that
+  re-entered is in transit until its P2, so it cannot re-enter in the next slot. A pop that
+  goes ahead found its channel's list empty, and the list was already empty at the decision
+  for the slot that follows, so no re-entry of that channel comes next.
+* At most four pops start between an intake's request and its admission. The key stage is
+  empty for at most two slots after the request, the key ahead of the intake's own loses at
+  most one slot to a pop and the intake's own key at most one. After the insert ``pop_hold`` stops pops until the
+  grant.
+
+We searched every path of the admission logic exhaustively under these rules, with every
+other choice free (arrivals after their gaps, dispatch cycles, which blocked candidates share
+a die, the state at the start). The worst waits from the first candidate cycle to the
+admission of the last request are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20
+
+   * - requests
+     - cycles
+   * - one intake
+     - 24
+   * - two intakes in a row
+     - 52
+   * - three intakes in a row
+     - 78
+   * - one completion, one die window, one scrub
+     - 15, 9, 8
+
+The completion, window and scrub figures hold even with any blocked set. Without the pop limit
+one intake can wait 25 cycles, and with any blocked set 32. In the worst case dispatches on the
+intake's die fill three of every four slots, and an old scrub, die window or completion takes
+each free cycle between them.
+
+An accepted command's intake can be the third of such a chain. At the accept one request can
+still wait for its grant, and one command can be the head without a request. The waiting
+request rose in the cycle before the accept at the latest, so it is a candidate at most one
+cycle after the accept. The intake is therefore admitted at most 1 + 78 = 79 cycles after the
+accept. A completion is admitted at most 44 cycles after its transfer (one completion ahead in
+the buffer, each up to 5 cycles in the slot read and 15 as a candidate) and a die-window read at
+most 20 cycles after its address phase. Every kind takes at least 2 cycles to admission. Two
+operations on one die are therefore admitted in port order when they reach the block more than
+79 - 2 - 1 = 76 cycles apart. Two intakes, two completions or two window reads keep their order
+at any distance, since each kind goes one at a time.
+
+The shortest scrub period is 9 cycles (``SCRUB_INTERVAL`` below 8). At the sustained rate (one
+intake, one dispatch and one completion every four cycles) dispatches use two of every four
+slots, and the same search, with any blocked set, gives a scrub wait of at most 6 cycles. A dispatch, an intake and a
+completion take three of every four cycles and the scrub one in nine, so every request is
+served.
 
 Forwarding
 ~~~~~~~~~~

@@ -43,9 +43,9 @@
  
  Each operation uses the value of ``now`` in one cycle of its pipeline. For a dispatch that is
  a cycle between its pop and the first rise of ``disp_valid`` for the command, one of the six
-@@ -187,10 +197,50 @@
- time never falls more than about 2^30 ticks behind ``now`` and a recent time is left for the
- completion to correct.
+@@ -189,10 +199,50 @@
+ cycles, later when a visit waits, dies 0 to 127 in turn, so a time never falls more than about
+ 2^30 ticks behind ``now`` and a recent time is left for the completion to correct.
  
 +Program suspend. Each die has a program flag, which is set while a program that started at
 +its dispatch is in flight. The dispatch of a program (class 4 or 5) sets it when the die's
@@ -95,16 +95,17 @@
  
  Order
  -----
-@@ -236,7 +286,7 @@
- cycles, indefinitely. Without contention a command is eligible (poppable) at most 5 cycles
+@@ -239,7 +289,8 @@
  after the cycle of its accept, and ``disp_valid`` rises at most 6 cycles after its pop, so at
  most 12 cycles after the accept at the ports (one cycle allows for the even-cycle start of
--heap operations).
-+heap operations). A suspended read takes the same cycles as any other dispatch.
+ heap operations). With contention (pops that win the heap slot, re-entries that hold it,
+-predictor requests that wait) a command is eligible at most 68 cycles after its accept.
++predictor requests that wait) a command is eligible at most 68 cycles after its accept. A
++suspended read takes the same cycles as any other dispatch.
  
  Registers
  ---------
-@@ -318,6 +368,11 @@
+@@ -321,6 +372,11 @@
       - RO
       - n/a
       - busy-until of die ``DIE_INDEX``
@@ -116,7 +117,7 @@
     * - 0x040 + 4c
       - ``RATE[c]``
       - RW
-@@ -369,8 +424,9 @@
+@@ -372,8 +428,9 @@
  The counters are 32 bits and wrap. A write of any value clears a counter (WC), and an event
  in the same cycle is counted after the clear. A ``LAT_DATA`` write is used by every
  prediction that starts after the write completes; a prediction already in flight may use
@@ -128,7 +129,7 @@
  
  Reset
  -----
-@@ -387,12 +443,13 @@
+@@ -390,12 +447,13 @@
       - outcome
     * - ``rst_n`` low
       - The main domain clears: heap, store, parked lists, pipelines, queues, counters,
@@ -148,7 +149,7 @@
     * - ``rst_n`` rises
       - The sweep runs for 256 cycles. ``cmd_ready`` and ``cpl_ready``
         rise when it ends. An AHB access started within 4 ``hclk`` cycles after the rise (5
-@@ -400,8 +457,8 @@
+@@ -403,8 +461,8 @@
         until the sweep ends and then completes.
     * - ``hresetn`` low
       - The AHB slave and both sides of the crossing clear; ``hreadyout`` is high and
@@ -309,7 +310,7 @@
  
  The intake and the completion read their latency word one cycle ahead of admission, so ``L`` and
  ``c`` are ready in registers when U needs them. The dispatch cannot do that, because its die,
-@@ -173,6 +193,18 @@
+@@ -254,6 +274,18 @@
  is never a source. A dispatch in W is never a source for the next cycle's operation on its die,
  by the admission rule above, and an assertion checks it.
  
@@ -328,7 +329,7 @@
  The loop
  ~~~~~~~~
  
-@@ -185,7 +217,10 @@
+@@ -266,7 +298,10 @@
    from registers, so the compare again runs beside ``t + c``.
  * The dispatch adds latency and transfer to ``bu`` through one carry-save row and one adder.
    The multiply depends only on registers and is outside the loop.
@@ -340,7 +341,7 @@
  * The adders of the loop are 32-bit Kogge-Stone prefix adders (``sch_predictor_add``).
  
  The longest path in U starts at the copy B read data and ends in the W register: the forwarding
-@@ -195,6 +230,175 @@
+@@ -276,6 +311,175 @@
  1.19 ns required. These figures are estimates, because the macro model is typical only and the
  mapped adders came out partly as ripple chains, and they must be confirmed at placement.
  
@@ -516,7 +517,7 @@
  Memory ports
  ------------
  
-@@ -246,7 +450,8 @@
+@@ -327,7 +531,8 @@
  ``k`` of both copies with four copies of the default, and in cycles 128 to 255 it writes die
  ``k - 128`` of both die-state copies with ``{now, now}``. Intake, completion, windows and scrub
  wait for the end of the sweep, and the dispatch must not request during it (an assertion
@@ -526,7 +527,7 @@
  
  Scrub
  -----
-@@ -277,9 +482,9 @@
+@@ -358,9 +563,9 @@
  Reset and clocks
  ----------------
  
