@@ -89,6 +89,15 @@ exactly when fewer than two completions are held. A burst of eight completions t
 each die its own positive correction, and ``DIE_VT`` and ``DIE_BUSY`` must read exactly
 ``now`` plus that correction.
 
+Scoreboard windows
+------------------
+
+The scoreboard takes die-state operations of one die more than 12 cycles apart
+(``ORDER_WINDOW``) to be in port order, and judges each pop against commands accepted at least
+24 cycles before it. The interface allows 76 and 68 cycles under a worst legal load (sections
+Predictions and Rate and latency), so the bench could fail a correct block under such a load.
+No run has failed on either window, and they are left as they are.
+
 Bench fault: latency writes in flight
 -------------------------------------
 
