@@ -26,7 +26,9 @@ $(B)/5_2_route.sig: $(B)/5_1_global_route.sig FORCE
 $(B)/5_3_eco.sig: $(B)/5_2_route.sig FORCE
 	@$(SIGN) $@ $< flow/eco.tcl flow/eco_apply.tcl flow/eco_route.tcl flow/eco_wires.tcl flow/eco_check.tcl \
 	  flow/config/place.tcl flow/config/cts.tcl $(ROUTE_SETTINGS)
-$(B)/5_4_fill.sig: $(B)/5_3_eco.sig FORCE
+$(B)/5_3_vt.sig: $(B)/5_3_eco.sig FORCE
+	@$(SIGN) $@ $< eco/flow/vt_swap.tcl eco/flow/load_extracted.tcl eco/flow/config.tcl
+$(B)/5_4_fill.sig: $(B)/5_3_vt.sig FORCE
 	@$(SIGN) $@ $< flow/fill.tcl $(ROUTE_SETTINGS)
 $(B)/6_final.sig: $(B)/5_4_fill.sig FORCE
 	@$(SIGN) $@ $< flow/final.tcl flow/image.tcl flow/image.py flow/unit_map.py $(ROUTE_SETTINGS)
@@ -72,7 +74,14 @@ $(B)/5_3_eco.odb: $(B)/5_3_eco.sig | $(B)/5_2_route.odb
 	$(RUN_TCL) flow/eco_check.tcl > $(B)/5_3_eco_check.log 2>&1 || (rm -f $@; grep -E "FAIL|ECO" $(B)/5_3_eco_check.log | tail -20; exit 1)
 	$(DIGEST)
 
-$(B)/5_4_fill.odb: $(B)/5_4_fill.sig | $(B)/5_3_eco.odb
+# Setup misses left on the extracted route, by Vt swaps that change no wire. The step is the
+# late change's (eco/flow/vt_swap.tcl), on the extraction that eco_check.tcl wrote.
+$(B)/5_3_vt.odb: $(B)/5_3_vt.sig | $(B)/5_3_eco.odb
+	ECO_VT_INPUT=$(B)/5_3_eco.odb ECO_VT_SPEF=$(B)/5_3_eco_after.spef ECO_VT_OUTPUT=$@ \
+	  ECO_VT_REPORT=$(B)/5_3_vt_swaps.txt $(RUN_TCL) eco/flow/vt_swap.tcl > $(B)/5_3_vt.log 2>&1 || (tail -20 $(B)/5_3_vt.log; exit 1)
+	$(DIGEST)
+
+$(B)/5_4_fill.odb: $(B)/5_4_fill.sig | $(B)/5_3_vt.odb
 	$(RUN_TCL) flow/fill.tcl > $(B)/5_4_fill.log 2>&1 || (tail -20 $(B)/5_4_fill.log; exit 1)
 	$(DIGEST)
 

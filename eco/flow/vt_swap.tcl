@@ -1,5 +1,6 @@
 # LAST SETUP MISSES BY THRESHOLD VOLTAGE
-# The routed, repaired ECO database with its own extraction. Each round takes
+# A routed database with its own extraction: the repaired ECO, or the frozen
+# flow's ECO stage (flow/finish.mk, 5_3_vt). Each round takes
 # the paths that miss setup at SS by less than the margin, and swaps every
 # LVT gate on them for its SLVT twin. The twins have the same footprint and
 # pins, so no wire changes and the extraction stays valid: this timing is
