@@ -652,23 +652,20 @@ Open items
 
 The README gives the current state of each item below and the latest figures.
 
-* The block is not signed off. The frozen block gives SIGNOFF PASS on the layout that the
-  flow now builds from one commit (run 19, frozen flow of e2bfda5, signed off at a8b7a03), but
-  its own clock check fails on insertion. DRC ran in 70 of the die's 350 windows, and the kit
-  has no antenna rules.
-* The ``clk`` insertion delay (459.0 ps at SS in run 19, late arrival) is over the plan's
+* The frozen block gives SIGNOFF PASS on the layout of the mended RTL (run 21, frozen flow of
+  00d6cc0 with the Vt step of b051113), but its own clock check fails on insertion. DRC ran
+  in 70 of the die's 350 windows, and the kit has no antenna rules.
+* The ``clk`` insertion delay (435.1 ps at SS in run 21, late arrival) is over the plan's
   300 ps.
-* The late change (``eudora_sch_eco``) passes sign-off on run 19's frozen layout with the
-  ECO flow's last repair on the extracted route (run 20 call 1, on run 19's ECO database:
-  setup +7.3 ps, hold +5.7 ps, worst slew 311.0 ps), and the whole ECO flow by ``make`` on
-  the same frozen layout passed every check (run 20 call 2: setup +8.0 ps, hold +6.2 ps).
-  Neither is yet a clean call of both designs. Its ports, outline, pins and macro placement are
-  those of the frozen block. Its die-state macros' write clocks are delayed by pad buffers
-  (127 and 147 ps at SS after the read clocks, run 12, extracted), which the top sees only
-  inside the block.
-* No release has been made from one build. The frozen block passed ``signoff run --release``
-  on run 11's and run 15's layouts (runs 13 and 15) and the late change on run 11's frozen
-  layout (run 14), layouts that the flow no longer gives.
+* The late change (``eudora_sch_eco``) is built by its ECO flow on run 21's frozen layout:
+  it misses setup by 166.4 ps at SS at 10
+  endpoints, on the suspend addition's paths into die-state copy B, whose cones lie far from
+  the macro in this layout (run 21). Its ports, outline, pins and macro placement are those of the frozen
+  block. Its die-state macros' write clocks are delayed by pad buffers (127 and 147 ps at SS
+  after the read clocks, run 12, extracted), which the top sees only inside the block.
+* No release has been made from one clean call at one commit. The frozen block passed
+  ``signoff run --release`` on run 11's and run 15's layouts (runs 13 and 15) and the late
+  change on run 11's frozen layout (run 14), layouts of RTL that has since changed.
 * The chip's bump positions are not known, so every drop figure rests on the assumed array.
 * After a channel's first release, a command accepted later with an earlier deadline than
   commands already parked leaves after them, as described in the Eudora-SCH interface,

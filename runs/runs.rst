@@ -249,6 +249,20 @@ uncertainty, ideal clocks before the tree) and FF (hold). Cells are placed cells
      - 64,825 (call 1), 64,820 (call 2)
      - 29,860 core
 
+   * - :doc:`21_mended_rtl`
+     - 00d6cc0 (frozen flow from an empty build), b051113 (Vt step, ``make signoff``)
+     - both designs laid out again after two RTL mends (intake before dispatch, AHB slave at a
+       main reset); the frozen route missed setup by 7.2 ps and a Vt step after the ECO stage
+       mended it: SIGNOFF PASS eudora_sch (28); the ECO missed setup on the suspend paths into
+       die-state copy B (-166.4 ps, 10 endpoints), placed far from the macro in this layout
+     - +25.3 (frozen), -166.4 (ECO)
+     - 0 (frozen), -736.3 (ECO)
+     - +8.9 (frozen), +8.8 (ECO)
+     - 0
+     - 0 markers (70 of 350 windows)
+     - 62,725 (frozen), 64,614 (ECO)
+     - 29,860 core
+
 History
 -------
 
