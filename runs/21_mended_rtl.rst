@@ -189,8 +189,11 @@ Before and after
 Not done
 --------
 
-* The late change is not signed off on this layout. Its suspend cones need placing near
-  die-state copy B (or a repair judged on routed wires), and the ECO has to run again.
+* The late change is not signed off on this layout. The patch starts each new cell at the
+  mean of its placed neighbours (eco/flow/patch.py, starting locations), so a cone with many
+  inputs from the predictor's registers in the west and one output at the macro settles in
+  the west. Its suspend cones need placing near die-state copy B (for example a weight on the
+  macro's pins), or a repair judged on routed wires, and the ECO has to run again.
 * ``signoff run --release`` was not run, and ``make views`` was not run on this build.
 * The call was not one commit: the frozen flow ran at 00d6cc0 and ``make signoff`` at b051113
   (only the Vt step and later stages ran there).
