@@ -1,3 +1,8 @@
+# SPREADING (eco/flow/patch.py)
+# The global placer's target density for the new cells, with the frozen cells
+# locked; the placer applies it to the room that the frozen cells leave.
+set eco_place_density 0.3
+
 # CLOCK LEAVES
 # A leaf of the tree takes new flops up to this many sinks over the
 # builder's cluster size. The slew check after placement decides the rest.

@@ -334,7 +334,8 @@ print(f"ECO registers: {len(added_registers)} added, {len(patch['removed'])} rem
 # STARTING LOCATIONS
 # Each new cell starts at the mean of its neighbours: the drivers and sinks
 # already placed and the other new cells on its nets. A few rounds of this
-# settle the cones between their leaves, and the legalizer does the rest.
+# settle the cones between their leaves; the spreading below and the
+# legalizer do the rest.
 new_cells = added_registers + copied + ties
 new_ids = {inst.getId() for inst in new_cells}
 core = block.getCoreArea()
@@ -393,6 +394,27 @@ for inst in new_cells:
                      min(max(y - height // 2, core.yMin()), core.yMax() - height))
     inst.setPlacementStatus("PLACED")
 
+
+# SPREADING
+# The means put most new cells beside the frozen predictor logic west of the
+# latency macros. In run 21 that took the cell density of the 10 um squares
+# there from 57-66% to 72-88%: the repair round's legalizer then moved resized
+# cells up to 7 um, and its global route detoured the suspend addition's nets
+# (110 um of wire on a net of 32 um), so that setup read -229.7 ps routed
+# against +30.3 ps estimated. The global placer therefore spreads the new
+# cells from their means, with every frozen cell locked, at the target
+# density $eco_place_density, which it applies to the room that the frozen
+# cells leave. Run on the patch database at 0.6, 0.4, 0.3 and 0.2, 0.3 kept
+# every square at or under 70% but one beside a macro, and read the best
+# setup after the patch's repair on the global route (+19.4 ps; -24.1 ps with
+# the means alone); at 0.2 cells went to the north half and setup fell.
+frozen_placed = [inst for inst in block.getInsts()
+                 if inst.getId() not in new_ids and inst.getPlacementStatus() == "PLACED"]
+for inst in frozen_placed:
+    inst.setPlacementStatus("LOCKED")
+tcl("global_placement -skip_initial_place -density $eco_place_density -pad_left $place_pad -pad_right $place_pad")
+for inst in frozen_placed:
+    inst.setPlacementStatus("PLACED")
 
 # LEGALIZATION
 # Clocks and chains are joined at the legal places.
