@@ -98,8 +98,11 @@ Database
   scan flop.
 - A copied gate keeps its unit and takes an ``eco_`` prefix. Registers keep their names.
 - Gates that drive nothing after the sinks have moved are swept, back through their inputs.
-- New cells start at the mean of their neighbours and are legalized with every frozen cell
-  locked.
+- New cells start at the mean of their neighbours, are spread by the global placer at the
+  target density ``eco_place_density`` (0.3 of the room that the frozen cells leave) and are
+  legalized, every frozen cell locked throughout. With the means alone, run 21 packed the
+  predictor's squares west of the latency macros to 72-88% and its suspend paths read
+  -229.7 ps routed.
 - A new flop joins the nearest leaf of its clock that has fewer than the cluster size plus
   ``eco_leaf_extra_sinks`` sinks. A leaf over ``clock_slew_limit`` afterwards gives its new
   flops to new leaf buffers, each fed from a different net above the leaves.
