@@ -262,6 +262,18 @@ uncertainty, ideal clocks before the tree) and FF (hold). Cells are placed cells
      - 0 markers (70 of 350 windows)
      - 62,725 (frozen), 64,614 (ECO)
      - 29,860 core
+   * - :doc:`22_spread_patch`
+     - 1629aa6 (``make eco-signoff`` on run 21's build), 002692c (sign-off again)
+     - the patch spreads its new cells with the global placer (target density 0.3, frozen
+       cells locked) before legalizing them: patch route -33.0 ps extracted (run 21: -149.7),
+       repair round +14.8 ps routed; SIGNOFF PASS eudora_sch_eco (29) on run 21's frozen layout
+     - +14.8 (ECO)
+     - 0
+     - +8.9 (ECO)
+     - 0
+     - 0 markers (70 of 350 windows)
+     - 64,779 (ECO)
+     - 29,860 core
 
 History
 -------
@@ -343,3 +355,12 @@ of that run.
        routed again) on run 19's ECO database: SIGNOFF PASS (28), setup +7.3 ps, hold +5.7 ps,
        worst slew 311.0 ps; the whole ECO flow by make on run 19's frozen layout passed every
        check (setup +8.0 ps, hold +6.2 ps).
+   * - 21
+     - b051113
+     - on run 21's frozen layout (mended RTL): SIGNOFF FAIL on slack, setup -166.4 ps into
+       ``u_state_b``'s write data; the patch's cells packed the predictor's squares to 88%,
+       and the repair round's route detoured the suspend nets. Next: spread the new cells.
+   * - 22
+     - 1629aa6, 002692c
+     - new cells spread by the global placer at target density 0.3: SIGNOFF PASS (29), setup
+       +14.8 ps, hold +8.9 ps, worst slew 287.2 ps, on run 21's frozen layout.

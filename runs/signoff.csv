@@ -28,18 +28,18 @@ eudora_sch_eco,bench_release_worst_cycles,8
 eudora_sch_eco,bench_sustained_cycles,8000
 eudora_sch_eco,bench_sustained_dispatches,2000
 eudora_sch_eco,bench_sustained_inserts,2000
-eudora_sch_eco,cell_area_um2,9248.17
+eudora_sch_eco,cell_area_um2,9267.19
 eudora_sch_eco,core_area_um2,29859.8
 eudora_sch_eco,die_area_um2,31744.7
 eudora_sch_eco,excepted_endpoints,294
 eudora_sch_eco,exceptions,20
-eudora_sch_eco,hold_slack_ns,0.008847
+eudora_sch_eco,hold_slack_ns,0.008898
 eudora_sch_eco,max_delays_ns,13.75
 eudora_sch_eco,period_ns,1.25
-eudora_sch_eco,power_mw,95.4607
-eudora_sch_eco,setup_slack_ns,-0.166422
+eudora_sch_eco,power_mw,95.3214
+eudora_sch_eco,setup_slack_ns,0.014759
 eudora_sch_eco,sustained_cycles_per_dispatch,4
 eudora_sch_eco,sustained_cycles_per_insert,4
 eudora_sch_eco,synth_cells,57386
 eudora_sch_eco,timed_endpoints,43780
-eudora_sch_eco,wire_length_um,532132
+eudora_sch_eco,wire_length_um,496530

@@ -13,16 +13,20 @@ doc/integration.rst.
 
 ## Status
 
-The figures below come from run 21 (runs/21_mended_rtl.rst): one build folder, started empty
-in a clean clone with an empty `HOME`, in which `make` built the frozen layout at 00d6cc0 and
-plain `make signoff` at b051113 then ran the frozen flow's new Vt step and every stage after
-it, signed the frozen block off, built the late change's layout on it and ran its sign-off.
-The commits after b051113 change documents, run records and signoff/pending only.
+The figures below come from runs 21 and 22, in one build folder. Run 21
+(runs/21_mended_rtl.rst): the folder started empty in a clean clone with an empty `HOME`;
+`make` built the frozen layout at 00d6cc0, and plain `make signoff` at b051113 ran the frozen
+flow's new Vt step and every stage after it and signed the frozen block off. Run 22
+(runs/22_spread_patch.rst): `make eco-signoff` at 1629aa6 built the late change again on that
+frozen layout, its new cells now spread by the global placer (the frozen stages that it ran
+again gave run 21's digests), and its sign-off ran again at 002692c, once the pending row of
+its former setup miss was removed. The commits after 002692c change documents and run records
+only.
 
 | configuration | verdict |
 |---|---|
 | `eudora_sch` (frozen) | `SIGNOFF PASS eudora_sch: 28 passed` (run 21, b051113); own clock check fails on insertion at SS (listed) |
-| `eudora_sch_eco` (late change) | `SIGNOFF FAIL eudora_sch_eco: 28 passed; failed: slack` (run 21, b051113): setup -166.4 ps at SS at 10 endpoints, listed in signoff/pending since; own clock check fails on insertion (listed) |
+| `eudora_sch_eco` (late change) | `SIGNOFF PASS eudora_sch_eco: 29 passed` (run 22, 002692c); own clock check fails on insertion (listed) |
 
 Run 21 laid both designs out again because two RTL faults were mended: a command's intake
 could reach the die state after its own dispatch, so `DIE_VT` counted it twice, and `rst_n`
@@ -33,38 +37,31 @@ was retired; the late change's RTL, bench and documentation patches in eco/ carr
 
 ## Targets and results
 
-Both columns come from run 21. Timing is routed and extracted, with 5% OCV, at SS for setup
-and FF for hold.
+The frozen column comes from run 21 and the late change's from run 22. Timing is routed and
+extracted, with 5% OCV, at SS for setup and FF for hold.
 
 | target | limit | `eudora_sch` | `eudora_sch_eco` |
 |---|---|---|---|
-| main clock at SS, 30 ps uncertainty | 1.25 ns, WNS >= 0 | +25.3 ps | -166.4 ps (fails at 10 endpoints, listed) |
-| hold, every corner | >= 0 | +8.9 ps | +8.8 ps |
-| slew, capacitance | every limit | worst slew 287.2 ps (limit 320) | worst slew 310.1 ps |
-| clock-pin slew at TT, port skew at SS | 60 ps, 62.5 ps | 46.5 ps, 36.2 ps | 46.5 ps, 37.8 ps |
-| clock insertion (own check) | under 300 ps | 435.1 ps at SS (fails, listed), 298.6 ps at FF | 535.3 ps at SS, 340.8 ps at FF (fails, listed; the write clock pads) |
+| main clock at SS, 30 ps uncertainty | 1.25 ns, WNS >= 0 | +25.3 ps | +14.8 ps |
+| hold, every corner | >= 0 | +8.9 ps | +8.9 ps |
+| slew, capacitance | every limit | worst slew 287.2 ps (limit 320) | worst slew 287.2 ps |
+| clock-pin slew at TT, port skew at SS | 60 ps, 62.5 ps | 46.5 ps, 36.2 ps | 46.5 ps, 36.9 ps |
+| clock insertion (own check) | under 300 ps | 435.1 ps at SS (fails, listed), 298.6 ps at FF | 534.0 ps at SS, 339.6 ps at FF (fails, listed; the write clock pads) |
 | sustained rate | <= 4.0 cycles per insert and per dispatch | 4.0 and 4.0 | 4.0 and 4.0 |
 | parked order, latency bounds, die-state order | as the interface states | bench passes, 12 of 12 runs | bench passes, 12 of 12 runs |
 | AHB responses at a main reset near an `hclk` edge (own check) | as the interface states | 147 scenarios in each of three delay cases, clean | 147 scenarios in each of three delay cases, clean |
-| static IR drop, power at TT | <= 2% per rail | 1.70%, 94.8 mW | 1.70%, 95.5 mW |
-| routing, DRC, LVS | clean | 0 violations, 475,420 um; 0 markers in 70 of 350 windows; clean | 0 violations, 532,130 um; 0 markers in 70 of 350 windows; clean |
-| placed cells, utilization, SLVT | about 50,000; 52% at start; <= 32% | 62,725, 61.1%, 2.2% | 64,614, 61.9%, 3.2% |
+| static IR drop, power at TT | <= 2% per rail | 1.70%, 94.8 mW | 1.70%, 95.3 mW |
+| routing, DRC, LVS | clean | 0 violations, 475,420 um; 0 markers in 70 of 350 windows; clean | 0 violations, 496,530 um; 0 markers in 70 of 350 windows; clean |
+| placed cells, utilization, SLVT | about 50,000; 52% at start; <= 32% | 62,725, 61.1%, 2.2% | 64,779, 62.0%, 2.3% |
 | scan, reset | 16 chains flushed; no unknown control output | 16 of 16; clean | 16 of 16; clean |
 | coverage (lines, branches), mutants (all, control) | 90%, 90%; 26 of 30, 14 of 20 | 99.8%, 99.4%; 30 of 30, 18 of 20 | 99.8%, 99.5%; 30 of 30, 18 of 20 |
-| gate-level simulation, equiv, frozen cells | every run; equal; only listed changes | 24 of 24; pass; not applicable | 24 of 24; pass; 2,975 cells added, 1,086 removed, 355 resized, 12,739 nets rerouted (pass) |
+| gate-level simulation, equiv, frozen cells | every run; equal; only listed changes | 24 of 24; pass; not applicable | 24 of 24; pass; 3,140 cells added, 1,086 removed, 42 resized, 15,941 nets rerouted (pass) |
 
 The figures marked as estimates in the run records rest on the SRAM macros' typical-only
 views (power, drop, and paths through the macros).
 
 ## Open
 
-- Late change: on run 21's frozen layout its setup misses at SS (-166.4 ps at sign-off) on
-  the suspend addition's paths into die-state copy B. The frozen placement keeps the
-  predictor's logic west of x = 40 um, the patch places the cones beside it, and the paths
-  cross 65 um to the macro's write data pins at x = 99.5 um; the repair round estimated them
-  at +30.3 ps and the route read -229.7 ps. Every gate on the worst paths is already SLVT
-  after the Vt step. The cones need placing near the macro, or a repair judged on the
-  routed wires, and the ECO has to run again. Listed in signoff/pending.
 - Clock insertion: 435.1 ps at SS against the plan's 300 ps (run 21, listed as
   `clock_insertion`; 298.6 ps at FF). The trunk from the west pin across 346 um costs about
   240 ps, and the builder puts two or three levels below every tap or gate; three tree
@@ -84,10 +81,11 @@ views (power, drop, and paths through the macros).
 
 ## Release 1.0
 
-Release 1.0 has not been made. No build passes both designs: the late change misses setup on
-run 21's layout. Run 21 was also not one call at one commit (its frozen flow ran at 00d6cc0
-and `make signoff` at b051113). Earlier `--release` passes (runs 13, 14 and 15) came from
-layouts of RTL that has since changed.
+Release 1.0 has not been made. Both designs pass sign-off on one build (runs 21 and 22), but
+that build was not made by one call at one commit (frozen flow at 00d6cc0 and b051113, late
+change at 1629aa6 and 002692c), and `signoff run --release` and `make views` were not run on
+it. Earlier `--release` passes (runs 13, 14 and 15) came from layouts of RTL that has since
+changed.
 
 ## Commands
 
@@ -98,9 +96,10 @@ layouts of RTL that has since changed.
   own checks and the scan flush. It first stops, naming them, if any tools are missing. It uses
   12 threads, the count at which its layouts repeat, and a detailed route peaks at about 31 GB.
   The late change's layout is built while the frozen block is signed off. In run 21 the frozen
-  flow took 1 h 30 min and its sign-off 20 min; the late change took 1 h 50 min to its
-  sign-off, with a last repair that routed (18 min), and 16 min for that and its own
-  checks. A clean call takes about three and a half to four hours here.
+  flow took 1 h 30 min and its sign-off 20 min; in run 22 the late change's layout took
+  59 min and its sign-off with its own checks about 20 min. A clean call should now take
+  about three hours here (not yet measured; before the patch's spreading it took three and a
+  half to four).
 - `make eco-signoff` rebuilds only the late change on a frozen build, and `make views` writes
   the hand-off views (doc/integration.rst, section Hand-off views).
 - `make digests` lists the digests that each stage wrote to its log, so that two builds can
