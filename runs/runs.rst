@@ -297,7 +297,7 @@ Frozen design
 Late change
 ~~~~~~~~~~~
 
-The ECO flow was built up over runs 10 to 18. Each row is the ECO's sign-off on the layout
+The ECO flow was built up over runs 10 to 22. Each row is the ECO's sign-off on the layout
 of that run.
 
 .. list-table::
