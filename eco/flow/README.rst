@@ -437,3 +437,17 @@ under 10 ps; the gap's cause is not traced.
   ps, hold +4.6 ps, slew 293.3 ps extracted). Every sign-off check passed (setup +8.0 ps at
   SS, hold +6.2 ps at FF, worst slew 287.1 ps); the verdict was FAIL only on the two pending
   rows that no longer had a miss under them.
+
+- Run 21, ``make signoff`` of b051113 on the frozen layout of the mended RTL: the patch put
+  its cells at the means of their neighbours, which packed the predictor's 10 um squares
+  west of the latency macros to 72-88%. The repair round's legalizer moved resized cells up
+  to 7 um and its route detoured the suspend addition's nets (125 um of wire on a net of
+  38 um), so that setup read +30.3 ps estimated and -229.7 ps routed, and sign-off failed on
+  setup alone: -166.4 ps into ``u_state_b``'s write data (runs/21_mended_rtl.rst).
+
+- Run 22, ``make eco-signoff`` of 1629aa6 on run 21's frozen layout, with the new cells spread
+  by the global placer (target density 0.3, frozen cells locked): the patch routed clean
+  after iteration 6 and read setup -33.0 ps extracted, the repair round's route read +14.8 ps
+  with no Vt swap and nothing for the last repair, and SIGNOFF PASS eudora_sch_eco, 29
+  passed, at 002692c once the pending row was removed: setup +14.8 ps at SS, hold +8.9 ps at
+  FF, worst slew 287.2 ps (runs/22_spread_patch.rst).
