@@ -652,21 +652,19 @@ Open items
 
 The README gives the current state of each item below and the latest figures.
 
-* The frozen block gives SIGNOFF PASS on the layout of the mended RTL (run 21, frozen flow of
-  00d6cc0 with the Vt step of b051113), but its own clock check fails on insertion. DRC ran
+* The frozen block gives SIGNOFF PASS on the layout of the mended RTL (runs 21 and 23), but
+  its own clock check fails on insertion. DRC ran
   in 70 of the die's 350 windows, and the kit has no antenna rules.
 * The ``clk`` insertion delay (435.1 ps at SS in run 21, late arrival) is over the plan's
   300 ps.
 * The late change (``eudora_sch_eco``) is built by its ECO flow on run 21's frozen layout and
-  gives SIGNOFF PASS (run 22, setup +14.8 ps, hold +8.9 ps); its own clock check fails on
+  gives SIGNOFF PASS (runs 22 and 23, setup +14.8 ps, hold +8.9 ps); its own clock check fails on
   insertion, as the frozen block's does. Its ports, outline, pins and macro placement are
   those of the frozen block. Its die-state macros' write clocks are delayed by pad buffers (127 and 147 ps at SS
   after the read clocks, run 12, extracted), which the top sees only inside the block.
-* No release has been made from one clean call at one commit. Both designs pass sign-off on
-  the build of runs 21 and 22, which ran at four commits (00d6cc0, b051113, 1629aa6,
-  002692c). The frozen block passed ``signoff run --release`` on run 11's and run 15's
-  layouts (runs 13 and 15) and the late change on run 11's frozen layout (run 14), layouts
-  of RTL that has since changed.
+* Release 1.0 is commit 002692c, built by one clean call of ``make signoff`` (run 23); both
+  designs passed ``signoff run --release``. The hand-off views were not written from that
+  build.
 * The chip's bump positions are not known, so every drop figure rests on the assumed array.
 * After a channel's first release, a command accepted later with an earlier deadline than
   commands already parked leaves after them, as described in the Eudora-SCH interface,

@@ -132,5 +132,7 @@ Not done
 --------
 
 * The frozen flow ran at 00d6cc0 and b051113 (run 21) and the late change at 1629aa6, with its
-  sign-off at 002692c: the two designs were not built by one call at one commit here.
-* ``signoff run --release`` and ``make views`` were not run on this build.
+  sign-off at 002692c: the two designs were not built by one call at one commit here (run 23
+  did that at 002692c, with the same digests).
+* ``signoff run --release`` and ``make views`` were not run on this build (run 23 ran the
+  release on its own build).

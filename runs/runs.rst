@@ -274,6 +274,18 @@ uncertainty, ideal clocks before the tree) and FF (hold). Cells are placed cells
      - 0 markers (70 of 350 windows)
      - 64,779 (ECO)
      - 29,860 core
+   * - :doc:`23_clean_release`
+     - 002692c (one clean ``make signoff``; ``--release`` on its build)
+     - both designs from an empty build in 2 h 54 min, every stage digest equal to runs 21 and
+       22: SIGNOFF PASS eudora_sch (28) and eudora_sch_eco (29); ``signoff run --release``
+       passed on both
+     - +25.3 (frozen), +14.8 (ECO)
+     - 0
+     - +8.9 (frozen), +8.9 (ECO)
+     - 0
+     - 0 markers (70 of 350 windows)
+     - 62,725 (frozen), 64,779 (ECO)
+     - 29,860 core
 
 History
 -------

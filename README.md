@@ -13,20 +13,17 @@ doc/integration.rst.
 
 ## Status
 
-The figures below come from runs 21 and 22, in one build folder. Run 21
-(runs/21_mended_rtl.rst): the folder started empty in a clean clone with an empty `HOME`;
-`make` built the frozen layout at 00d6cc0, and plain `make signoff` at b051113 ran the frozen
-flow's new Vt step and every stage after it and signed the frozen block off. Run 22
-(runs/22_spread_patch.rst): `make eco-signoff` at 1629aa6 built the late change again on that
-frozen layout, its new cells now spread by the global placer (the frozen stages that it ran
-again gave run 21's digests), and its sign-off ran again at 002692c, once the pending row of
-its former setup miss was removed. The commits after 002692c change documents and run records
-only.
+The figures below come from run 23 (runs/23_clean_release.rst): one plain `make signoff` at
+002692c, in a clean clone with an empty build folder and an empty `HOME`, built both designs
+from RTL to GDS and signed them off in 2 h 54 min, and `signoff run --release` then passed on
+both. Its stage digests equal those of runs 21 (frozen layout, runs/21_mended_rtl.rst) and 22
+(the late change with its new cells spread by the global placer, runs/22_spread_patch.rst).
+The commits after 002692c change documents and run records only.
 
 | configuration | verdict |
 |---|---|
-| `eudora_sch` (frozen) | `SIGNOFF PASS eudora_sch: 28 passed` (run 21, b051113); own clock check fails on insertion at SS (listed) |
-| `eudora_sch_eco` (late change) | `SIGNOFF PASS eudora_sch_eco: 29 passed` (run 22, 002692c); own clock check fails on insertion (listed) |
+| `eudora_sch` (frozen) | `SIGNOFF PASS eudora_sch: 28 passed` (run 23, 002692c); `--release`: `SIGNOFF PASS eudora_sch: 29 passed`; own clock check fails on insertion at SS (listed) |
+| `eudora_sch_eco` (late change) | `SIGNOFF PASS eudora_sch_eco: 29 passed` (run 23, 002692c); `--release`: `SIGNOFF PASS eudora_sch_eco: 30 passed`; own clock check fails on insertion (listed) |
 
 Run 21 laid both designs out again because two RTL faults were mended: a command's intake
 could reach the die state after its own dispatch, so `DIE_VT` counted it twice, and `rst_n`
@@ -37,7 +34,7 @@ was retired; the late change's RTL, bench and documentation patches in eco/ carr
 
 ## Targets and results
 
-The frozen column comes from run 21 and the late change's from run 22. Timing is routed and
+Both columns come from run 23 (the same figures as runs 21 and 22). Timing is routed and
 extracted, with 5% OCV, at SS for setup and FF for hold.
 
 | target | limit | `eudora_sch` | `eudora_sch_eco` |
@@ -81,11 +78,11 @@ views (power, drop, and paths through the macros).
 
 ## Release 1.0
 
-Release 1.0 has not been made. Both designs pass sign-off on one build (runs 21 and 22), but
-that build was not made by one call at one commit (frozen flow at 00d6cc0 and b051113, late
-change at 1629aa6 and 002692c), and `signoff run --release` and `make views` were not run on
-it. Earlier `--release` passes (runs 13, 14 and 15) came from layouts of RTL that has since
-changed.
+Release 1.0 is commit 002692c, as built by run 23's one clean call: `signoff run --release`
+gave `SIGNOFF PASS eudora_sch: 29 passed` and `SIGNOFF PASS eudora_sch_eco: 30 passed`. Open at the release, and listed:
+the clock insertion of both designs (own check), DRC in 70 of 350 windows, the assumed bump
+positions. `make views` was not run on this build; the hand-off views are written from a
+build of 002692c by `make views`.
 
 ## Commands
 
@@ -95,11 +92,9 @@ changed.
 - `make signoff` builds both designs from a clean checkout to GDS and signs them off, with the
   own checks and the scan flush. It first stops, naming them, if any tools are missing. It uses
   12 threads, the count at which its layouts repeat, and a detailed route peaks at about 31 GB.
-  The late change's layout is built while the frozen block is signed off. In run 21 the frozen
-  flow took 1 h 30 min and its sign-off 20 min; in run 22 the late change's layout took
-  59 min and its sign-off with its own checks about 20 min. A clean call should now take
-  about three hours here (not yet measured; before the patch's spreading it took three and a
-  half to four).
+  The late change's layout is built while the frozen block is signed off. In run 23 the frozen
+  flow took 1 h 30 min and its sign-off 17 min; the late change's layout took 66 min and its
+  sign-off 16 min, and the whole call 2 h 54 min.
 - `make eco-signoff` rebuilds only the late change on a frozen build, and `make views` writes
   the hand-off views (doc/integration.rst, section Hand-off views).
 - `make digests` lists the digests that each stage wrote to its log, so that two builds can
