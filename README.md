@@ -59,7 +59,7 @@ views (power, drop, and paths through the macros).
 
 ## Open
 
-- Clock insertion: 435.1 ps at SS against the plan's 300 ps (run 21, listed as
+- Clock insertion: 435.1 ps at SS against the plan's 300 ps (runs 21 and 23, listed as
   `clock_insertion`; 298.6 ps at FF). The trunk from the west pin across 346 um costs about
   240 ps, and the builder puts two or three levels below every tap or gate; three tree
   designs missed (runs 07 to 11). The ECO's pads delay its die-state write clocks on purpose,
@@ -79,10 +79,11 @@ views (power, drop, and paths through the macros).
 ## Release 1.0
 
 Release 1.0 is commit 002692c, as built by run 23's one clean call: `signoff run --release`
-gave `SIGNOFF PASS eudora_sch: 29 passed` and `SIGNOFF PASS eudora_sch_eco: 30 passed`. Open at the release, and listed:
-the clock insertion of both designs (own check), DRC in 70 of 350 windows, the assumed bump
-positions. `make views` was not run on this build; the hand-off views are written from a
-build of 002692c by `make views`.
+gave `SIGNOFF PASS eudora_sch: 29 passed` and `SIGNOFF PASS eudora_sch_eco: 30 passed`. Open
+at the release: the clock insertion of both designs (own check, listed in signoff/pending),
+DRC run in 70 of the die's 350 windows, the assumed bump positions and the other items under
+Open. `make views` was not run on this build; the hand-off views are written from a build of
+002692c by `make views`.
 
 ## Commands
 
