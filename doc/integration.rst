@@ -652,7 +652,7 @@ Open items
 
 The README gives the current state of each item below and the latest figures.
 
-* The frozen block gives SIGNOFF PASS on the layout of the mended RTL (runs 21 and 23), but
+* The frozen block gives SIGNOFF PASS on its layout (run 21, built again in run 23), but
   its own clock check fails on insertion. DRC ran
   in 70 of the die's 350 windows, and the kit has no antenna rules.
 * The ``clk`` insertion delay (435.1 ps at SS in run 21, late arrival) is over the plan's

@@ -430,8 +430,9 @@ it.
 At the sustained rate of one start every two slots, at most two commands hold output places at
 a time, so the late release costs nothing. With a start in every slot the command of slot
 ``s - 6`` leaves in the odd cycle before slot ``s`` and is released only after the decision, so
-back-to-back starts then come in two slots out of three. The miss queue with four entries keeps
-the sustained rate when every command raises a warning.
+only every fourth slot finds all three output places held, and back-to-back starts then come
+in three slots out of four. The miss queue with four entries keeps the sustained rate when
+every command raises a warning.
 
 Events
 ~~~~~~

@@ -16,21 +16,16 @@ doc/integration.rst.
 The figures below come from run 23 (runs/23_clean_release.rst): one plain `make signoff` at
 002692c, in a clean clone with an empty build folder and an empty `HOME`, built both designs
 from RTL to GDS and signed them off in 2 h 54 min, and `signoff run --release` then passed on
-both. Its stage digests equal those of runs 21 (frozen layout, runs/21_mended_rtl.rst) and 22
-(the late change with its new cells spread by the global placer, runs/22_spread_patch.rst).
+both. Its stage digests equal those of run 21, which made the frozen layout
+(runs/21_mended_rtl.rst), and run 22, which made the late change's layout
+(runs/22_spread_patch.rst). The late change is made by its ECO flow (eco/flow/) on the frozen
+layout, from the RTL, bench and documentation patches in eco/, which apply to the current RTL.
 The commits after 002692c change documents and run records only.
 
 | configuration | verdict |
 |---|---|
 | `eudora_sch` (frozen) | `SIGNOFF PASS eudora_sch: 28 passed` (run 23, 002692c); `--release`: `SIGNOFF PASS eudora_sch: 29 passed`; own clock check fails on insertion at SS (listed) |
 | `eudora_sch_eco` (late change) | `SIGNOFF PASS eudora_sch_eco: 29 passed` (run 23, 002692c); `--release`: `SIGNOFF PASS eudora_sch_eco: 30 passed`; own clock check fails on insertion (listed) |
-
-Run 21 laid both designs out again because two RTL faults were mended: a command's intake
-could reach the die state after its own dispatch, so `DIE_VT` counted it twice, and `rst_n`
-alone, falling just before an `hclk` edge, could split the AHB slave's state from its
-response. The layouts of runs 19 and 20 are of the RTL before the mends. The late change is
-still made by its ECO flow (eco/flow/) on the new frozen layout, so no ECO script or patch
-was retired; the late change's RTL, bench and documentation patches in eco/ carry both mends.
 
 ## Targets and results
 
