@@ -6,14 +6,15 @@ PYTHON ?= python3
 THREADS ?= 12
 FLOW_THREADS ?= $(THREADS)
 
-.PHONY: tools tools-case eco-design eco-function eco-layout eco-layout-done eco-signoff eco-signoff-checks signoff-frozen ci test-model function early-ci check-floorplan-ci own-checks-ci unit-map clean signoff own-cases views
+.PHONY: python-packages tools tools-case eco-design eco-function eco-layout eco-layout-done eco-signoff eco-signoff-checks signoff-frozen ci test-model function early-ci check-floorplan-ci own-checks-ci unit-map clean signoff own-cases views
 
-# CI: the model's tests, the function checks, and the flow through global placement with its
-# own checks and the early sign-off. The function checks and the flow run side by side (make -j2).
-ci: test-model function eco-function early-ci own-checks-ci
+# CI: the tool check, the model's tests, the function checks, and the flow through global
+# placement with its own checks and the early sign-off. The function checks and the flow run
+# side by side (make -j2).
+ci: tools test-model function eco-function early-ci own-checks-ci
 
-test-model:
-	$(PYTHON) -m pytest -q tests
+test-model: python-packages
+	PYTHONPATH=$(PIP_TARGET) $(PYTHON) -m pytest -q tests
 
 function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/function
@@ -74,19 +75,32 @@ signoff-frozen:
 eco-layout-done: eco-layout
 	@touch build/eco/layout.done
 
+# PYTHON PACKAGES
+# The project imports two packages from PyPI: pytest (the model's tests) and python-sat (the
+# ECO flow's cone search, module pysat). Where python3 lacks one, make installs the version
+# below into build/python, which the project's Python runs find through PYTHONPATH.
+PIP_TARGET := $(abspath build/python)
+PIP_PACKAGES := pytest:pytest==9.2.0 pysat:python-sat==1.9.dev27
+python-packages:
+	@mkdir -p $(PIP_TARGET); for entry in $(PIP_PACKAGES); do module=$${entry%%:*}; package=$${entry#*:}; \
+	  PYTHONPATH=$(PIP_TARGET) $(PYTHON) -c "import $$module" 2> /dev/null && continue; \
+	  echo "python3 lacks $$module: installing $$package into build/python"; \
+	  $(PYTHON) -m pip install -q --disable-pip-version-check --root-user-action=ignore --no-cache-dir --target $(PIP_TARGET) $$package \
+	    || echo "FAIL pip could not install $$package"; done
+
 # TOOLS
-# make signoff stops at once, naming each tool it calls that this machine lacks.
+# make signoff stops at once, naming each tool it calls that this machine lacks. CI runs this
+# check, so a Python package that make cannot install fails CI.
 REQUIRED_COMMANDS ?= signoff openroad yosys verilator iverilog vvp klayout
 REQUIRED_MODULES ?= pytest pysat
-tools:
+tools: python-packages
 	@mkdir -p build; missing=""; \
 	for tool in $(REQUIRED_COMMANDS); do command -v $$tool > /dev/null || missing="$$missing $$tool"; done; \
 	if command -v klayout > /dev/null; then printf 'import pya\n' > build/tools_klayout.py; \
 	  klayout -zz -r build/tools_klayout.py > /dev/null 2>&1 || missing="$$missing klayout-python"; fi; \
-	for module in $(REQUIRED_MODULES); do $(PYTHON) -c "import $$module" 2> /dev/null || \
+	for module in $(REQUIRED_MODULES); do PYTHONPATH=$(PIP_TARGET) $(PYTHON) -c "import $$module" 2> /dev/null || \
 	  missing="$$missing $$module(python)"; done; \
-	if [ -n "$$missing" ]; then echo "FAIL make signoff needs tools that are missing:$$missing"; \
-	  echo "(pytest and pysat: python3 -m pip install pytest python-sat)"; exit 1; fi; \
+	if [ -n "$$missing" ]; then echo "FAIL make signoff needs tools that are missing:$$missing"; exit 1; fi; \
 	echo "tools: $(REQUIRED_COMMANDS), KLayout's Python, $(REQUIRED_MODULES) found"
 
 # The tool check must fail, naming the tool, when one is missing.
@@ -119,17 +133,17 @@ eco-design:
 # The function checks and the AHB reset-edge check need no layout. The configuration includes
 # the list of frozen cells that the ECO layout removed, so an empty list stands in when no ECO
 # layout has been built.
-eco-function: eco-design
-	cd build/eco/tree && $(PYTHON) -m pytest -q tests
+eco-function: eco-design python-packages
+	cd build/eco/tree && PYTHONPATH=$(PIP_TARGET) $(PYTHON) -m pytest -q tests
 	@test -f $(ECO_FLOW)/frozen_except.toml || { mkdir -p $(ECO_FLOW); \
 	  printf '# No ECO layout in this build (make eco-function)\n[frozen]\nexcept = []\n' > $(ECO_FLOW)/frozen_except.toml; }
 	signoff run signoff/eudora_sch_eco.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/eco_function
 	cd build/eco/tree && $(CHECK_PYTHON) scripts/check_ahb_reset_edge.py --work $(abspath $(ECO_CHECKS))/ahb_reset_edge
 
 # The ECO layout from the frozen final database, then its sign-off and own checks.
-eco-layout: eco-design $(FLOW_BUILD)/6_final.odb
+eco-layout: eco-design python-packages $(FLOW_BUILD)/6_final.odb
 	$(MAKE) --no-print-directory -f eco/eco.mk eco-final eco-report eco-clock FROZEN_BUILD=$(FLOW_BUILD) \
-	  FLOW_THREADS=$(FLOW_THREADS)
+	  FLOW_THREADS=$(FLOW_THREADS) PIP_TARGET=$(PIP_TARGET)
 
 eco-signoff: eco-layout
 	@$(MAKE) --no-print-directory eco-signoff-checks

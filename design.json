@@ -43,13 +43,13 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=latency +seed=3",
+      "+test=latency +seed=3 +verilator+rand+reset+1",
       "+test=registers +seed=4",
       "+test=reset +seed=5",
       "+test=reset +seed=6",
-      "+test=capacity +seed=7",
+      "+test=capacity +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=starved +seed=8 +then=random_starved:11",
-      "+test=deadlines +seed=9",
+      "+test=deadlines +seed=9 +then=scrub_order",
       "+test=die_state +seed=10 +then=intake_order",
       "+test=parked_deadline +then=release_worst:1"
     ]

@@ -5,6 +5,8 @@ FROZEN_SYNTH ?= $(FROZEN_BUILD)/1_synth.v
 OPENROAD ?= openroad
 YOSYS ?= yosys
 FLOW_THREADS ?= 4
+# Python packages that make installed (Makefile, python-packages)
+PIP_TARGET ?= $(abspath build/python)
 # The largest cone copy that the ECO layout takes on. Run 08's trial copied 5,500 cells (9,266
 # nets to route), and the incremental global route crashed after an hour; a patch that size
 # is a new layout of the units it touches, not an ECO.
@@ -96,7 +98,7 @@ $(E)/eco_1_cones.json: $(E)/eco_1_cones.sig | $(E)/1_synth.v
 	cp $(FROZEN_SYNTH) $(E)/frozen/1_synth.v
 	ECO_NETLIST=$(E)/frozen/1_synth.v $(YOSYS) -q -c eco/flow/flatten.tcl > $(E)/eco_1_flatten.log 2>&1
 	ECO_NETLIST=$(E)/1_synth.v $(YOSYS) -q -c eco/flow/flatten.tcl >> $(E)/eco_1_flatten.log 2>&1
-	python3 eco/flow/cones.py --frozen $(E)/frozen/1_synth.json --patched $(E)/1_synth.json \
+	PYTHONPATH=$(PIP_TARGET) python3 eco/flow/cones.py --frozen $(E)/frozen/1_synth.json --patched $(E)/1_synth.json \
 	  --units $(E)/frozen/1_synth.v $(E)/1_synth.v --layout $(FROZEN_BUILD)/6_final.v \
 	  --liberty $$(cat $(E)/1_synth_liberty.txt) --out $@ --report $(E)/eco_1_cones.rpt \
 	  --max-cells $(ECO_MAX_PATCH_CELLS)

@@ -192,7 +192,7 @@
 
   always @(posedge hclk) begin
     if (!hresetn && !scan_mode) begin
-      // Flops with an asynchronous reset that is low from time 0 clear at their first edge
+      // Judged from the second hclk edge on, once the reset has acted
       if ((!hreadyout || hresp) && hcycle > 1)
         fail("hreadyout low or hresp high while hresetn is low");
       ahb_previous_error_first <= 1'b0;

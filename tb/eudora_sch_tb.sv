@@ -1,10 +1,13 @@
 module eudora_sch_tb;
 
   // CLOCKS AND RESETS
+  // Both resets start high and fall at time 0, so that every flop with an asynchronous reset
+  // sees the falling edge and clears before the first clock edge, from whatever state it
+  // powers up in (the runs that start from ones or from random state).
   logic clk = 1'b0;
   logic hclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic hresetn = 1'b0;
+  logic rst_n = 1'b1;
+  logic hresetn = 1'b1;
   logic scan_mode = 1'b0;
 
   real clk_period_ns = 1.25;
@@ -214,6 +217,7 @@ module eudora_sch_tb;
       "release_worst":   return 10;
       "random_starved":  return 11;
       "intake_order":    return 12;
+      "scrub_order":     return 13;
       default:           return -1;
     endcase
   endfunction
@@ -285,5 +289,6 @@ module eudora_sch_tb;
   initial forever begin wait (chained == 10); test_release_worst(); chained = -1; end
   initial forever begin wait (chained == 11); test_random_starved(); chained = -1; end
   initial forever begin wait (chained == 12); test_intake_order(); chained = -1; end
+  initial forever begin wait (chained == 13); test_scrub_order(); chained = -1; end
 
 endmodule

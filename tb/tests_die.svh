@@ -377,3 +377,44 @@
                    INTAKE_SPACINGS * INTAKE_PHASES));
     wait_drained(400, "intake order");
   endtask
+
+  // SCRUB ORDER
+  // After a reset the scrub visits die 0 first and then the dies in rising order (interface,
+  // Die state). The time base jumps before the first visit, so that every die holds a stale
+  // time, and with a visit every SCRUB_ORDER_INTERVAL + 1 cycles the dies are read halfway
+  // between the second visit and the third: dies 0 and 1 hold the new now, dies 2 and 127 still
+  // hold the times that the reset's sweep wrote.
+  localparam int SCRUB_ORDER_INTERVAL = 4000;
+
+  task automatic test_scrub_order();
+    bit [31:0] jump = 32'h4000_0000 + 32'd5000;
+    bit [31:0] vt_2;
+    bit [31:0] bu_2;
+    bit [31:0] vt_127;
+    bit [31:0] bu_127;
+    longint sweep_end;
+    longint visit_period = SCRUB_ORDER_INTERVAL + 1;
+    watchdog_cycles = cycle + 40_000;
+    power_on();
+    sweep_end = cycle - 4;
+    reg_write(ADDR_SCRUB_INTERVAL, SCRUB_ORDER_INTERVAL);
+    read_die(2, vt_2, bu_2);
+    read_die(127, vt_127, bu_127);
+    set_time(65535, jump);
+    if (cycle - sweep_end > SCRUB_ORDER_INTERVAL / 2)
+      fail($sformatf("scrub order: the set-up ended %0d cycles after the sweep, after half an interval",
+                     cycle - sweep_end));
+    if (!stale_time(vt_2, jump) || !stale_time(bu_2, jump) || !stale_time(vt_127, jump)
+        || !stale_time(bu_127, jump))
+      fail($sformatf("scrub order: dies 2 and 127 hold %0d, %0d and %0d, %0d, not stale against %0d",
+                     vt_2, bu_2, vt_127, bu_127, jump));
+    while (cycle < sweep_end + 2 * visit_period + visit_period / 2)
+      @(posedge clk);
+    expect_die(0, jump, jump, "scrub order: die 0 after two visits");
+    expect_die(1, jump, jump, "scrub order: die 1 after two visits");
+    expect_die(2, vt_2, bu_2, "scrub order: die 2 after two visits");
+    expect_die(127, vt_127, bu_127, "scrub order: die 127 after two visits");
+    if (cycle >= sweep_end + 3 * visit_period)
+      fail($sformatf("scrub order: the reads ended %0d cycles after the sweep, after the third visit",
+                     cycle - sweep_end));
+  endtask
