@@ -16,8 +16,16 @@ values, and tags are counted from 1 again. A test written as ``name:seed`` in ``
 reseeds ``$urandom`` with that seed, draws the ``hclk`` start offset from it and restarts
 ``hclk`` on a falling edge of ``clk``, as a run does at time 0. It then sees the stimulus of a
 run of its own with ``+seed=`` set so. Sign-off takes twelve runs at most, so the two long
-parked-order tests follow the two short runs of the same area, and ``intake_order`` follows
-``die_state``.
+parked-order tests follow the two short runs of the same area, ``intake_order`` follows
+``die_state`` and ``scrub_order`` follows ``deadlines``.
+
+Both resets start high and fall at time 0, so every flop with an asynchronous reset clears
+before the first clock edge, whatever state it powers up in. Most runs start from zeros, as
+Verilator does by default. ``test=latency`` starts from all ones
+(``+verilator+rand+reset+1``) and ``test=capacity`` from random state
+(``+verilator+rand+reset+2``, Verilator seed 7), so a register that the reset leaves out shows
+at the ports. Sign-off's gatesim check adds its own start states after these, and they take
+precedence.
 
 .. list-table::
    :header-rows: 1
@@ -31,14 +39,14 @@ parked-order tests follow the two short runs of the same area, and ``intake_orde
    * - ``test=random`` seeds 1 and 2
      - random traffic against the model; seed 2 keeps channel 9 without credits and reads its
        dies' ``DIE_BUSY`` while traffic runs
-   * - ``test=latency``
+   * - ``test=latency``, from all ones
      - accept to eligible and pop to dispatch, at the ports and by RTL assertions
    * - ``test=registers``
      - every register, bad accesses, credit writes and saturation at 255
    * - ``test=reset`` seeds 5 and 6
      - each reset alone and both, at the minimum length, mid-traffic and in every ``hclk``
        cycle of an access; both resets pulsed with ``scan_mode`` high
-   * - ``test=capacity``
+   * - ``test=capacity``, from random state
      - the 1,024th command waits at the port, with distinct shuffled deadlines
    * - ``test=starved``, then ``random_starved:11``
      - ``starved``: parked commands, credit returned at offsets 0 to 10 around a pop.
@@ -46,8 +54,12 @@ parked-order tests follow the two short runs of the same area, and ``intake_orde
        offsets 0 to 10, at the tail and at the head. Then random traffic with one channel
        starved for long stretches and its credits returned at random. The first release of
        each list that starts empty must be its earliest key.
-   * - ``test=deadlines``
-     - overdue and far deadlines against the clamped keys
+   * - ``test=deadlines``, then ``scrub_order``
+     - ``deadlines``: overdue and far deadlines against the clamped keys. ``scrub_order``: the
+       scrub visits die 0 first after a reset and then the dies in rising order. The interval is
+       set to 4,000 cycles and the time base jumps by 2^30 + 5,000 ticks before the first
+       visit, so every die holds a stale time. Halfway between the second visit and the third,
+       dies 0 and 1 must read the new ``now`` and dies 2 and 127 the times that the sweep wrote.
    * - ``test=die_state``, then ``intake_order``
      - ``die_state``: die-state operations in every order of offsets 0 to 8, the scrub, and
        the two-entry completion buffer. ``intake_order``: a ``DIE_BUSY`` read of die 107 whose
@@ -74,8 +86,8 @@ counts for coverage and mutants but not at a release. We checked the move with a
 of the bench that prints every handshake, credit pulse, reset edge and AHB transfer, counted
 from the start of its test. The twelve runs print the same traffic as before, and so do
 ``release_worst`` and ``random_starved`` (seed 11) in their new runs and in runs of their own.
-The one difference is ``hreadyout`` at the first ``hclk`` edge of the power-on reset. The block
-drives it high once ``hresetn`` falls, while at time 0 its flops have not yet seen an edge.
+The one difference was ``hreadyout`` at the first ``hclk`` edge of the power-on reset, which
+the block drives high once ``hresetn`` falls; in that bench both resets were low from time 0.
 At bde424c sign-off's gatesim check (``--only gatesim``) passed all twelve runs of both
 configurations on their synthesized netlists, from all four start states. The final netlists
 were not simulated, because that build had no layout. Run 19's sign-offs (a8b7a03) then ran
@@ -245,6 +257,20 @@ the bench. ``make own-checks-ci`` runs the reset checks and every bad input in C
 the late change's tree, in ``make eco-function`` and ``make eco-signoff``. The patches in
 ``tests/cases/completion_ready_stuck``, ``credit_no_saturation``, ``scan_mode_ignored`` and
 ``window_with_dispatch`` each made the bench fail when applied to a copy of the RTL.
+
+Two more patches change one line each, and every run of the bench at 1312d0f passed with
+either of them. At 9edf1fe each was applied to a copy of the RTL, and the bench was built as sign-off builds it, also without the RTL assertions, as
+sign-off's mutants check reads the RTL:
+
+* ``tests/cases/queue_rest_valid_reset``: the valid bits behind the head of the dispatch
+  queues left out of the reset. The runs from zeros pass. From all ones (``test=latency``) the
+  output queue holds three entries that were never pushed, and at cycle 315 ``disp_valid``
+  rises for tag 65,535, which the block never accepted. From random state (``test=capacity``)
+  the same happens at cycle 347 with tag 4,395. With the assertions kept, the queue's "push
+  into a full queue" assertion fires first in both runs.
+* ``tests/cases/scrub_die_down``: the scrub steps down through the dies instead of up.
+  ``scrub_order`` fails: after two visits die 1 still reads its sweep time 1, and die 127 reads
+  the new ``now``. The other eleven runs pass.
 
 AHB reset edge
 --------------

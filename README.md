@@ -83,10 +83,12 @@ Open. `make views` was not run on this build; the hand-off views are written fro
 ## Commands
 
 - `make ci` is the test command, which `.ci/run` calls after installing what it needs (about
-  15 minutes): the model's tests, the function checks of both configurations, the own checks
-  on their bad inputs, and the flow through detailed placement with `signoff run --early`.
+  15 minutes): the tool check, the model's tests, the function checks of both configurations,
+  the own checks on their bad inputs, and the flow through detailed placement with
+  `signoff run --early`.
 - `make signoff` builds both designs from a clean checkout to GDS and signs them off, with the
-  own checks and the scan flush. It first stops, naming them, if any tools are missing. It uses
+  own checks and the scan flush. It first installs the Python packages that `python3` lacks,
+  and stops, naming them, if any tools are still missing. It uses
   12 threads, the count at which its layouts repeat, and a detailed route peaks at about 31 GB.
   The late change's layout is built while the frozen block is signed off. In run 23 the frozen
   flow took 1 h 30 min and its sign-off 17 min; the late change's layout took 66 min and its
@@ -101,8 +103,10 @@ Open. `make views` was not run on this build; the hand-off views are written fro
 ## Tools
 
 The project needs the `signoff` command (sign-off 1.6d), OpenROAD, Yosys with `read_slang`,
-Verilator, Icarus Verilog, KLayout with its Python module, Python 3 with pytest and python-sat,
-and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`. Only `signoff` gives a sign-off
+Verilator, Icarus Verilog, KLayout with its Python module, Python 3 with pip, and the ASAP7
+platform in `$FLOW_HOME/platforms/asap7`. Where `python3` lacks pytest or python-sat, make
+installs pytest 9.2.0 and python-sat 1.9.dev27 from PyPI into `build/python` (`make
+python-packages`), which needs PyPI to be reachable. Only `signoff` gives a sign-off
 verdict, and only SIGNOFF PASS counts. The own checks (doc/verification.rst) cover what it
 does not measure: scan flush, four-state reset, AHB responses at a main reset near an `hclk`
 edge, utilization and Vt share, clock insertion.
