@@ -135,11 +135,11 @@ patch now applies to the corrected bench with its result unchanged.
 Coverage and mutants
 --------------------
 
-Both were measured by sign-off at commit bde424c, for the frozen design with
+Both were measured by sign-off at commit 9edf1fe, for the frozen design with
 
 .. code-block:: sh
 
-   signoff run signoff/eudora_sch.toml -j 3 --only lock,design,bench,coverage,mutants --out build/signoff/fn
+   make function THREADS=3    # signoff run ... --only lock,design,bench,coverage,mutants
 
 and for the late change with ``make eco-function THREADS=3``, which builds the patched tree
 and runs the same checks on its configuration. Neither configuration has a second bench, so
@@ -157,14 +157,14 @@ taken while a layout ran on the same machine.
      - 12 of 12
      - 12 of 12
    * - simulation time of all runs
-     - 6.4 s
-     - 14.0 s
+     - 8.9 s
+     - 17.2 s
    * - lines covered
-     - 977 of 979
-     - 998 of 1,000
+     - 992 of 994
+     - 1,013 of 1,015
    * - branches covered
-     - 527 of 530
      - 538 of 541
+     - 549 of 552
    * - mutants caught, whole draw
      - 30 of 30
      - 30 of 30
@@ -172,8 +172,7 @@ taken while a layout ran on the same machine.
      - 18 of 20
      - 18 of 20
 
-Three of the draw's mutants were proved equivalent and replaced, two of them in the control
-draw. With the parked-order tests in a second bench a release counted 15 of 20 control mutants
+Two mutants of the control draw were proved equivalent and replaced. With the parked-order tests in a second bench a release counted 15 of 20 control mutants
 for the frozen design and 16 of 20 for the late change. Three branches are not reached in
 either configuration:
 
