@@ -652,19 +652,21 @@ Open items
 
 The README gives the current state of each item below and the latest figures.
 
-* The frozen block gives SIGNOFF PASS on its layout (run 21, built again in run 23), but
+* The frozen block gives SIGNOFF PASS on its layout (run 21, built again in runs 23 and 24), but
   its own clock check fails on insertion. DRC ran
   in 70 of the die's 350 windows, and the kit has no antenna rules.
 * The ``clk`` insertion delay (435.1 ps at SS in run 21, late arrival) is over the plan's
   300 ps.
 * The late change (``eudora_sch_eco``) is built by its ECO flow on run 21's frozen layout and
-  gives SIGNOFF PASS (runs 22 and 23, setup +14.8 ps, hold +8.9 ps); its own clock check fails on
+  gives SIGNOFF PASS (runs 22, 23 and 24, setup +14.8 ps, hold +8.9 ps); its own clock check fails on
   insertion, as the frozen block's does. Its ports, outline, pins and macro placement are
   those of the frozen block. Its die-state macros' write clocks are delayed by pad buffers (127 and 147 ps at SS
   after the read clocks, run 12, extracted), which the top sees only inside the block.
 * Release 1.0 is commit 002692c, built by one clean call of ``make signoff`` (run 23); both
-  designs passed ``signoff run --release``. The hand-off views were not written from that
-  build.
+  designs passed ``signoff run --release``. At 9edf1fe, which adds bench runs and installs the
+  Python packages that make needs, with no change of RTL, constraints or flow, run 24 built
+  the same layouts and both designs passed ``signoff run --release`` again. The hand-off views
+  were not written from either build.
 * The chip's bump positions are not known, so every drop figure rests on the assumed array.
 * After a channel's first release, a command accepted later with an earlier deadline than
   commands already parked leaves after them, as described in the Eudora-SCH interface,

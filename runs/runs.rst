@@ -286,6 +286,19 @@ uncertainty, ideal clocks before the tree) and FF (hold). Cells are placed cells
      - 0 markers (70 of 350 windows)
      - 62,725 (frozen), 64,779 (ECO)
      - 29,860 core
+   * - :doc:`24_bench_starts`
+     - 9edf1fe (one clean ``make signoff``; ``--release`` on its build)
+     - bench runs from all ones and from random state and the scrub order test, Python
+       packages installed by make: both designs from an empty build in 3 h 23 min, every
+       stage digest equal to run 23; SIGNOFF PASS eudora_sch_eco (29); ``signoff run
+       --release`` passed on both
+     - +25.3 (frozen), +14.8 (ECO)
+     - 0
+     - +8.9 (frozen), +8.9 (ECO)
+     - 0
+     - 0 markers (70 of 350 windows)
+     - 62,725 (frozen), 64,779 (ECO)
+     - 29,860 core
 
 History
 -------

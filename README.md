@@ -13,23 +13,23 @@ doc/integration.rst.
 
 ## Status
 
-The figures below come from run 23 (runs/23_clean_release.rst): one plain `make signoff` at
-002692c, in a clean clone with an empty build folder and an empty `HOME`, built both designs
-from RTL to GDS and signed them off in 2 h 54 min, and `signoff run --release` then passed on
-both. Its stage digests equal those of run 21, which made the frozen layout
-(runs/21_mended_rtl.rst), and run 22, which made the late change's layout
-(runs/22_spread_patch.rst). The late change is made by its ECO flow (eco/flow/) on the frozen
-layout, from the RTL, bench and documentation patches in eco/, which apply to the current RTL.
-The commits after 002692c change documents and run records only.
+The figures below come from run 24 (runs/24_bench_starts.rst): one plain `make signoff` at
+9edf1fe, in a clean clone with an empty build folder, an empty `HOME` and no python-sat in
+`python3`, built both designs from RTL to GDS and signed them off in 3 h 23 min, and
+`signoff run --release` then passed on both. Its stage digests equal those of run 21, which
+made the frozen layout (runs/21_mended_rtl.rst), and run 22, which made the late change's
+layout (runs/22_spread_patch.rst). The late change is made by its ECO flow (eco/flow/) on the
+frozen layout, from the RTL, bench and documentation patches in eco/, which apply to the
+current RTL. The commits after 9edf1fe change documents and run records only.
 
 | configuration | verdict |
 |---|---|
-| `eudora_sch` (frozen) | `SIGNOFF PASS eudora_sch: 28 passed` (run 23, 002692c); `--release`: `SIGNOFF PASS eudora_sch: 29 passed`; own clock check fails on insertion at SS (listed) |
-| `eudora_sch_eco` (late change) | `SIGNOFF PASS eudora_sch_eco: 29 passed` (run 23, 002692c); `--release`: `SIGNOFF PASS eudora_sch_eco: 30 passed`; own clock check fails on insertion (listed) |
+| `eudora_sch` (frozen) | `--release`: `SIGNOFF PASS eudora_sch: 29 passed` (run 24, 9edf1fe); the call's own sign-off gave `SIGNOFF PASS eudora_sch: 27 passed`, with the lock check not applicable as that clone had no lock beside it; own clock check fails on insertion at SS (listed) |
+| `eudora_sch_eco` (late change) | `SIGNOFF PASS eudora_sch_eco: 29 passed` (run 24, 9edf1fe); `--release`: `SIGNOFF PASS eudora_sch_eco: 30 passed`; own clock check fails on insertion (listed) |
 
 ## Targets and results
 
-Both columns come from run 23 (the same figures as runs 21 and 22). Timing is routed and
+Both columns come from run 24 (the same layouts and figures as runs 21, 22 and 23). Timing is routed and
 extracted, with 5% OCV, at SS for setup and FF for hold.
 
 | target | limit | `eudora_sch` | `eudora_sch_eco` |
@@ -40,7 +40,7 @@ extracted, with 5% OCV, at SS for setup and FF for hold.
 | clock-pin slew at TT, port skew at SS | 60 ps, 62.5 ps | 46.5 ps, 36.2 ps | 46.5 ps, 36.9 ps |
 | clock insertion (own check) | under 300 ps | 435.1 ps at SS (fails, listed), 298.6 ps at FF | 534.0 ps at SS, 339.6 ps at FF (fails, listed; the write clock pads) |
 | sustained rate | <= 4.0 cycles per insert and per dispatch | 4.0 and 4.0 | 4.0 and 4.0 |
-| parked order, latency bounds, die-state order | as the interface states | bench passes, 12 of 12 runs | bench passes, 12 of 12 runs |
+| parked order, latency bounds, die-state order, scrub order | as the interface states | bench passes, 12 of 12 runs (two of them from all ones and from random state) | bench passes, 12 of 12 runs |
 | AHB responses at a main reset near an `hclk` edge (own check) | as the interface states | 147 scenarios in each of three delay cases, clean | 147 scenarios in each of three delay cases, clean |
 | static IR drop, power at TT | <= 2% per rail | 1.70%, 94.8 mW | 1.70%, 95.3 mW |
 | routing, DRC, LVS | clean | 0 violations, 475,420 um; 0 markers in 70 of 350 windows; clean | 0 violations, 496,530 um; 0 markers in 70 of 350 windows; clean |
@@ -54,7 +54,7 @@ views (power, drop, and paths through the macros).
 
 ## Open
 
-- Clock insertion: 435.1 ps at SS against the plan's 300 ps (runs 21 and 23, listed as
+- Clock insertion: 435.1 ps at SS against the plan's 300 ps (runs 21, 23 and 24, listed as
   `clock_insertion`; 298.6 ps at FF). The trunk from the west pin across 346 um costs about
   240 ps, and the builder puts two or three levels below every tap or gate; three tree
   designs missed (runs 07 to 11). The ECO's pads delay its die-state write clocks on purpose,
@@ -78,7 +78,9 @@ gave `SIGNOFF PASS eudora_sch: 29 passed` and `SIGNOFF PASS eudora_sch_eco: 30 p
 at the release: the clock insertion of both designs (own check, listed in signoff/pending),
 DRC run in 70 of the die's 350 windows, the assumed bump positions and the other items under
 Open. `make views` was not run on this build; the hand-off views are written from a build of
-002692c by `make views`.
+002692c by `make views`. At 9edf1fe, which adds bench runs and installs the Python packages
+that make needs, with no change of RTL, constraints or flow, run 24 built the same layouts and
+`signoff run --release` passed on both again (29 and 30).
 
 ## Commands
 
