@@ -172,8 +172,9 @@ taken while a layout ran on the same machine.
      - 18 of 20
      - 18 of 20
 
-Two mutants of the control draw were proved equivalent and replaced. With the parked-order tests in a second bench a release counted 15 of 20 control mutants
-for the frozen design and 16 of 20 for the late change. Three branches are not reached in
+Two mutants of the control draw were proved equivalent and replaced. With the parked-order
+tests in a second bench a release counted 15 of 20 control mutants for the frozen design and
+16 of 20 for the late change. Three branches are not reached in
 either configuration:
 
 * ``sch_dispatch_credits`` taking a credit at zero, which needs a ``CREDIT`` write while the
@@ -258,13 +259,14 @@ the late change's tree, in ``make eco-function`` and ``make eco-signoff``. The p
 ``window_with_dispatch`` each made the bench fail when applied to a copy of the RTL.
 
 Two more patches change one line each, and every run of the bench at 1312d0f passed with
-either of them. At 9edf1fe each was applied to a copy of the RTL, and the bench was built as sign-off builds it, also without the RTL assertions, as
-sign-off's mutants check reads the RTL:
+either of them. At 9edf1fe each was applied to a copy of the RTL, and the bench was built as
+sign-off builds it, and also without the RTL assertions, as sign-off's mutants check reads
+the RTL:
 
 * ``tests/cases/queue_rest_valid_reset``: the valid bits behind the head of the dispatch
-  queues left out of the reset. The runs from zeros pass. From all ones (``test=latency``) the
-  output queue holds three entries that were never pushed, and at cycle 315 ``disp_valid``
-  rises for tag 65,535, which the block never accepted. From random state (``test=capacity``)
+  queues left out of the reset. Without the assertions the ten runs from zeros pass. From all
+  ones (``test=latency``) the output queue holds three entries that were never pushed, and at
+  cycle 315 ``disp_valid`` rises for tag 65,535, which the block never accepted. From random state (``test=capacity``)
   the same happens at cycle 347 with tag 4,395. With the assertions kept, the queue's "push
   into a full queue" assertion fires first in both runs.
 * ``tests/cases/scrub_die_down``: the scrub steps down through the dies instead of up.
